@@ -1,0 +1,269 @@
+Madrid-SBF specification
+========================
+
+Madrid-SBF is the sub-band stitching processor of a short-range imaging radar. The radar sweeps four adjacent
+sub-bands in each frame, in a programmable hop order. Each sub-band reaches the block as 512 complex bins, and adjacent
+sub-bands share 64 bins of frequency. The block stores each sub-band in its own SRAM, measures the phase, delay and gain
+mismatch of each adjacent pair on the shared bins, chains the pair results into one correction for each band against
+band 0, and streams the corrected wideband spectrum of 1,856 bins to the range transform. It takes one frame every
+2,048 cycles of ``core_clk``, sustained.
+
+The block is one flat level, ``madrid_sbf``, in sky130hd with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The
+base revision is signed off at 77 MHz. An ECO on the routed database takes the same netlist to 80 MHz. Ports, registers
+and handshakes are given in the interface document (Madrid-SBF interface).
+
+Frame and bands
+---------------
+
+Band ``b`` bin ``n`` (``n`` = 0 to 511) lies at wideband bin ``448 b + n``. Band ``b`` bins 448 to 511 and band ``b + 1``
+bins 0 to 63 are the overlap of pair ``b`` (``b`` = 0 to 2). In the overlap, ``j`` = 0 to 63 numbers the bins, and
+``A[j]`` is band ``b`` bin ``448 + j`` and ``B[j]`` band ``b + 1`` bin ``j``. Both are the same frequency.
+
+The hop order register gives the band of each slot. It is latched with the gate threshold at the first transfer of each
+frame, and the frame keeps both values to its end, through every pipeline stage. A frame is complete when its transfer
+2,047 is taken with correct marks.
+
+Data flow
+---------
+
+============================ ==================== ==================================================================
+Unit                         Module               Function
+============================ ==================== ==================================================================
+Writer                       ``sbf_writer``       checks the marks, counts bins, writes each bin to macro
+                                                  ``4 bank + band`` at address ``n``, issues the partner reads,
+                                                  swaps the banks and drives ``in_ready``
+Sample store                 ``sbf_store``        eight SRAMs, a read-data register beside each, and the partner and
+                                                  drain buses
+Estimator                    ``sbf_estimator``    sums the gated cross-spectrum, lag products and magnitudes of each
+                                                  pair, and copies them to the pair's snapshot
+Solver                       ``sbf_solver``       one vectoring CORDIC and one divider: pair results, then the chain
+                                                  of band corrections for each bank
+Corrector                    ``sbf_corrector``    phase ramp, rotation, gain, rounding and saturation
+Output sequencer             ``sbf_output``       reads the draining bank in frequency order and drives ``out_*``
+Register port                ``sbf_regport``      four-phase port on ``reg_clk``
+Register file                ``sbf_regfile``      registers on ``core_clk``
+============================ ==================== ==================================================================
+
+SRAM wrappers (``sbf_sram``), clock gates (``sbf_clock_gate``), synchronizers (``sbf_sync``) and reset synchronizers
+(``sbf_reset_sync``) are the only modules that instantiate kit cells or macros.
+
+Banks
+~~~~~
+
+Macro ``4 bank + band`` holds one band of one frame, one 32-bit word a bin, with I in bits 31 to 16 and Q in bits 15 to
+0. A frame fills one bank while the previous frame drains from the other. Each bank is free, filling, full or draining.
+A frame starts only on a free bank, and the bank after it is the other one. A dropped frame's bank is free again, and
+the next frame uses it. A full bank starts draining once the drain of the other bank has ended, at least three cycles
+after the bank's last write.
+
+Partner reads
+~~~~~~~~~~~~~
+
+When band ``b + 1`` arrives and band ``b`` is already stored, the writer reads band ``b`` bins 448 to 511 while band
+``b + 1`` bins 0 to 63 arrive. When band ``b`` arrives and band ``b + 1`` is stored, it reads band ``b + 1`` bins 0 to 63
+while band ``b`` bins 448 to 511 arrive. The write of a bin and its partner read leave the same pipeline stage, two
+cycles after the transfer, and go to different macros, so each macro sees one access a cycle at most. ``sbf_sram``
+asserts this in simulation. The partner's word reaches the estimator three cycles after its read, and the arriving bin
+is delayed to match.
+
+Each bin carries its pair number, its bank, its frame's threshold and its frame's tag down the estimator pipeline. A
+drop travels down the same pipeline, in order with the bins, and carries the tag of the dropped frame, so that it
+clears or discards only the sums, snapshots and solver work of that frame.
+
+Estimator arithmetic
+--------------------
+
+All values are integers. ``x >>> s`` is an arithmetic shift right, which rounds toward minus infinity. ``wrapN(x)`` is
+``x`` reduced to ``N``-bit two's complement. ``width(x)`` is the least ``w`` with ``−2^(w−1) ≤ x < 2^(w−1)``.
+
+Magnitude. For a bin ``(I, Q)``, ``L`` and ``S`` are the larger and smaller of ``|I|`` and ``|Q|`` (``|−32768|`` is
+32,768), and ``mag = max(L, floor(7 L / 8) + floor(S / 2))``. Its error lies between −3% and +1%, and it is at most
+45,056.
+
+Gate. Bin ``j`` is gated in when ``mag(A[j]) ≥ T`` and ``mag(B[j]) ≥ T``, with ``T`` the frame's threshold.
+
+Cross-spectrum. ``C[j] = A[j] · conj(B[j])``, exactly: ``Re = AI·BI + AQ·BQ`` and ``Im = AQ·BI − AI·BQ`` (33 bits).
+
+Lag term. ``s[j] = max(0, max(width(Re C[j]), width(Im C[j])) − 16)`` and ``N[j] = (Re C[j] >>> s[j], Im C[j] >>> s[j])``,
+a 16-bit complex value with the same phase as ``C[j]``. Bin ``j`` is lag-valid when it is gated in and ``C[j] ≠ 0``.
+
+The sums of one pair, over the gated-in bins ``j``:
+
+============ ======== ==================================================== =========================================
+Sum          Bits     Terms                                                Count
+============ ======== ==================================================== =========================================
+``X``        2 x 40   ``C[j]``                                             ``nX``, the gated-in bins
+``W``        40       ``mag(A[j]) · mag(B[j])``                            
+``WJ``       48       ``j · mag(A[j]) · mag(B[j])``                        
+``MA``       24       ``mag(A[j])``                                        
+``MB``       24       ``mag(B[j])``                                        
+``L1``       2 x 40   ``N[j] · conj(N[j−1])``, both lag-valid              ``n1``
+``L4``       2 x 40   ``N[j] · conj(N[j−4])``, both lag-valid              ``n4``
+``L16``      2 x 40   ``N[j] · conj(N[j−16])``, both lag-valid             ``n16``
+============ ======== ==================================================== =========================================
+
+``LAG_COUNT`` (1 to 3, set to 2) keeps the first one, two or three lag sums. No sum can overflow. All sums, counts and
+lag history clear at the first bin of each pair, so a pair never sees a bin of another pair or frame. When the last
+bin of a pair is summed, the sums and counts are copied to that pair's snapshot, tagged with its bank and frame.
+
+Solver arithmetic
+-----------------
+
+Normalization. A complex sum ``(x, y)`` that is not zero is shifted by one amount so that
+``max(width(x), width(y))`` becomes 24: right (arithmetic) if it is larger, left if smaller.
+
+Vectoring CORDIC. ``angle(x, y)`` of a normalized pair, in units of 2^16 a turn: if ``x < 0``, negate both and start
+``z`` at 32,768, else at 0. Then for ``i`` = 0 to 14, with ``a[i]`` from the table below: if ``y ≥ 0``,
+``(x, y, z) ← (x + (y >>> i), y − (x >>> i), z + a[i])``, else ``(x − (y >>> i), y + (x >>> i), z − a[i])``. The result is
+``wrap16(z)``. Values stay within 26 bits.
+
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+i     0     1     2     3     4     5     6     7     8     9     10    11    12    13    14
+a[i]  8192  4836  2555  1297  651   326   163   81    41    20    10    5     3     1     1
+===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+``a[i]`` is ``round(2^16 · atan(2^−i) / 2π)``.
+
+Division. ``div(u, v) = min(65535, floor(u / v))`` for unsigned ``u`` and ``v > 0``.
+
+Pair result. For each pair the solver forms the phase ``a0`` (16 bits, 2^16 a turn), the slope difference ``e``
+(24 bits, 2^24 a turn a bin) and the gain ratio ``r`` (16 bits, 2^14 for unity):
+
+#. The cross sum is empty when ``nX`` is 0 or ``X`` is zero. Then ``a0 = 0`` and ``e = 0``, and status bit 2 is set.
+   Otherwise:
+#. ``p = angle(X)``, the phase at the weighted centroid of the gated bins.
+#. Centroid ``c = div((WJ >> k) · 2^8, W >> k)``, with ``k = max(0, width(W) − 24)``, in units of 1/256 bin. ``W`` is
+   not zero, since ``X`` is not. Weighting by ``|A||B|`` keeps the centroid where the cross sum takes its phase when
+   the gated bins differ in strength.
+#. Slope. ``E = 0``. For each kept spacing ``d`` (1, 4, 16) in that order: if ``n_d > 0`` and ``L_d`` is not zero,
+   ``q = angle(L_d)`` and ``E ← wrap24(E + (wrap24(q · 2^8 − d · E) >>> log2 d))``. Otherwise ``E`` is kept and status
+   bit 3 is set. Each spacing thus unwraps the next, and the slope comes from the longest spacing with entries.
+   ``e = E``.
+#. ``a0 = wrap16(p − ((e · c + 2^15) >>> 16))``, which refers the phase from the centroid to ``j = 0``.
+#. Gain. If ``MA`` or ``MB`` is 0, ``r = 16384`` and status bit 4 is set. Otherwise ``r = div(MA · 2^14, MB)``, and status
+   bit 5 is set when it is 65,535.
+
+The solver takes pairs in the order in which they complete. A pair takes about 100 cycles at ``LAG_COUNT`` = 2.
+
+Correction chain
+~~~~~~~~~~~~~~~~
+
+Each bank has a correction for each band: phase ``φ`` (16 bits, 2^16 a turn), slope ``σ`` (24 bits, 2^24 a turn a bin)
+and gain ``G`` (16 bits, 2^14 for unity), and a final flag. Band 0 is the reference: ``φ0 = 0``, ``σ0 = 0``,
+``G0 = 16384``. When pairs 0 to ``b`` of a frame are solved, band ``b + 1`` is made final with:
+
+* ``φ(b+1) = wrap16(φ(b) + ((448 · σ(b) + 128) >>> 8) − a0(b))``
+* ``σ(b+1) = wrap24(σ(b) − e(b))``
+* ``G(b+1) = min(65535, floor((G(b) · r(b) + 8192) / 2^14))``, with status bit 5 set when it is clipped
+
+Band ``b``'s correction holds over its 448 bins below the overlap, so the term ``448 σ(b)`` carries its slope across to
+band ``b + 1``. The final flags of a bank clear when a frame starts filling it.
+
+Why this is right. If band ``b`` bin ``n`` carries the error ``G⁻¹ exp(i(φ(b) + σ(b) n))`` against the true spectrum,
+then ``C[j]`` has the phase ``φ(b) + 448 σ(b) − φ(b+1) + (σ(b) − σ(b+1)) j``, so ``a0`` estimates the first three terms
+and ``e`` the slope difference. The model is checked against a floating-point stitch of a scene with a different
+phase, delay and gain in each band.
+
+Corrector arithmetic
+--------------------
+
+Band 0 passes unchanged. For band ``b`` ≥ 1 and bin ``n`` (64 to 511) with input ``(I, Q)``:
+
+#. ``θ = (φ(b) · 2^8 + σ(b) · n) mod 2^24`` and ``θ16 = floor((θ + 128) / 2^8) mod 2^16``.
+#. Rotation by ``z = wrap16(−θ16)``: ``x = I · 2^4``, ``y = Q · 2^4`` (22 bits). If bits 15 and 14 of ``z`` differ,
+   negate ``x`` and ``y`` and take ``z ← wrap16(z + 32768)``. Then for ``i`` = 0 to 14: if ``z ≥ 0``,
+   ``(x, y, z) ← (x − (y >>> i), y + (x >>> i), z − a[i])``, else ``(x + (y >>> i), y − (x >>> i), z + a[i])``.
+#. ``M = floor((G(b) · 39797 + 2^15) / 2^16)``, the gain divided by the CORDIC's own gain of 1.64676.
+#. ``out_i = sat16((x · M + 2^17) >>> 18)`` and ``out_q = sat16((y · M + 2^17) >>> 18)``, where ``sat16`` clips to
+   −32,768 and 32,767 and sets status bit 6 when it clips.
+
+The drain waits at a band boundary with ``out_valid`` low until that band's correction is final.
+
+Throughput and latency
+----------------------
+
+The input takes one bin a cycle, so a frame fills a bank in 2,048 cycles. The output needs 512 + 3 x 448 = 1,856
+cycles a frame, which leaves 192 cycles for the start of the drain and for backpressure. The drain of a frame starts
+at most 24 cycles after its last transfer. The solver has at least 512 cycles after the drain starts before band 1
+needs its correction, and needs about 100 cycles for a pair, so with ``out_ready`` high the output never waits for a
+correction. Measured over a run of back-to-back frames, the mean time between successive ``out_sof`` is 2,048 cycles.
+
+Clocks, resets and modes
+------------------------
+
+============ ======================= ======================= =========================================
+Clock        ``func``                ``shift``               Domain
+============ ======================= ======================= =========================================
+``core_clk`` 12.987 ns (12.5 ECO)    50 ns                   everything but the register-port side
+``reg_clk``  40 ns, asynchronous     50 ns, same source      ``sbf_regport``
+============ ======================= ======================= =========================================
+
+Every register group with an enable is behind a clock gate, a ``sky130_fd_sc_hd__sdlclkp`` whose test enable is
+``scan_en``.
+
+The register port crosses between the clocks in both directions with two-flop synchronizers. The request level goes
+to the core, and the response level comes back. The address, write flag and write data are held in ``reg_clk`` flops
+without reset from the request until the response, and the core samples them only after its synchronized request
+rises, so they cross as qualified data. The read data is held in the core while the response is high and is captured
+into ``reg_clk`` flops once the synchronized response rises.
+
+Resets. Each domain has its own reset synchronizer, which asserts at once and releases after two edges. Each domain
+also gets a copy of the other domain's reset:
+
+* The register side takes ``core_rst_n`` through a reset synchronizer of its own, which asserts at once. It holds the
+  handshake idle and ``reg_ack`` low while the core is in reset.
+* The core takes ``reg_rst_n`` through a two-flop synchronizer, in assertion as well as release. While that copy is low,
+  the core starts no access. Because the copy changes only on a ``core_clk`` edge, an access that the core has begun
+  is completed whole, and the write enable of a clock-gated register never changes while its gate is open.
+
+Each reset must be held for at least 8 ``reg_clk`` cycles (320 ns), about 25 ``core_clk`` cycles. That covers both
+reset synchronizers, the two-flop copies and the return of the handshake to idle.
+
+Scan. The ``shift`` mode holds ``test_mode`` and ``scan_en`` at 1. Scan flops and the eight chains are inserted in the
+layout, after the floorplan. The scan outputs are tied low in the RTL. With ``test_mode`` at 1 the reset synchronizers
+pass the reset ports straight through. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The eight macros stand in two rows of four, one column for each band with band 0 at the west. Bank 0 is the north row
+and bank 1 the south row. A horizontal channel between the rows holds all the logic. Both rows turn their port 0 edge
+to the channel, and neighbouring columns mirror so that their address pins face one gap. The gap between columns 1
+and 2 carries the clocks, resets, register port and scan from the south edge into the channel. The writer and the
+input pins are at the west end of the channel, the estimator and solver in the middle, and the corrector, the output
+sequencer and the output pins at the east end. The read-data registers sit at the channel edge under their macro's
+data pins.
+
+The die is sized for 45% utilization: standard-cell area (logic, buffers, clock tree and taps) over the core area
+outside the macros. Signals route on met1 to met4. The power grid has met1 rails, met4 stripes over the logic and met5
+stripes over the whole die, joined to each macro's ring.
+
+The SRAM Liberty view was characterized only up to 40 ps of input slew, and sets that as the limit on the address
+pins. Each address pin gets its own strong driver placed beside it, and the constraints set the limit that those
+drivers reach.
+
+Timing budget
+-------------
+
+The RTL is pipelined for 12.5 ns, because the ECO cannot change the logic. At ss, 1.60 V, 100 C, with 0.4 ns of setup
+uncertainty, 5% derate, and a scan flop's 0.76 ns clock-to-output and 0.48 ns setup,
+(12.5 − 0.4 − 0.48) / 1.05 − 0.76 = 10.3 ns of each cycle is left for logic and wire. A full adder or a 4-input mux
+takes about 1.2 ns there, so every 16 x 16 multiplier has two pipeline stages at least. The only one-cycle loops are
+the estimator's accumulators, the CORDIC step and the divider step.
+
+================================================ ===========================
+Path                                             Budget at 12.5 ns
+================================================ ===========================
+input port to first register                     12.5 − 5.0 − 0.4 = 7.1 ns
+register to output port                          12.5 − 6.25 − 0.4 = 5.85 ns
+register port, each way (40 ns)                  40 − 18 − 0.4 = 21.6 ns
+SRAM read data to its register                   about 5.2 ns
+read-data register over a bus to its user        one cycle
+crossings between the clocks                     12.5 ns maximum delay
+================================================ ===========================
+
+Port budgets count from the mean clock arrival at the registers. The clock insertion delay must be at most 3.5 ns at
+every flop and macro clock pin, at every corner, in both revisions.
+
+The SRAMs have a typical Liberty view only, so every SRAM figure at the slow and fast corners is an estimate, with a
+10% derate on the macros.
