@@ -144,7 +144,8 @@ Hop order. A write whose four fields are not a permutation of 0, 1, 2 and 3 is r
 and status bit 1 is set. Bits 15 to 8 of the write data are ignored.
 
 Status bits. Each bit is set by its event and cleared by writing 1 to it. An event in the same cycle as the clearing
-write wins, so the bit stays set.
+write wins, so the bit stays set. Bits 2 to 5 are set when a pair is solved, so a pair of a frame that is dropped
+later may or may not have set them.
 
 ===== ==================== ================================================================================
 Bit   Name                 Set when
@@ -152,9 +153,9 @@ Bit   Name                 Set when
 0     marks                a transfer's marks disagree with the bin count (frame dropped or bin discarded)
 1     hop order            a write to the hop order register was refused
 2     empty cross          a pair had no gated bin, or its cross-spectrum sum was zero
-3     empty lag            a lag sum of some spacing had no entry, or was zero, in a pair with gated bins
+3     empty lag            a lag sum of some spacing had no entry, or was zero, in a pair whose cross sum is not empty
 4     gain guard           a pair's magnitude sum of either band was zero
-5     gain saturation      a gain ratio or a chained gain reached the limit of the gain format
+5     gain saturation      a gain ratio came out as 65,535, or a chained gain was clipped to 65,535
 6     output saturation    an output component was clipped to the 16-bit range
 ===== ==================== ================================================================================
 

@@ -77,8 +77,8 @@ All values are integers. ``x >>> s`` is an arithmetic shift right, which rounds 
 ``x`` reduced to ``N``-bit two's complement. ``width(x)`` is the least ``w`` with ``−2^(w−1) ≤ x < 2^(w−1)``.
 
 Magnitude. For a bin ``(I, Q)``, ``L`` and ``S`` are the larger and smaller of ``|I|`` and ``|Q|`` (``|−32768|`` is
-32,768), and ``mag = max(L, floor(7 L / 8) + floor(S / 2))``. Its error lies between −3% and +1%, and it is at most
-45,056.
+32,768), and ``mag = max(L, floor(7 L / 8) + floor(S / 2))``. Its error lies between about −3% and +1% for large
+values, the floors take it lower for small ones (−3.7% at (105, 105)), and it is at most 45,056.
 
 Gate. Bin ``j`` is gated in when ``mag(A[j]) ≥ T`` and ``mag(B[j]) ≥ T``, with ``T`` the frame's threshold.
 
@@ -129,8 +129,8 @@ Division. ``div(u, v) = min(65535, floor(u / v))`` for unsigned ``u`` and ``v > 
 Pair result. For each pair the solver forms the phase ``a0`` (16 bits, 2^16 a turn), the slope difference ``e``
 (24 bits, 2^24 a turn a bin) and the gain ratio ``r`` (16 bits, 2^14 for unity):
 
-#. The cross sum is empty when ``nX`` is 0 or ``X`` is zero. Then ``a0 = 0`` and ``e = 0``, and status bit 2 is set.
-   Otherwise:
+#. The cross sum is empty when ``nX`` is 0 or ``X`` is zero. Then ``a0 = 0`` and ``e = 0``, status bit 2 is set, and
+   steps 2 to 5 are skipped. The gain step 6 is taken for every pair.
 #. ``p = angle(X)``, the phase at the weighted centroid of the gated bins.
 #. Centroid ``c = div((WJ >> k) · 2^8, W >> k)``, with ``k = max(0, width(W) − 24)``, in units of 1/256 bin. ``W`` is
    not zero, since ``X`` is not. Weighting by ``|A||B|`` keeps the centroid where the cross sum takes its phase when
@@ -141,7 +141,7 @@ Pair result. For each pair the solver forms the phase ``a0`` (16 bits, 2^16 a tu
    ``e = E``.
 #. ``a0 = wrap16(p − ((e · c + 2^15) >>> 16))``, which refers the phase from the centroid to ``j = 0``.
 #. Gain. If ``MA`` or ``MB`` is 0, ``r = 16384`` and status bit 4 is set. Otherwise ``r = div(MA · 2^14, MB)``, and status
-   bit 5 is set when it is 65,535.
+   bit 5 is set when the quotient is 65,535.
 
 The solver takes pairs in the order in which they complete. A pair takes about 100 cycles at ``LAG_COUNT`` = 2.
 
@@ -154,7 +154,7 @@ and gain ``G`` (16 bits, 2^14 for unity), and a final flag. Band 0 is the refere
 
 * ``φ(b+1) = wrap16(φ(b) + ((448 · σ(b) + 128) >>> 8) − a0(b))``
 * ``σ(b+1) = wrap24(σ(b) − e(b))``
-* ``G(b+1) = min(65535, floor((G(b) · r(b) + 8192) / 2^14))``, with status bit 5 set when it is clipped
+* ``G(b+1) = min(65535, floor((G(b) · r(b) + 8192) / 2^14))``, with status bit 5 set only when the product exceeds 65,535 before the ``min``
 
 Band ``b``'s correction holds over its 448 bins below the overlap, so the term ``448 σ(b)`` carries its slope across to
 band ``b + 1``. The final flags of a bank clear when a frame starts filling it.
