@@ -1,0 +1,90 @@
+{
+  "top": "madrid_sbf",
+  "files": [
+    "rtl/madrid_sbf.sv",
+    "rtl/sbf_clock_gate.sv",
+    "rtl/sbf_cordic.sv",
+    "rtl/sbf_corrector.sv",
+    "rtl/sbf_corrector_step.sv",
+    "rtl/sbf_divider.sv",
+    "rtl/sbf_estimator.sv",
+    "rtl/sbf_estimator_cmul.sv",
+    "rtl/sbf_output.sv",
+    "rtl/sbf_regfile.sv",
+    "rtl/sbf_regport.sv",
+    "rtl/sbf_reset_sync.sv",
+    "rtl/sbf_solver.sv",
+    "rtl/sbf_sram.sv",
+    "rtl/sbf_store.sv",
+    "rtl/sbf_sync.sv",
+    "rtl/sbf_writer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.987,
+      "target_ns": 12.987
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "madrid_sbf_tb",
+    "files": [
+      "model/sbf_model_pkg.sv",
+      "tb/sbf_scene_pkg.sv",
+      "tb/madrid_sbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=orders",
+      "+test=backpressure",
+      "+test=marks",
+      "+test=scenes",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sbf_model_pkg.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/settings",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 2048
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
