@@ -1,0 +1,16 @@
+# Team tools
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# synthesis, from tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) --run-record $(BUILD)/synth/run.json tools/synth.tcl
+
+# equivalence reference from the RTL, without the scan outputs that layout rewires
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+    --findings $(EQUIV_DIR)/work/reference.found -o $(EQUIV_DIR)/work/reference.v $(RTL_FILES)
+EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml
+
+# one layout stage: LAYOUT_RUN,SCRIPT,LOG
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
