@@ -1,0 +1,30 @@
+# Functional mode
+
+if {![info exists ::CORE_PERIOD]} {
+    set ::CORE_PERIOD [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 12.987}]
+}
+
+# core_clk
+create_clock -name core_clk -period $::CORE_PERIOD [get_ports core_clk]
+
+# reg_clk
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+
+# Hold scan off in functional operation: test_mode at 0 keeps the reset synchronizers in the path.
+set_case_analysis 0 [get_ports test_mode]
+# Hold the scan shift off: scan_en at 0 selects functional data and lets the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+set port_budget {in 5.0 out 6.25 reg 18.0 test 10.0}
+source [file join [file dirname [info script]] interface.sdc]
+
+# crossings between core_clk and reg_clk
+# Request, response and reset copies cross through two-flop synchronizers, and the held address, data and
+# read data are sampled only after a synchronized level, so only the wire delay needs a bound.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The same bound holds towards the core.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# The same holds towards the core.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -1,0 +1,73 @@
+# Clock margins, derates and ports
+
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The SRAM has a typical view only, so its delays get twice the margin of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# port groups
+set clock_ports [get_ports {core_clk reg_clk}]
+set front_in [get_ports {in_valid in_i[*] in_q[*] in_sof in_sob}]
+set front_out [get_ports in_ready]
+set back_in [get_ports out_ready]
+set back_out [get_ports {out_valid out_i[*] out_q[*] out_sof out_eof}]
+set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_ack reg_rdata[*]}]
+set core_test_in [get_ports {core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6]}]
+set reg_test_in [get_ports {reg_rst_n scan_in[7]}]
+set test_out [get_ports {scan_out[*]}]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
+foreach group {front_in back_in register_in core_test_in reg_test_in} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [set $group]
+}
+set_load 0.030 [all_outputs]
+
+# budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set reg_reference [at_mean_arrival reg_clk]
+set budget_in [dict get $port_budget in]
+set budget_out [dict get $port_budget out]
+set budget_reg [dict get $port_budget reg]
+set budget_test [dict get $port_budget test]
+
+# front end
+set_input_delay {*}$core_reference -max $budget_in $front_in
+set_input_delay {*}$core_reference -min 0.0 $front_in
+set_output_delay {*}$core_reference -max $budget_in $front_out
+set_output_delay {*}$core_reference -min 0.0 $front_out
+
+# range transform
+set_input_delay {*}$core_reference -max $budget_out $back_in
+set_input_delay {*}$core_reference -min 0.0 $back_in
+set_output_delay {*}$core_reference -max $budget_out $back_out
+set_output_delay {*}$core_reference -min 0.0 $back_out
+
+# register port
+set_input_delay {*}$reg_reference -max $budget_reg $register_in
+set_input_delay {*}$reg_reference -min 0.0 $register_in
+set_output_delay {*}$reg_reference -max $budget_reg $register_out
+set_output_delay {*}$reg_reference -min 0.0 $register_out
+
+# resets, test and scan
+set_input_delay {*}$core_reference -max $budget_test $core_test_in
+set_input_delay {*}$core_reference -min 0.0 $core_test_in
+set_input_delay {*}$reg_reference -max $budget_test $reg_test_in
+set_input_delay {*}$reg_reference -min 0.0 $reg_test_in
+set_output_delay {*}$core_reference -max $budget_test $test_out
+set_output_delay {*}$core_reference -min 0.0 $test_out
+
+# slew
+# The SRAM view was characterized to 40 ps of input slew only and sets that as the address pins' limit, which
+# no cell meets. Those pins are held to this design limit instead, and each has its own driver beside it
+# that keeps its slew well below (the layout's copy of the view sets 0.1 ns there). A limit is only taken
+# for the whole design, so it is the cells' own 1.5 ns.
+set_max_transition 1.5 [current_design]

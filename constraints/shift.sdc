@@ -1,0 +1,13 @@
+# Scan shift mode
+
+# core_clk and reg_clk, both 20 MHz from one tester source
+create_clock -name core_clk -period 50.0 [get_ports core_clk]
+create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
+
+# Hold scan on: test_mode at 1 lets the reset ports drive both domains directly.
+set_case_analysis 1 [get_ports test_mode]
+# Hold the shift on: scan_en at 1 selects the chains and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+set port_budget {in 10.0 out 10.0 reg 10.0 test 10.0}
+source [file join [file dirname [info script]] interface.sdc]
