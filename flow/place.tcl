@@ -1,0 +1,81 @@
+# Placement
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings/floorplan.tcl
+source $::env(FLOW_DIR)/settings/place.tcl
+
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+set CORE_PERIOD $::env(CORE_PERIOD)
+read_constraints
+set_layout_rc
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# soft blockages over the gaps between macro columns
+if {$gap_blockages} {
+    set macro_rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend macro_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    dict for {y macros} $macro_rows {
+        set macros [lsort -integer -index 0 $macros]
+        foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+            set blockage [odb::dbBlockage_create $block [lindex $left 1] [lindex $left 2] [lindex $right 0] [lindex $left 3]]
+            $blockage setSoft
+        }
+    }
+    puts "flow: soft blockages over the gaps between macro columns"
+}
+
+# global placement, timing driven where it converges
+set_placement_padding -masters $tie_master -left 1 -right 1
+set place_args [list -density $place_density -pad_left 0 -pad_right 0]
+if {$routability_driven} { lappend place_args -routability_driven }
+set started [clock seconds]
+if {$timing_driven && [catch {global_placement -timing_driven {*}$place_args} message]} {
+    puts "flow: timing-driven global placement failed ($message), placing without timing"
+    global_placement {*}$place_args
+} elseif {!$timing_driven} {
+    global_placement {*}$place_args
+}
+puts "flow: global placement took [expr {[clock seconds] - $started}] s"
+
+# scan chains by location
+source $::env(PROJECT_DIR)/scripts/scan_stitch.tcl
+check_constrained
+
+# Repair with scan_en and test_mode free, so that the scan enable gets its buffer tree and shift paths are
+# seen; sign-off's modes hold them by case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1 $tie_master/LO
+repair_tie_fanout -separation 1 $tie_master/HI
+
+# legalize
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# cell area for the utilization of the floorplan
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core [$block getCoreArea]
+set free [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $macro_area}]
+puts [format "flow: cell area %.0f um2 (taps included), free core area %.0f um2, utilization %.1f%%" \
+    $cell_area $free [expr {100.0 * $cell_area / $free}]]
+puts [format "flow: channel for 45%%: %.1f um" \
+    [expr {($cell_area / 0.45 + $macro_area) / ([$core dx] / double($dbu)) - 2 * $macro_height - 2 * $edge_strip}]]
+
+save_stage 3_place

@@ -1,0 +1,42 @@
+# Floorplan settings
+
+# Die. The macros fix the width: 4 x 683.1 um of SRAM, gaps of 60, 100 and 60 um and 20 um strips at both
+# core edges make a core 2,992.4 um wide (2,992.76 in whole sites). The channel sets the height for 45%
+# utilization, counted as cell area (logic, buffers, ties, taps) over the core area outside the macro
+# outlines. With the eight macros at 2,276,308 um2, a cell area A needs a core height of
+# (A / 0.45 + 2,276,308) / 2,992.76 um, and the channel is that height less 2 x 416.54 um of macro and
+# 2 x 20 um of strip. The plan's 0.53 mm2 of cells gave a channel of about 280 um. The first placement,
+# with that channel, held 470,731 um2 of cells and taps (40.1%), which asks for a channel of 237 um; the
+# shorter channel loses about 2,000 um2 of taps, so 236 um.
+set macro_width 683.1
+set macro_height 416.54
+set edge_strip 20.0
+set address_gap 60.0
+set entry_gap 100.0
+set channel_height 236.0
+set core_space_x 8.74
+set core_space_y 10.88
+
+# Macro halo for rows and the grid; cells keep off the macro edge by this much.
+set macro_halo 2.0
+
+# pins, by edge
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set west_pins {in_*}
+set east_pins {out_*}
+set south_pins {core_clk core_rst_n reg_clk reg_rst_n reg_* test_mode scan_*}
+
+# power grid
+set rail_width 0.48
+set stripe_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+
+# taps, ties and SRAM address drivers
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tie_master sky130_fd_sc_hd__conb_1
+set address_driver sky130_fd_sc_hd__buf_8
