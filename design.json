@@ -14,6 +14,7 @@
     "rtl/sbf_regport.sv",
     "rtl/sbf_reset_sync.sv",
     "rtl/sbf_solver.sv",
+    "rtl/sbf_solver_register.sv",
     "rtl/sbf_sram.sv",
     "rtl/sbf_store.sv",
     "rtl/sbf_sync.sv",

@@ -102,9 +102,10 @@ Sum          Bits     Terms                                                Count
 ``L16``      2 x 40   ``N[j] · conj(N[j−16])``, both lag-valid             ``n16``
 ============ ======== ==================================================== =========================================
 
-``LAG_COUNT`` (1 to 3, set to 2) keeps the first one, two or three lag sums. No sum can overflow. All sums, counts and
-lag history clear at the first bin of each pair, so a pair never sees a bin of another pair or frame. When the last
-bin of a pair is summed, the sums and counts are copied to that pair's snapshot, tagged with its bank and frame.
+``LAG_COUNT`` (1 to 3, set to 3 from the cell count of trial synthesis) keeps the first one, two or three lag sums. No
+sum can overflow. All sums, counts and lag history clear at the first bin of each pair, so a pair never sees a bin of
+another pair or frame. When the last bin of a pair is summed, the sums and counts are copied to that pair's snapshot,
+tagged with its bank and frame.
 
 Solver arithmetic
 -----------------
@@ -143,7 +144,7 @@ Pair result. For each pair the solver forms the phase ``a0`` (16 bits, 2^16 a tu
 #. Gain. If ``MA`` or ``MB`` is 0, ``r = 16384`` and status bit 4 is set. Otherwise ``r = div(MA · 2^14, MB)``, and status
    bit 5 is set when the quotient is 65,535.
 
-The solver takes pairs in the order in which they complete. A pair takes about 100 cycles at ``LAG_COUNT`` = 2.
+The solver takes pairs in the order in which they complete. A pair takes 93 cycles at ``LAG_COUNT`` = 3.
 
 Correction chain
 ~~~~~~~~~~~~~~~~

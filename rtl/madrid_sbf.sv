@@ -1,6 +1,6 @@
 // Madrid-SBF top level
 module madrid_sbf #(
-  parameter int LAG_COUNT = 2
+  parameter int LAG_COUNT = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

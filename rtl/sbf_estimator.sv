@@ -1,6 +1,6 @@
 // Overlap estimator
 module sbf_estimator #(
-  parameter int LAG_COUNT = 2
+  parameter int LAG_COUNT = 3
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -1,6 +1,6 @@
 // Pair solver and correction chain
 module sbf_solver #(
-  parameter int LAG_COUNT = 2
+  parameter int LAG_COUNT = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
