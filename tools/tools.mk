@@ -14,3 +14,7 @@ EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml
 
 # one layout stage: LAYOUT_RUN,SCRIPT,LOG
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# four-state simulation: SIM_RUN,FILE_LIST,TOP,SEED
+SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3)
+
