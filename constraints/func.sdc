@@ -28,3 +28,10 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # The same holds towards the core.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# reset ports
+# Both resets are asserted asynchronously and released through a synchronizer in each domain, the core's copy
+# of reg_rst_n through a two-flop synchronizer, so only the wire to the synchronizers needs a bound.
+set_max_delay 12.5 -ignore_clock_latency -from $reset_in
+# The release is resynchronized in every domain, so a hold check from the port has no meaning.
+set_false_path -hold -from $reset_in

@@ -18,14 +18,15 @@ set back_in [get_ports out_ready]
 set back_out [get_ports {out_valid out_i[*] out_q[*] out_sof out_eof}]
 set register_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_out [get_ports {reg_ack reg_rdata[*]}]
-set core_test_in [get_ports {core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+set core_test_in [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6]}]
-set reg_test_in [get_ports {reg_rst_n scan_in[7]}]
+set reg_test_in [get_ports {scan_in[7]}]
+set reset_in [get_ports {core_rst_n reg_rst_n}]
 set test_out [get_ports {scan_out[*]}]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
-foreach group {front_in back_in register_in core_test_in reg_test_in} {
+foreach group {front_in back_in register_in core_test_in reg_test_in reset_in} {
     set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [set $group]
 }
 set_load 0.030 [all_outputs]
