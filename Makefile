@@ -3,6 +3,7 @@
 DESIGN := madrid_sbf
 THREADS := 8
 CORE_PERIOD ?= 12.987
+REPAIR_PERIOD ?= 12.5
 PROJECT_DIR := $(CURDIR)
 BUILD := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
@@ -15,9 +16,14 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_LIB_KIT := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LIB := $(PROJECT_DIR)/$(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF_KIT := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF := $(PROJECT_DIR)/$(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_GDS := $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -25,7 +31,10 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfrtn* \
     sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 
-export DESIGN THREADS CORE_PERIOD PROJECT_DIR PLATFORM_DIR SLOW_LIB SRAM_LIB SRAM_LEF TECH_LEF RTL_FILES DONT_USE
+LEFS := $(TECH_LEF),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF)
+
+export PDK_ROOT
+export DESIGN THREADS CORE_PERIOD PROJECT_DIR PLATFORM_DIR SLOW_LIB FAST_LIB TYPICAL_LIB SRAM_LIB SRAM_LEF TECH_LEF RTL_FILES DONT_USE
 export FLOW_DIR := $(PROJECT_DIR)/flow
 export BUILD_DIR := $(PROJECT_DIR)/$(BUILD)
 export SYNTH_DIR := $(PROJECT_DIR)/$(BUILD)/synth
@@ -34,8 +43,9 @@ export SYNTH_NETLIST := $(PROJECT_DIR)/$(BUILD)/synth.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place timing groute picture equiv check clean FORCE
-all: groute picture
+.PHONY: all synth floorplan place timing cts groute route final gds views picture equiv check clean FORCE \
+    signoff ci-flow own-checks check-insertion check-layout check-sram-slew check-scan check-control
+all: gds picture
 
 $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
 	mkdir -p $@
@@ -45,22 +55,34 @@ $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
 $(SRAM_LIB): $(SRAM_LIB_KIT) | $(dir $(SRAM_LIB))
 	sed -e 's/max_transition *: *0.04 *;/max_transition : 0.1 ;/' $< > $@
 
+# The SRAM LEF gives its inputs no gate area, so nets into them would pass the antenna check unjudged. The
+# layout's copy gives each input 0.06 um2.
+$(SRAM_LEF): $(SRAM_LEF_KIT) | $(dir $(SRAM_LIB))
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
 # stamps: a stage is redone only when the content of its inputs changes
 $(STAMPS)/synth: $(SRAM_LIB) FORCE
 	@scripts/stamp.sh $@ CORE_PERIOD=$(CORE_PERIOD) "DONT_USE=$(DONT_USE)" tools/synth.tcl $(RTL_FILES) \
 	    $(CONSTRAINTS) $(SLOW_LIB) $(SRAM_LIB_KIT)
-$(STAMPS)/floorplan: $(BUILD)/synth.v $(SRAM_LIB) FORCE
-	@scripts/stamp.sh $@ $(BUILD)/synth.v $(SRAM_LIB) flow/load.tcl flow/floorplan.tcl flow/settings/design.tcl \
-	    flow/settings/floorplan.tcl scripts/address_drivers.tcl scripts/scan_swap.tcl scripts/check_macros.tcl \
+$(STAMPS)/floorplan: $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
+	@scripts/stamp.sh $@ $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) flow/load.tcl flow/floorplan.tcl flow/settings/design.tcl \
+	    flow/settings/floorplan.tcl scripts/address_drivers.tcl scripts/strip_ties.tcl scripts/scan_swap.tcl scripts/check_macros.tcl \
 	    $(CONSTRAINTS)
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb flow/load.tcl flow/place.tcl flow/settings/design.tcl \
 	    flow/settings/place.tcl scripts/scan_stitch.tcl $(CONSTRAINTS)
 $(STAMPS)/timing: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/3_place.odb flow/load.tcl flow/timing.tcl flow/settings/design.tcl $(CONSTRAINTS)
-$(STAMPS)/groute: $(BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/3_place.odb flow/load.tcl flow/groute.tcl flow/settings/design.tcl \
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/3_place.odb flow/load.tcl flow/cts.tcl flow/settings/design.tcl \
+	    flow/settings/cts.tcl flow/hold_shift.tcl scripts/clock_gate_split.tcl scripts/clock_insertion.tcl $(CONSTRAINTS)
+$(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/4_cts.odb flow/load.tcl flow/groute.tcl flow/settings/design.tcl \
 	    flow/settings/groute.tcl $(CONSTRAINTS)
+$(STAMPS)/route: $(BUILD)/5_groute.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_groute.odb flow/load.tcl flow/route.tcl flow/settings/route.tcl
+$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_route.odb flow/load.tcl flow/final.tcl scripts/clock_insertion.tcl $(CONSTRAINTS)
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -76,12 +98,12 @@ $(BUILD)/synth_cells.txt: $(BUILD)/synth.v
 # layout stages
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(call LAYOUT_RUN,flow/floorplan.tcl,$(BUILD)/2_floorplan.log) > /dev/null || \
+	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/floorplan.tcl,$(BUILD)/2_floorplan.log) > /dev/null || \
 	    (grep -iE "error|flow:" $(BUILD)/2_floorplan.log | tail -20; exit 1)
 
 place: $(BUILD)/3_place.odb timing check
 $(BUILD)/3_place.odb: $(STAMPS)/place
-	$(call LAYOUT_RUN,flow/place.tcl,$(BUILD)/3_place.log) > /dev/null || \
+	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/place.tcl,$(BUILD)/3_place.log) > /dev/null || \
 	    (grep -iE "error|flow:" $(BUILD)/3_place.log | tail -20; exit 1)
 
 timing: $(REPORTS)/timing_placed.txt
@@ -93,23 +115,76 @@ $(REPORTS)/timing_placed.txt: $(STAMPS)/timing | $(REPORTS)
 	done
 	cat $@
 
-groute: $(BUILD)/4_groute.odb
-$(BUILD)/4_groute.odb: $(STAMPS)/groute | $(REPORTS)
-	$(call LAYOUT_RUN,flow/groute.tcl,$(BUILD)/4_groute.log) > /dev/null || \
-	    (grep -iE "error|flow:" $(BUILD)/4_groute.log | tail -20; exit 1)
-	grep "flow:" $(BUILD)/4_groute.log
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(STAMPS)/cts | $(REPORTS)
+	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/cts.tcl,$(BUILD)/4_cts.log) > /dev/null || \
+	    (grep -iE "error|flow:" $(BUILD)/4_cts.log | tail -20; exit 1)
+	grep -E "flow:|insertion:" $(BUILD)/4_cts.log
+	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/hold_shift.tcl,$(BUILD)/4_cts_shift.log) > /dev/null || \
+	    (grep -iE "error|flow:" $(BUILD)/4_cts_shift.log | tail -20; exit 1)
+	grep -E "flow:" $(BUILD)/4_cts_shift.log
+
+groute: $(BUILD)/5_groute.odb
+$(BUILD)/5_groute.odb: $(STAMPS)/groute | $(REPORTS)
+	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/groute.tcl,$(BUILD)/5_groute.log) > /dev/null || \
+	    (grep -iE "error|flow:" $(BUILD)/5_groute.log | tail -20; exit 1)
+	grep -E "flow:|GRT-9010|ANT-000" $(BUILD)/5_groute.log
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(STAMPS)/route | $(REPORTS)
+	$(call LAYOUT_RUN,flow/route.tcl,$(BUILD)/5_route.log) > /dev/null || \
+	    (grep -iE "error|flow:" $(BUILD)/5_route.log | tail -20; exit 1)
+	grep -E "flow:|DRT-0199|ANT-000" $(BUILD)/5_route.log | tail -5
+
+# final database, DEF, netlist and routed timing at the base period and the ECO's
+final: $(BUILD)/final.def
+$(BUILD)/final.def: $(STAMPS)/final | $(REPORTS)
+	for period in $(CORE_PERIOD) $(REPAIR_PERIOD); do \
+	    CORE_PERIOD=$$period $(call LAYOUT_RUN,flow/final.tcl,$(BUILD)/final_$$period.log) > /dev/null || \
+	        { grep -iE "error|flow:" $(BUILD)/final_$$period.log | tail -20; exit 1; }; \
+	    grep -E "flow:|insertion:" $(BUILD)/final_$$period.log; \
+	done
+
+# hand-off views: timing model and parasitics by corner, each in a session of its own, the abstract, the
+# netlist and the constraints by mode
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+views: $(VIEWS)/$(DESIGN).lef
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def flow/views.tcl flow/views_sdc.tcl flow/settings/views.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS)/model_sdc
+	cp constraints/func.sdc $(VIEWS)/model_sdc/func.sdc
+	grep -v set_driving_cell constraints/interface.sdc > $(VIEWS)/model_sdc/interface.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(PROJECT_DIR)/$(VIEWS)/model_sdc/func.sdc \
+	        $(call LAYOUT_RUN,flow/views.tcl,$(VIEWS)/views_$$corner.log) > /dev/null || \
+	        { grep -iE "error|views:" $(VIEWS)/views_$$corner.log | tail -20; exit 1; }; \
+	    grep "views:" $(VIEWS)/views_$$corner.log; \
+	done
+	for mode in func shift; do \
+	    VIEW_MODE=$$mode $(call LAYOUT_RUN,flow/views_sdc.tcl,$(VIEWS)/sdc_$$mode.log) > /dev/null || \
+	        { grep -iE "error|views:" $(VIEWS)/sdc_$$mode.log | tail -20; exit 1; }; \
+	done
+	ls $(VIEWS)
+
+# GDS from the routed DEF and the cells' and SRAM's layouts
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(BUILD)/final.def -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lefs=$(LEFS) -rd gds=$(CELL_GDS),$(SRAM_GDS) -rd out=$@
 
 # floorplan and scan targets of the placed design
 check: $(BUILD)/3_place.def
 	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
-LEFS := $(TECH_LEF),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF)
-picture: $(REPORTS)/placed.png $(REPORTS)/congestion.png
+picture: $(REPORTS)/placed.png $(REPORTS)/congestion.png $(REPORTS)/routed.png
 $(REPORTS)/placed.png: $(BUILD)/3_place.odb scripts/picture.py | $(REPORTS)
 	klayout -zz -r scripts/picture.py -rd def=$(BUILD)/3_place.def -rd lefs=$(LEFS) -rd out=$@
-$(REPORTS)/congestion.png: $(BUILD)/4_groute.odb scripts/picture.py | $(REPORTS)
+$(REPORTS)/congestion.png: $(BUILD)/5_groute.odb scripts/picture.py | $(REPORTS)
 	klayout -zz -r scripts/picture.py -rd def=$(BUILD)/3_place.def -rd lefs=$(LEFS) -rd out=$@ \
 	    -rd congestion=$(REPORTS)/congestion.rpt
+$(REPORTS)/routed.png: $(BUILD)/final.def scripts/picture.py | $(REPORTS)
+	klayout -zz -r scripts/picture.py -rd def=$(BUILD)/final.def -rd lefs=$(LEFS) -rd out=$@ \
+	    -rd width=1500 -rd height=600
 
 # equivalence with the RTL, of the synthesized netlist or (EQUIV_NETLIST=placed) the placed one
 EQUIV_NETLIST ?= synth
@@ -124,3 +199,75 @@ $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/*
+
+# own sign-off checks of the final layout
+INSERTION_LIMIT ?= 3.5
+SRAM_SLEW_LIMIT ?= 0.1
+UTILIZATION_POINTS ?= 4
+SIM_DIR := $(BUILD)/sim
+SRAM_MODEL := $(SIM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CHECK_NETLIST ?= $(BUILD)/final.v
+OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
+
+own-checks: check-insertion check-layout check-sram-slew check-scan check-control
+
+# (a) insertion delay by clock pin group, at each corner and mode
+check-insertion: $(VIEWS)/$(DESIGN).lef
+	rm -f $(VIEWS)/insertion_delay.txt $(VIEWS)/insertion_*.log
+	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIMIT=$(INSERTION_LIMIT) \
+	        CHECK_TABLE=$(PROJECT_DIR)/$(VIEWS)/insertion_delay.txt \
+	        $(call OPENROAD_RUN,$(THREADS),scripts/check_insertion.tcl) > $(VIEWS)/insertion_$${corner}_$$mode.log 2>&1 \
+	        || failed=1; \
+	    grep "insertion check:" $(VIEWS)/insertion_$${corner}_$$mode.log | tail -1; \
+	done; done; \
+	cat $(VIEWS)/insertion_delay.txt; test -z "$$failed"
+
+# (b, c) utilization, macros, pin sides and scan chains of the final layout
+check-layout: $(BUILD)/final.def
+	CHECK_DEF=$(PROJECT_DIR)/$(BUILD)/final.def CHECK_UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
+	    $(call OPENROAD_RUN,$(THREADS),scripts/check_floorplan.tcl) > $(REPORTS)/check_layout.log 2>&1; \
+	    status=$$?; grep -E "FAIL|rules|utilization|chain lengths" $(REPORTS)/check_layout.log; exit $$status
+
+# (d) SRAM address slew at the slow corner
+check-sram-slew: $(VIEWS)/$(DESIGN).lef
+	CHECK_LIMIT=$(SRAM_SLEW_LIMIT) $(call OPENROAD_RUN,$(THREADS),scripts/check_sram_slew.tcl) \
+	    > $(REPORTS)/check_sram_slew.log 2>&1; status=$$?; grep "sram slew check" $(REPORTS)/check_sram_slew.log; exit $$status
+
+# The SRAM model prints every access unless VERBOSE is 0.
+$(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+	mkdir -p $(SIM_DIR)
+	sed -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+
+# (e) scan shift through every chain of the final netlist
+check-scan: $(BUILD)/final.def $(SRAM_MODEL) scripts/scan_shift_tb.sv
+	rm -rf $(SIM_DIR)/scan
+	verilator --binary --timing -j $(THREADS) -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-initial unique \
+	    --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(SIM_DIR)/scan --top-module scan_shift_tb -o scan_shift \
+	    $(CELL_MODELS) $(SRAM_MODEL) $(CHECK_NETLIST) scripts/scan_shift_tb.sv > $(SIM_DIR)/scan_build.log 2>&1 \
+	    || (tail -20 $(SIM_DIR)/scan_build.log; exit 1)
+	$(SIM_DIR)/scan/scan_shift +verilator+rand+reset+2 | tee $(SIM_DIR)/scan_shift.log
+	grep -q "scan shift: PASS" $(SIM_DIR)/scan_shift.log
+
+# (f) four-state control check of the RTL
+CONTROL_SEED ?= 1
+check-control: $(SRAM_MODEL)
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(PROJECT_DIR)/$(SRAM_MODEL) \
+	    $(PROJECT_DIR)/tests/sbf_control_x_tb.sv > $(SIM_DIR)/control.f
+	$(call SIM_RUN,$(SIM_DIR)/control.f,sbf_control_x_tb,$(CONTROL_SEED)) | tee $(SIM_DIR)/control.log
+	grep -q "control check: PASS" $(SIM_DIR)/control.log
+
+# whole sign-off: layout, GDS, views and pictures, the sign-off command, then the own checks
+signoff: gds views picture
+	signoff run signoff/madrid_sbf.toml --out build/signoff/full || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	test -z "$$failed"
+
+# quick flow for CI: through placement with its checks, equivalence of the placed netlist, the sign-off
+# command's early checks of the placed DEF and the floorplan check
+ci-flow: place
+	$(MAKE) equiv EQUIV_NETLIST=placed
+	signoff run signoff/madrid_sbf.toml --early $(BUILD)/3_place.def --out build/signoff/early
+

@@ -19,8 +19,10 @@ set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_space_x}]
 set die_height [expr {$core_height + 2 * $core_space_y}]
+# The core's top gets 2 nm more, because the row count is taken by a floor of the height and lost a row to
+# rounding.
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_space_x $core_space_y [expr {$core_space_x + $core_width}] [expr {$core_space_y + $core_height}]]
+    -core_area [list $core_space_x $core_space_y [expr {$core_space_x + $core_width}] [expr {$core_space_y + $core_height + 0.002}]]
 source $platform_dir/make_tracks.tcl
 set_layout_rc
 set core [$block getCoreArea]
@@ -103,11 +105,15 @@ pdngen
 
 # ties: one tie cell beside each tied pin, port 1 of the macros included
 set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_left_master -left 1
 repair_tie_fanout -separation 1 $tie_master/LO
 repair_tie_fanout -separation 1 $tie_master/HI
 
 # SRAM address drivers
 source $::env(PROJECT_DIR)/scripts/address_drivers.tcl
+
+# tie cells outside the channel, after the address drivers have their sites
+source $::env(PROJECT_DIR)/scripts/strip_ties.tcl
 
 # scan flops
 source $::env(PROJECT_DIR)/scripts/scan_swap.tcl

@@ -1,23 +1,86 @@
-# Global route
+# Global route, repair and antennas
 
+set corners {slow fast}
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings/floorplan.tcl
+source $::env(FLOW_DIR)/settings/cts.tcl
 source $::env(FLOW_DIR)/settings/groute.tcl
 
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/4_cts.odb
 set CORE_PERIOD $::env(CORE_PERIOD)
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 set_layout_rc
+set_dont_use $dont_use
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# global route, each congestion report written afresh
+file delete $reports/congestion.rpt $reports/congestion_repaired.rpt $reports/congestion_incremental.rpt
 foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_left_master -left 1
 set started [clock seconds]
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
     -allow_congestion -verbose
 puts "flow: global route took [expr {[clock seconds] - $started}] s"
 
+# repair on the global routes
 estimate_parasitics -global_routing
-puts [format "flow: worst setup slack after global route %.3f ns at %s ns" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] $CORE_PERIOD]
-save_stage 4_groute
+puts [format "flow: worst setup %.3f ns before repair on the global routes" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+close_strips
+set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_left_master -left 1
+detailed_placement
+open_strips
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
+
+# The router writes a congestion report only where edges overflow. The first route, ahead of repair, may
+# keep a track or two; the routes after repair must have none. Where they do, route every net again with
+# less held back on the lower layers. The last track of overflow sits at a macro edge and moves with
+# every repair, and the detailed router finishes such places without violations. These routes leave the
+# late nets no way of their own, which otherwise held the last track.
+proc overflowed {report} { expr {[file exists $report] && [file size $report] > 0} }
+foreach relaxed $relaxed_adjustments {
+    if {![overflowed $reports/congestion_repaired.rpt]} break
+    file rename -force $reports/congestion_repaired.rpt $reports/congestion_incremental.rpt
+    foreach {layer share} $relaxed { set_global_routing_layer_adjustment $layer $share }
+    puts "flow: routing again with adjustments $relaxed"
+    global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion_repaired.rpt \
+        -allow_congestion -critical_nets_percentage 0
+}
+if {[overflowed $reports/congestion_repaired.rpt]} {
+    error "flow: global routes overflow after repair, see reports/congestion_repaired.rpt"
+}
+puts "flow: global routes without overflow after repair"
+
+# Give the SRAM inputs a gate area, which their LEF lacks, so that the nets into them are judged.
+foreach master [[ord::get_db] getLibs] {
+    foreach macro [$master getMasters] {
+        if {[$macro getName] ne $sram_master} continue
+        foreach mterm [$macro getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+                [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_gate_area
+            }
+        }
+    }
+}
+
+# antennas
+repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/antenna_groute.rpt
+
+estimate_parasitics -global_routing
+puts [format "flow: worst setup %.3f ns, total negative %.3f ns, worst hold %.3f ns after global route at %s ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $CORE_PERIOD]
+save_stage 5_groute

@@ -14,7 +14,9 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    # a tie cell keeps one free site on both sides (npc.2)
+    set pad [expr {[[$inst getMaster] getName] eq $tie_master ? 460 : 0}]
+    dict lappend taken [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
 }
 
 proc row_at {block x y} {

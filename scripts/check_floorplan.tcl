@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
 }
 set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
-rule [expr {abs($utilization - 45.0) <= 3.0}] [format "utilization %.1f%% within 3 points of 45%%" $utilization]
+set points [expr {[info exists ::env(CHECK_UTILIZATION_POINTS)] ? $::env(CHECK_UTILIZATION_POINTS) : 3}]
+rule [expr {abs($utilization - 45.0) <= $points}] [format "utilization %.1f%% within %s points of 45%%" $utilization $points]
 
 # macros: slot, orientation, inset, gaps and keep-out
 rule [expr {[llength $macros] == 8}] "[llength $macros] SRAM macros"
@@ -130,22 +131,29 @@ proc clock_root {iterm} {
     }
     return ""
 }
-# next element of a chain: the SCD pin or lockup latch that a net reaches, through buffers; else the
-# scan_out port
+# next element of a chain: the SCD pin or lockup latch that a net reaches through buffers, delay cells and
+# pairs of inverters, which repair adds; else the scan_out port
 proc chain_step {net chain} {
-    set nets [list $net]
-    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set nets [list [list $net 0]]
+    for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
         set further {}
-        foreach net $nets {
-            foreach bterm [$net getBTerms] { if {[$bterm getName] eq "scan_out\[$chain\]"} { return end } }
+        foreach item $nets {
+            lassign $item net inverted
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]" && !$inverted} { return end }
+            }
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} { return $inst }
-                if {$pin eq "A" && [regexp {__(buf|clkbuf)_} $master]} {
+                if {!$inverted && ($pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master]))} { return $inst }
+                if {$pin ne "A"} continue
+                if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_} $master]} {
                     set out [[$inst findITerm X] getNet]
-                    if {$out ne "NULL"} { lappend further $out }
+                    if {$out ne "NULL"} { lappend further [list $out $inverted] }
+                } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_} $master]} {
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} { lappend further [list $out [expr {!$inverted}]] }
                 }
             }
         }

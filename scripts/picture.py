@@ -2,6 +2,7 @@
 
 # Draw a placed DEF into a PNG with KLayout, and the router's congested gcells over it when a congestion
 # report is given. Run as: klayout -zz -r scripts/picture.py -rd def=D -rd lefs=A,B -rd out=P [-rd congestion=R]
+import os
 import re
 import pya
 
@@ -20,13 +21,16 @@ marks = 0
 if globals().get("congestion"):
     layer = layout.layer(pya.LayerInfo(999, 0, "congestion"))
     pattern = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
-    with open(congestion) as report:
-        for line in report:
-            found = pattern.search(line)
-            if found:
-                x1, y1, x2, y2 = (float(value) for value in found.groups())
-                top.shapes(layer).insert(pya.DBox(x1, y1, x2, y2))
-                marks += 1
+    # The router writes no report when global routing ends without overflow.
+    lines = open(congestion).readlines() if os.path.exists(congestion) else []
+    if not lines:
+        print("picture: no congestion report, so no congested gcells to draw")
+    for line in lines:
+        found = pattern.search(line)
+        if found:
+            x1, y1, x2, y2 = (float(value) for value in found.groups())
+            top.shapes(layer).insert(pya.DBox(x1, y1, x2, y2))
+            marks += 1
     print(f"picture: {marks} congested gcells")
 
 view = pya.LayoutView()
@@ -49,5 +53,5 @@ while not iterator.at_end():
     view.set_layer_properties(iterator, node)
     iterator.next()
 view.zoom_fit()
-view.save_image(out, 3000, 1150)
+view.save_image(out, int(globals().get("width", 3000)), int(globals().get("height", 1150)))
 print(f"picture: wrote {out}")

@@ -8,6 +8,8 @@ set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_lef $::env(SRAM_LEF)
 set slow_lib $::env(SLOW_LIB)
+set fast_lib $::env(FAST_LIB)
+set typical_lib $::env(TYPICAL_LIB)
 set sram_lib $::env(SRAM_LIB)
 
 set site unithd

@@ -5,20 +5,27 @@
 # utilization, counted as cell area (logic, buffers, ties, taps) over the core area outside the macro
 # outlines. With the eight macros at 2,276,308 um2, a cell area A needs a core height of
 # (A / 0.45 + 2,276,308) / 2,992.76 um, and the channel is that height less 2 x 416.54 um of macro and
-# 2 x 20 um of strip. The plan's 0.53 mm2 of cells gave a channel of about 280 um. The first placement,
-# with that channel, held 470,731 um2 of cells and taps (40.1%), which asks for a channel of 237 um; the
-# shorter channel loses about 2,000 um2 of taps, so 236 um.
+# 2 x 20 um of strip. The first routed block at LAG_COUNT 3 held 566,337 um2 of cells and taps (48.2% at
+# a channel of 280.2 um, with the clock tree, clock gate copies and repair), which asks for a core height of
+# 1,181.1 um and a channel of 308 um.
+# The router's gcells are 6.9 um from the die origin, and columns of SRAMs routed clean where each top edge
+# stood about 1 to 1.5 um above a gcell line. The core's origin snaps to whole rows from the die origin. A
+# channel of 307.4 um (434 rows) with a core offset of five rows (13.6 um) puts the top edges 1.24 and 1.08 um
+# above a line and the routed block at about 45%.
 set macro_width 683.1
 set macro_height 416.54
 set edge_strip 20.0
 set address_gap 60.0
 set entry_gap 100.0
-set channel_height 236.0
+set channel_height 307.4
 set core_space_x 8.74
-set core_space_y 10.88
+set core_space_y 13.6
 
 # Macro halo for rows and the grid; cells keep off the macro edge by this much.
 set macro_halo 2.0
+
+# rows in front of the macros' channel edges that placement leaves free, beyond the halo (two rows)
+set channel_edge_band 5.44
 
 # pins, by edge
 set pin_layer_horizontal met3
@@ -39,4 +46,8 @@ set met5_offset 13.6
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_master sky130_fd_sc_hd__conb_1
+
+# An and2_0 abutting an o21ai_0 on its left breaks npc.2 (seen in the first routed GDS), so every and2_0 keeps
+# one free site on its left.
+set npc_left_master sky130_fd_sc_hd__and2_0
 set address_driver sky130_fd_sc_hd__buf_8

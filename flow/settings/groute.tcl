@@ -1,5 +1,17 @@
 # Global routing settings
 
 # Share of each layer's tracks held back from global routing, met1 to met4
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set layer_adjustments {met1 0.05 met2 0.10 met3 0.0 met4 0.0}
 set congestion_iterations 50
+
+# lower shares for a route again after repair, in turn, where a track or two still overflow
+set relaxed_adjustments {{met1 0.0 met2 0.05} {met1 0.0 met2 0.0}}
+
+# Setup slack that repair keeps in hand on the global routes. At 0.3 ns it took a point of utilization for
+# no gain after routing.
+set routed_setup_margin 0.15
+
+# antennas
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set sram_gate_area 0.06

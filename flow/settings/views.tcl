@@ -1,0 +1,8 @@
+# View settings
+
+# extraction rules by corner: the largest wire capacitance with the slow cells, the least with the fast
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules [dict create \
+    slow $rules_dir/rules.openrcx.sky130A.max.calibre \
+    typical $rules_dir/rules.openrcx.sky130A.nom.calibre \
+    fast $rules_dir/rules.openrcx.sky130A.min.calibre]
