@@ -1,0 +1,190 @@
+Madrid-SBF verification
+=======================
+
+The testbench ``madrid_sbf_tb`` (``tb/madrid_sbf_tb.sv``) drives one instance of ``madrid_sbf``, named ``dut``, through
+its ports alone and checks every output bin, in order, against the reference model ``sbf_model_pkg``. The scenes that it
+sends come from ``sbf_scene_pkg`` (``tb/sbf_scene_pkg.sv``). The bench keeps ``LAG_COUNT`` at its default of 3, holds
+``test_mode``, ``scan_en`` and ``scan_in`` at 0, uses no DPI and writes no files. Each run is selected with a ``+test=``
+argument and takes about a second at most on the RTL.
+
+Running the bench
+-----------------
+
+The sign-off bench step builds the bench with Verilator (``--binary --timing``) together with the RTL, the kit's cell
+models and the kit's SRAM model, and runs it once for each entry of ``bench.plusargs`` in ``design.json``, from the
+project root. It appends ``+period_ns=`` with the ``core_clk`` period (12.987 ns). A run passes when its last line is
+``BENCH PASS``, not counting the report that Verilator itself prints at ``$finish``.
+
+To run it by hand, build from the project root with a copy of the SRAM model whose ``VERBOSE`` parameter is set to 0,
+kept outside the repository, because the kit's model prints a line for every access:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module madrid_sbf_tb -DFUNCTIONAL -DUNIT_DELAY= \
+       -Mdir build/bench $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+       $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v build/sram_model.v \
+       rtl/*.sv model/sbf_model_pkg.sv tb/sbf_scene_pkg.sv tb/madrid_sbf_tb.sv
+   build/bench/Vmadrid_sbf_tb +test=marks +period_ns=12.987
+
+========================= ===================================================================================
+Argument                  Meaning
+========================= ===================================================================================
+``+test=NAME``            the run, from the table below (default ``workload``)
+``+period_ns=P``          ``core_clk`` period in ns (default 12.987)
+``+seed=N``               seed of the scenes, gaps and ``out_ready`` patterns (default 1)
+========================= ===================================================================================
+
+The bench prints one line for each frame that completes, each frame whose output has been checked, each dropped frame
+and each phase of a run. On the first mismatch it prints a line that starts with ``ERROR`` and names the frame, the bin
+or register, the expected and the received value, then ``BENCH FAIL``, and then raises ``$error``, which ends the
+simulation in Verilator. A watchdog ends a run that is still going after 3 ms of simulated time in the same way.
+
+Testbench
+---------
+
+``core_clk`` runs at the period given, and ``reg_clk`` at 40 ns with its first edge at 13.7 ns, so that the two clocks
+drift against each other. Both resets are asserted together at 5 ns for 320 ns at the start of every run, and every
+later reset is also held for exactly 320 ns.
+
+The input driver offers bins from a queue, one a cycle unless a gap is asked for, and holds the bin and its marks while
+``in_ready`` is low. Between bins it drives random data and marks with ``in_valid`` low. The output sink drives
+``out_ready`` high, at random with a given probability, in random bursts of 1 to 40 cycles, or low for a set number of
+cycles. Inputs on ``core_clk`` are driven 1 ns after the rising edge and the ports are sampled on the falling edge.
+
+The register host performs four-phase accesses on ``reg_clk``. It drives ``reg_write``, ``reg_addr`` and ``reg_wdata``
+and raises ``reg_req`` 1 ns after an edge, holds them until it sees ``reg_ack``, lowers ``reg_req`` and waits for
+``reg_ack`` to fall. It raises the next request in the cycle after. Between accesses it drives random address and data.
+In the register port reset run it can also drop a request when that reset is asserted.
+
+The scoreboard applies the marks rules of the input table (Madrid-SBF interface, Input stream) to every transfer. A
+frame whose transfer 2,047 is taken with correct marks is complete, and the bench then calls ``sbf_model_frame`` with
+the hop order and threshold that the frame latched. Those are the values of the last write acknowledged before the
+frame's first transfer. If a write to either register is still in flight at that transfer, the model is run for both
+values and the output may match either. Dropped frames give no expected output.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+========================================= =========================================================================
+Item                                      Check
+========================================= =========================================================================
+output bins                               every bin equals the model's, in order, with ``out_sof`` on bin 0 and
+                                          ``out_eof`` on bin 1,855; a bin with no complete frame pending fails
+output latency                            the first ``out_valid`` of a frame comes at most 24 cycles after its
+                                          last transfer, when the previous frame's output had ended by then
+held output                               ``out_*`` do not change while ``out_valid`` is high and ``out_ready`` low
+``in_ready`` within a frame               high from transfer 0 to transfer 2,047
+core reset                                ``in_ready`` and ``out_valid`` low in reset and up to the third rising
+                                          edge after its release
+``reg_ack``                               rises only with ``reg_req`` high and never in either reset, is low at
+                                          every edge of a register port reset, is low one ``reg_clk`` cycle into a
+                                          core reset, and falls only after ``reg_req``
+``reg_rdata``                             0 during a register port reset
+acknowledge time                          ``reg_ack`` within 60 ``reg_clk`` cycles of the request or of the end of
+                                          the last reset
+========================================= =========================================================================
+
+Register checks
+~~~~~~~~~~~~~~~
+
+A status read is compared with the events that the bench has seen. A bit must be set when its event happened more than
+300 ns after the clearing write was acknowledged and more than 300 ns before the read was requested. It must be clear
+when no event for it happened after 300 ns before the clearing write was requested. In between, either value is
+accepted. The events are a marks error (bit 0), a refused hop order (bit 1), and the flags that the model gives for a
+complete frame (bits 2 to 6), which must be set once the frame's last bin has been output. Bits 2 to 5 may also be set
+by a dropped frame or by a frame still in progress. Undefined bits must read 0.
+
+A readback sweep reads 0x10 and then 0x11 to 0x19. The frame shown at 0x19 must be the last complete frame, or the one
+before it while the live set is being copied, and the nine values must equal the model's phase, bits 23 to 8 of the
+slope and the gain of each pair of that frame. A frame's count is the frame count just after it completed, so the first
+frame after reset is frame 1, and frame 0 shows nine zeros. At the end of a run the bench also checks that the sweep
+shows the last frame, and reads the hop order, the threshold, the status and the frame count.
+
+Runs
+----
+
+================ ========================================================= ====================================================
+Run              Drives                                                    Checks, beyond those of every run
+================ ========================================================= ====================================================
+``workload``     ten random frames back to back, order 0,1,2,3,            ``in_ready`` never falls after the first transfer;
+                 threshold 300, ``out_ready`` high                         nine frame intervals take exactly 9 x 2,048 cycles,
+                                                                           printed as ``FIGURE frame_cycles N`` (the mean,
+                                                                           rounded up)
+``orders``       eight frames back to back with orders 0,1,2,3, 3,2,1,0,   each frame latched the order and threshold written
+                 0,1,2,3, 3,2,1,0, 1,2,3,0, 2,0,3,1 and two random ones,   during the previous frame
+                 each with its own threshold
+``backpressure`` random ``out_ready`` (70%) with random gaps in            ``in_ready`` falls only between frames, and falls at
+                 ``in_valid``; ``out_ready`` low for 3,000 and 2,500       least once during the long stalls
+                 cycles; ``out_ready`` in random bursts
+``marks``        stray bins between frames; ``in_sof`` without ``in_sob``  no output from any dropped frame; status bit 0 set
+                 on a first bin and in mid-frame; a missing and an extra   and cleared by a write of 1; the frame after each
+                 ``in_sob``; an early ``in_sof``; drops in pair 0          drop matches the model; after the late drop the
+                 (transfer 540) and pair 2 (order 3,2,1,0, transfer 990);  readback and the frame count still show the last
+                 a drop after transfer 1,900; a 3,2,1,0 frame followed     good frame; the 3,2,1,0 frame before the stray bin
+                 directly by a bin without ``in_sof``                      is output whole
+``scenes``       an all-zero overlap of pairs 0 and 1, a single gated      status bits 2 to 6 as the model sets them, and each
+                 scatterer, full-scale inputs with -32,768, overlap bins   scene sets the bits it is meant to; phase and slope
+                 100 times stronger than the rest, a weak scene (all       of the strong-bin scene within 0.01 turn and 0.0005
+                 magnitudes about 150, threshold 0) and a four-band        turn a bin of the scene's values, of the weak scene
+                 stitch, one frame each with the status cleared before     within 0.02 turn and 0.001 turn a bin; the stitched
+                                                                           output within 15% RMS of the scene without band
+                                                                           errors
+``registers``    every register and reset value; single-bit aliases of     reset values; undefined addresses read 0 and are
+                 each address; writes to read-only and undefined           acknowledged; ignored writes change nothing; a
+                 addresses; refused hop orders; write 1 to clear; hop      refused order keeps the register and sets bit 1;
+                 order and threshold written in mid-frame (order           mid-frame writes apply from the next frame; every
+                 1,2,3,0); sweeps throughout four frames; writes timed     sweep shows one frame whole, and at least one spans
+                 to be in flight as each of four frames starts, with       a frame completion; 0x11 to 0x19 keep the shadow
+                 thresholds 0 and 9,000 and complementary hop orders       without a read of 0x10; a frame that starts during
+                                                                           a write may use the old or the new value
+``core_reset``   a core reset in mid-traffic; a core reset in each         registers back to reset values and the register
+                 ``reg_clk`` cycle of a threshold write in turn; a         port working; after each write the threshold is 0
+                 frame and a register request waiting as the reset ends,   if the host saw ``reg_ack`` before the reset, else
+                 and a request raised in the first cycle after it          the written value; frames after reset correct
+``reg_reset``    a register port reset in mid-traffic with a read in       frames keep coming every 2,048 cycles with
+                 flight; a register port reset in each ``reg_clk`` cycle   ``in_ready`` high; registers, status and frame
+                 of a write, alternately to the threshold and the hop      count kept; the written register holds the old or
+                 order, with the request dropped or held; an access in     the new value, the new one if the request was held;
+                 the first cycle after the reset                           the access after reset is served
+``both_resets``  random traffic with sweeps in flight, then both resets    reset values after each reset, the held request
+                 together at a random point; both resets with a request    served, then frames, status and readback correct
+                 raised in them; full operation afterwards
+================ ========================================================= ====================================================
+
+Review findings
+---------------
+
+The findings are those of the Design review document (sections Findings and Second reading). The one-access-a-cycle
+assertion in ``sbf_sram`` is active in every run.
+
+========== =====================================================================================================
+Finding    Run and case
+========== =====================================================================================================
+DR-1       ``scenes`` (four-band stitch against the scene), ``workload`` and ``orders`` against the model
+DR-2       ``orders`` (0,1,2,3 and 3,2,1,0 back to back, twice)
+DR-3       ``scenes`` (all-zero overlap, single gated scatterer, full scale)
+DR-4       ``marks`` (drops in pair 0 by an extra ``in_sob`` and by an early ``in_sof``, then a good frame)
+DR-5       ``core_reset``, ``reg_reset``, ``both_resets``
+DR-8       ``scenes`` (a zero magnitude sum on each side of a pair)
+DR-9       ``registers`` (sweeps throughout four frames, shadow kept without a read of 0x10)
+DR-10      ``scenes`` (four-band stitch), all runs against the model
+DR-11      ``registers`` (order 1,2,3,0, threshold and hop order written in mid-frame)
+R2-1       ``scenes`` (overlap bins 100 times stronger than the rest)
+R2-2       ``scenes`` (weak scene)
+R2-3       ``reg_reset`` (each cycle of a hop order write)
+R2-4       ``marks`` (drop after transfer 1,900)
+R2-5       ``marks`` (3,2,1,0 frame followed by a bin without ``in_sof``)
+========== =====================================================================================================
+
+Readings of the documents
+-------------------------
+
+Where the Madrid-SBF interface leaves a detail open, the bench reads it as follows.
+
+* The first bin of a frame "appears" when ``out_valid`` is high after the 24th rising edge that follows the frame's
+  last transfer, at the latest.
+* "Three cycles after its release" is read as up to the third rising edge of ``core_clk`` after ``core_rst_n`` rises.
+  Samples taken before that edge must show both low.
+* The count in 0x19 is the frame count just after the frame completed, so the first frame after a reset shows 1.
+* A write whose request the host drops in a register port reset may or may not land. A request held through either
+  reset is served when both resets have ended, so a write held through a core reset lands after it.
