@@ -28,8 +28,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+# and2_0 next to an o21ai_0 or a fill cell broke npc.2 in the first routed GDS, with and without a free site
+# between them, so it is not used.
 DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfrtn* \
-    sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+    sky130_fd_sc_hd__and2_0
 
 LEFS := $(TECH_LEF),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF)
 
@@ -75,7 +78,8 @@ $(STAMPS)/timing: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/3_place.odb flow/load.tcl flow/timing.tcl flow/settings/design.tcl $(CONSTRAINTS)
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/3_place.odb flow/load.tcl flow/cts.tcl flow/settings/design.tcl \
-	    flow/settings/cts.tcl flow/hold_shift.tcl scripts/clock_gate_split.tcl scripts/clock_insertion.tcl $(CONSTRAINTS)
+	    flow/settings/cts.tcl flow/hold_shift.tcl scripts/clock_gate_split.tcl scripts/clock_trunk.tcl scripts/clock_insertion.tcl \
+	    $(CONSTRAINTS)
 $(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/4_cts.odb flow/load.tcl flow/groute.tcl flow/settings/design.tcl \
 	    flow/settings/groute.tcl $(CONSTRAINTS)
@@ -271,3 +275,9 @@ ci-flow: place
 	$(MAKE) equiv EQUIV_NETLIST=placed
 	signoff run signoff/madrid_sbf.toml --early $(BUILD)/3_place.def --out build/signoff/early
 
+
+# continuous integration: the function checks of the sign-off command on the RTL and bench, then the quick flow
+.PHONY: ci
+ci:
+	signoff run signoff/madrid_sbf.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) ci-flow

@@ -17,22 +17,24 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 close_strips
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 
-# clock gate copies beside their register groups
+# clock gate copies, leaf drivers and the trunk with its taps
 source $::env(PROJECT_DIR)/scripts/clock_gate_split.tcl
+source $::env(PROJECT_DIR)/scripts/clock_trunk.tcl
 detailed_placement
 
-# Build the tree, SRAM clock pins and gated branches included, with each leaf cluster size in turn until
-# one is within the target, and rebuild the best if none is.
+# Build the trees below the taps and on reg_clk, with each leaf cluster size in turn until one is within
+# the target, and rebuild the best if none is. Every sink of these trees is a gate or a leaf driver one
+# cell above its registers, so the trees are balanced at their sinks and not behind them.
 source $::env(PROJECT_DIR)/scripts/clock_insertion.tcl
+set tree_nets [concat $tap_nets reg_clk]
 set trials $reports/insertion_cts_trials.txt
 file delete $trials
 set best ""
 set started [clock seconds]
 foreach cluster $clock_sink_clusters {
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-        -sink_clustering_size $cluster -apply_ndr $clock_ndr
+        -sink_clustering_size $cluster -apply_ndr $clock_ndr -clk_nets $tree_nets -no_insertion_delay
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set latest [report_insertion $trials "leaves$cluster" $insertion_limit]
@@ -43,7 +45,7 @@ foreach cluster $clock_sink_clusters {
 if {$cluster != [lindex $best 0]} {
     set cluster [lindex $best 0]
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-        -sink_clustering_size $cluster -apply_ndr $clock_ndr
+        -sink_clustering_size $cluster -apply_ndr $clock_ndr -clk_nets $tree_nets -no_insertion_delay
 }
 puts [format "flow: clock tree with leaf clusters of %d, latest arrival %.3f ns, took %d s" $cluster [lindex $best 1] \
     [expr {[clock seconds] - $started}]]
@@ -99,8 +101,13 @@ file delete $reports/insertion_cts.txt
 report_insertion $reports/insertion_cts.txt tree $insertion_limit
 read_constraints
 
-# setup at the slow corner
+# Repair slew and load with scan_en and test_mode free, so that the nets into the test enables of the gate
+# copies are repaired too. Held at 0, they were left alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# setup at the slow corner
 # The repair's last steps resize and move clock cells, which lengthened the tree by 0.14 ns.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
@@ -113,7 +120,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 # legalize
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 detailed_placement
 optimize_mirroring
 open_strips

@@ -105,7 +105,6 @@ pdngen
 
 # ties: one tie cell beside each tied pin, port 1 of the macros included
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 repair_tie_fanout -separation 1 $tie_master/LO
 repair_tie_fanout -separation 1 $tie_master/HI
 

@@ -17,10 +17,9 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
 # global route, each congestion report written afresh
-file delete $reports/congestion.rpt $reports/congestion_repaired.rpt $reports/congestion_incremental.rpt
+file delete $reports/congestion.rpt $reports/congestion_repaired.rpt $reports/congestion_incremental.rpt $reports/congestion_antennas.rpt
 foreach {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 set started [clock seconds]
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt \
     -allow_congestion -verbose
@@ -30,14 +29,17 @@ puts "flow: global route took [expr {[clock seconds] - $started}] s"
 estimate_parasitics -global_routing
 puts [format "flow: worst setup %.3f ns before repair on the global routes" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 global_route -start_incremental
-repair_design
+# Repair slew with scan_en free, so its nets to the clock gates' test enables are repaired too, and with a
+# margin, because these estimates read 15% under the extracted slew on the longest of those nets.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 close_strips
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 detailed_placement
 open_strips
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
@@ -78,6 +80,23 @@ repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 global_connect
 check_antennas -report_file $reports/antenna_groute.rpt
+
+# Repair slew again after the antenna repeaters, which lengthened some input nets (scan_in[7] reached 1.78 ns
+# at sign-off behind a port buffer that had been sized for the shorter net).
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+close_strips
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+open_strips
+global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt -allow_congestion
+if {[overflowed $reports/congestion_antennas.rpt]} {
+    error "flow: global routes overflow after the repair behind the antennas, see reports/congestion_antennas.rpt"
+}
+check_antennas -report_file $reports/antenna_groute_repaired.rpt
 
 estimate_parasitics -global_routing
 puts [format "flow: worst setup %.3f ns, total negative %.3f ns, worst hold %.3f ns after global route at %s ns" \

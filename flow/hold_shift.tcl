@@ -23,7 +23,6 @@ repair_timing -hold -hold_margin $shift_hold_margin
 # legalize
 close_strips
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 detailed_placement
 open_strips
 check_placement -verbose

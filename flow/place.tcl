@@ -42,7 +42,6 @@ close_strips
 
 # global placement, timing driven where it converges
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 set place_args [list -density $place_density -pad_left 0 -pad_right 0]
 if {$routability_driven} { lappend place_args -routability_driven }
 set started [clock seconds]
@@ -89,7 +88,6 @@ repair_timing -setup -setup_margin $placed_setup_margin
 
 # legalize
 set_placement_padding -masters $tie_master -left 1 -right 1
-set_placement_padding -masters $npc_left_master -left 1
 detailed_placement
 optimize_mirroring
 open_strips

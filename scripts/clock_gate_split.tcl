@@ -1,23 +1,55 @@
 # Clock gate copies by region
 
-# Split the registers behind each clock gate into groups of at most gate_group_size within a box of
-# gate_group_span, by halving the longer side of their box, and give every group but the first its own copy
-# of the gate beside it. A copy takes the same clock, enable and test enable, so each register sees the same enable.
+# Split the registers behind each clock gate into groups whose estimated load stays within gate_load_limit,
+# and give every group but the first its own copy of the gate beside it. Each gate then drives its registers
+# without a buffer of the tree behind it. A copy takes the same clock, enable and test enable, so each
+# register sees the same enable.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster $gate_copy_master]
-set span_dbu [expr {round($gate_group_span * [$block getDbUnitsPerMicron])}]
 
-proc split_group {sinks limit span} {
+# Estimate a group's load from its pins and the half perimeter of its box; return the load and the index
+# of the longer side.
+proc group_load {sinks} {
     set xs [lmap item $sinks { lindex $item 1 }]
     set ys [lmap item $sinks { lindex $item 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} { return [list $sinks] }
-    set index [expr {$width >= $height ? 1 : 2}]
+    set load [expr {[llength $sinks] * $::clock_pin_load + ($width + $height) / double($::dbu) * $::clock_wire_load}]
+    list $load [expr {$width >= $height ? 1 : 2}]
+}
+
+# Cut across the longer side into as many parts as the load asks for, two at a time, so that the groups
+# come out close to the limit and not at half of it.
+proc split_group {sinks limit} {
+    lassign [group_load $sinks] load index
+    if {[llength $sinks] == 1 || $load <= $limit} { return [list $sinks] }
     set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-        [split_group [lrange $sorted $half end] $limit $span]]
+    set parts [expr {max(2, int(ceil($load / $limit)))}]
+    set cut [expr {max(1, [llength $sorted] * ($parts / 2) / $parts)}]
+    return [concat [split_group [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+        [split_group [lrange $sorted $cut end] $limit]]
+}
+
+# Return the centre of an instance, or of the pin on a macro.
+proc sink_item {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        return [list $iterm $x $y]
+    }
+    set box [$inst getBBox]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc group_centre {group} {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    list [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
 }
 
 set gates {}
@@ -31,14 +63,11 @@ foreach gate $gates {
     set sinks {}
     foreach iterm [$output getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend sinks [sink_item $iterm]
     }
-    set groups [split_group $sinks $gate_group_size $span_dbu]
     set number 0
-    foreach group $groups {
-        set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ 0 {*}[lmap item $group { lindex $item 1 }]]] / [llength $group])}]
-        set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ 0 {*}[lmap item $group { lindex $item 2 }]]] / [llength $group])}]
+    foreach group [split_group $sinks $gate_load_limit] {
+        lassign [group_centre $group] x y
         if {$number == 0} {
             $gate setLocation $x $y
             $gate setPlacementStatus PLACED

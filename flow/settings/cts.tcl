@@ -12,18 +12,27 @@ set clock_max_skew 0.45
 # channel's global routes overflowed.
 set clock_ndr none
 
-# Leaf cluster sizes, tried in turn until the tree's latest arrival is within clock_target. The builder's
-# depth jumps by up to four levels with small changes in its sinks, so one size does not hold for every
-# placement. The target leaves 0.3 ns of the limit for repair and routing, which added that much before.
-set clock_sink_clusters {20 24 16 28}
-set clock_target 3.15
+# Leaf cluster sizes of the trees below the taps, tried in turn until the latest arrival is within
+# clock_target. The target is 0.3 ns under 3.2 ns, since repair, routing and extraction at the slow
+# corner added that much to the estimate.
+set clock_sink_clusters {28 20 24}
+set clock_target 2.9
 
-# Copies of each clock gate beside groups of at most 20 of its registers within 200 um. Gates whose
-# registers spread over 1.6 mm of the channel otherwise drive deep subtrees of their own, and the
-# builder balances the whole tree to them.
+# trunk: two buffers beside the core_clk port, each driving its half of the channel, and taps at the
+# centres of equal shares of the clock's sinks
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_taps 32
+
+# Registers and SRAM pins straight on a clock port get a driver per group, in the place of a gate.
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+
+# Copies of each clock gate, each beside a group of its registers that it can drive alone. The load of a
+# group is estimated as its pins and the half perimeter of its box. At 0.036 pF the slew at the registers
+# stays near 0.2 ns at the slow corner and within 0.145 ns at the typical one, under sign-off's 150 ps.
 set gate_copy_master sky130_fd_sc_hd__sdlclkp_4
-set gate_group_size 20
-set gate_group_span 200
+set gate_load_limit 0.036
+set clock_pin_load 0.0018
+set clock_wire_load 0.0003
 
 # reg_clk's mean arrival is brought within this much of core_clk's by buffers at its root
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4

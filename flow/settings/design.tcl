@@ -20,6 +20,7 @@ set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLOCK_ROUTING_LAYER met3
 
+# and2_0 next to an o21ai_0 or a fill cell broke npc.2 in the first routed GDS, so repair must not size to it.
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*
-    sky130_fd_sc_hd__sdfrtn* sky130_fd_sc_hd__sedf*}
+    sky130_fd_sc_hd__sdfrtn* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__and2_0}

@@ -46,8 +46,4 @@ set met5_offset 13.6
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_master sky130_fd_sc_hd__conb_1
-
-# An and2_0 abutting an o21ai_0 on its left breaks npc.2 (seen in the first routed GDS), so every and2_0 keeps
-# one free site on its left.
-set npc_left_master sky130_fd_sc_hd__and2_0
 set address_driver sky130_fd_sc_hd__buf_8
