@@ -76,9 +76,10 @@ held output                               ``out_*`` do not change while ``out_va
 ``in_ready`` within a frame               high from transfer 0 to transfer 2,047
 core reset                                ``in_ready`` and ``out_valid`` low in reset and up to the third rising
                                           edge after its release
-``reg_ack``                               rises only with ``reg_req`` high and never in either reset, is low at
-                                          every edge of a register port reset, is low one ``reg_clk`` cycle into a
-                                          core reset, and falls only after ``reg_req``
+``reg_ack``                               rises only with ``reg_req`` high and never in either reset, is low
+                                          0.5 ns after ``reg_rst_n`` falls and at every edge of a register port
+                                          reset, is low one ``reg_clk`` cycle into a core reset, and falls only
+                                          after ``reg_req``
 ``reg_rdata``                             0 during a register port reset
 acknowledge time                          ``reg_ack`` within 60 ``reg_clk`` cycles of the request or of the end of
                                           the last reset
@@ -111,8 +112,10 @@ Run              Drives                                                    Check
                                                                            printed as ``FIGURE frame_cycles N`` (the mean,
                                                                            rounded up)
 ``orders``       eight frames back to back with orders 0,1,2,3, 3,2,1,0,   each frame latched the order and threshold written
-                 0,1,2,3, 3,2,1,0, 1,2,3,0, 2,0,3,1 and two random ones,   during the previous frame
-                 each with its own threshold
+                 0,1,2,3, 3,2,1,0, 1,2,3,0, 2,0,3,1 and two random ones,   during the previous frame; the readback after each
+                 each with its own threshold; then four frames each of     group of four frames
+                 orders 1,0,2,3, 0,3,2,1 and 1,0,2,3, which complete a
+                 pair 64 cycles after another
 ``backpressure`` random ``out_ready`` (70%) with random gaps in            ``in_ready`` falls only between frames, and falls at
                  ``in_valid``; ``out_ready`` low for 3,000 and 2,500       least once during the long stalls
                  cycles; ``out_ready`` in random bursts
@@ -121,14 +124,18 @@ Run              Drives                                                    Check
                  ``in_sob``; an early ``in_sof``; drops in pair 0          drop matches the model; after the late drop the
                  (transfer 540) and pair 2 (order 3,2,1,0, transfer 990);  readback and the frame count still show the last
                  a drop after transfer 1,900; a 3,2,1,0 frame followed     good frame; the 3,2,1,0 frame before the stray bin
-                 directly by a bin without ``in_sof``                      is output whole
+                 directly by a bin without ``in_sof``; six frames in a     is output whole; after each series of six drops
+                 row dropped 1 to 10 transfers after a pair completes      the readback, the frame count and the status
+                 while the solver is busy (order 1,0,2,3 after transfer    show only the good frames
+                 1,087, 0,1,2,3 after 575, 0,3,2,1 after 1,599)
 ``scenes``       an all-zero overlap of pairs 0 and 1, a single gated      status bits 2 to 6 as the model sets them, and each
                  scatterer, full-scale inputs with -32,768, overlap bins   scene sets the bits it is meant to; phase and slope
                  100 times stronger than the rest, a weak scene (all       of the strong-bin scene within 0.01 turn and 0.0005
                  magnitudes about 150, threshold 0) and a four-band        turn a bin of the scene's values, of the weak scene
-                 stitch, one frame each with the status cleared before     within 0.02 turn and 0.001 turn a bin; the stitched
-                                                                           output within 15% RMS of the scene without band
-                                                                           errors
+                 stitch, one frame each with the status cleared before;    within 0.02 turn and 0.001 turn a bin; the stitched
+                 two frames whose overlaps hold tones of amplitude 1.2     output within 15% RMS of the scene without band
+                 to 45, so that the weakest pairs have cross and lag       errors; the weak overlaps exactly as the model
+                 sums below 2^10 and a few LSBs decide the angles          gives them, in the output and the readback
 ``registers``    every register and reset value; single-bit aliases of     reset values; undefined addresses read 0 and are
                  each address; writes to read-only and undefined           acknowledged; ignored writes change nothing; a
                  addresses; refused hop orders; write 1 to clear; hop      refused order keeps the register and sets bit 1;
@@ -144,8 +151,9 @@ Run              Drives                                                    Check
 ``reg_reset``    a register port reset in mid-traffic with a read in       frames keep coming every 2,048 cycles with
                  flight; a register port reset in each ``reg_clk`` cycle   ``in_ready`` high; registers, status and frame
                  of a write, alternately to the threshold and the hop      count kept; the written register holds the old or
-                 order, with the request dropped or held; an access in     the new value, the new one if the request was held;
-                 the first cycle after the reset                           the access after reset is served
+                 order, with the request dropped or held; four resets      the new value, the new one if the request was held;
+                 asserted 1.5 to 34.5 ns after ``reg_ack`` rises; an       the access after reset is served
+                 access in the first cycle after the reset
 ``both_resets``  random traffic with sweeps in flight, then both resets    reset values after each reset, the held request
                  together at a random point; both resets with a request    served, then frames, status and readback correct
                  raised in them; full operation afterwards

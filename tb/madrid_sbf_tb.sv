@@ -528,6 +528,15 @@ module madrid_sbf_tb;
     end
   end
 
+  // Check reg_ack as a register port reset asserts, because the next reg_clk edge would hide a late clear
+  initial begin
+    forever begin
+      @(negedge reg_rst_n);
+      #0.5;
+      if (armed && reg_ack !== 1'b0) fail("reg_ack still high 0.5 ns after reg_rst_n fell");
+    end
+  end
+
   // Stop a hung run
   initial begin
     #(WATCHDOG_NS);
@@ -972,6 +981,7 @@ module madrid_sbf_tb;
       if (readback[f].order[0] !== orders[f - 1] || readback[f].threshold[0] !== thresholds[f - 1])
         fail($sformatf("orders: frame %0d latched order %s threshold %0d", f, order_text(readback[f].order[0]),
                        readback[f].threshold[0]));
+    close_pairs();
     final_checks("orders");
   endtask
 
@@ -1103,6 +1113,7 @@ module madrid_sbf_tb;
     reg_write_word(8'h02, 16'h0001);
     wait_cycles(20);
     check_status("bit 0 cleared");
+    drops_after_pairs();
     final_checks("marks");
   endtask
 
@@ -1184,6 +1195,7 @@ module madrid_sbf_tb;
     scene picture;
     logic [31:0] bands [4][512];
     frame_record record;
+    real amplitudes [6];
 
     picture = new();
     picture.randomize_scene(10000.0, 1'b0);
@@ -1260,12 +1272,86 @@ module madrid_sbf_tb;
     scene_frame(picture, ORDER_0123, 16'd0, bands, 7'h00, "stitch of four bands with their own errors");
     record = readback[frames_done];
     check_stitch(picture, record, "stitch");
+
+    // Keep the overlap sums below 2^10 and the lag terms to a few LSBs, so that the normalization of the sums
+    // and the low bits of the lag products decide the angles
+    amplitudes = '{1.2, 2.0, 3.5, 6.0, 14.0, 45.0};
+    for (int f = 0; f < 2; f++) begin
+      picture = new();
+      picture.randomize_scene(9000.0, 1'b1);
+      picture.render(bands);
+      for (int p = 0; p < 3; p++)
+        tiny_overlap(bands, p, amplitudes[3 * f + p], uniform(0.0, 1.0), uniform(-0.02, 0.02));
+      scene_frame(picture, (f == 0) ? ORDER_0123 : ORDER_3210, 16'd0, bands, 7'h00,
+                  $sformatf("overlaps of amplitude %0.1f, %0.1f and %0.1f", amplitudes[3 * f],
+                            amplitudes[3 * f + 1], amplitudes[3 * f + 2]));
+    end
     final_checks("scenes");
   endtask
+
+  // Fill the overlap of a pair with a weak tone, turned by a phase and slope in band p + 1
+  function automatic void tiny_overlap(inout logic [31:0] bands [4][512], input int pair, input real amplitude,
+                                       input real phase, input real slope);
+    real angle;
+    for (int j = 0; j < 64; j++) begin
+      angle = TWO_PI * (0.037 * j + 0.2 * pair);
+      bands[pair][448 + j] = word(int'(amplitude * $cos(angle)), int'(amplitude * $sin(angle)));
+      angle += TWO_PI * (phase + slope * j);
+      bands[pair + 1][j] = word(int'(amplitude * $cos(angle)), int'(amplitude * $sin(angle)));
+    end
+  endfunction
 
   function automatic logic [31:0] scale_word(input logic [31:0] value, input real factor);
     return {saturate(real'($signed(value[31:16])) * factor), saturate(real'($signed(value[15:0])) * factor)};
   endfunction
+
+  // Queue pairs that complete close together
+  localparam logic [7:0] ORDER_1023 = 8'hE1;
+  localparam logic [7:0] ORDER_0321 = 8'h6C;
+
+  // Order 1,0,2,3 completes pair 1 64 cycles after pair 0, and order 0,3,2,1 completes pair 0 64 cycles after
+  // pair 2, both well inside the 93 cycles of a solve. Four frames of each put every queue entry under a
+  // waiting pair.
+  task automatic close_pairs();
+    logic [7:0] orders [3];
+    orders = '{ORDER_1023, ORDER_0321, ORDER_1023};
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("orders: four frames of order %s back to back", order_text(orders[k])));
+      write_settings(orders[k], (k == 1) ? 16'd250 : 16'd0);
+      for (int f = 0; f < 4; f++) push_random_frame(orders[k], 0);
+      wait_idle($sformatf("order %s", order_text(orders[k])));
+      sweep(1'b1, $sformatf("readback after order %s", order_text(orders[k])));
+    end
+  endtask
+
+  // Drop frames just after a pair completes, while the solver is busy with the pair before
+  task automatic drops_after_pairs();
+    logic [31:0] slots [4][512];
+    logic [7:0] orders [3];
+    int ends [3];
+    int offsets [6];
+    orders = '{ORDER_1023, ORDER_0123, ORDER_0321};
+    ends = '{1088, 576, 1600};
+    offsets = '{0, 1, 2, 3, 5, 9};
+    for (int k = 0; k < 3; k++) begin
+      note($sformatf("marks: order %s, six frames dropped just after transfer %0d", order_text(orders[k]),
+                     ends[k] - 1));
+      write_settings(orders[k], 16'd100);
+      push_random_frame(orders[k], 0);
+      for (int d = 0; d < 6; d++) begin
+        random_slots(orders[k], slots);
+        stage_frame(slots, 0, 0);
+        commit_staged(ends[k] + offsets[d]);
+      end
+      push_random_frame(orders[k], 0);
+      push_random_frame(orders[k], 0);
+      wait_idle($sformatf("drops with order %s", order_text(orders[k])));
+      sweep(1'b1, $sformatf("readback after drops with order %s", order_text(orders[k])));
+      check_count("frame count after drops");
+      check_status("after drops");
+      clear_status();
+    end
+  endtask
 
   // Run registers
   task automatic run_registers();
@@ -1536,6 +1622,22 @@ module madrid_sbf_tb;
       else view_threshold = value;
       pending_write = 1'b0;
     end
+
+    note("register port reset: reset while reg_ack is high");
+    for (int k = 0; k < 4; k++) begin
+      host_abort = 1'b1;
+      fork
+        reg_access(k % 2 == 1, 8'h01, view_threshold, unused, done, request, acked);
+        begin
+          @(posedge reg_ack);
+          #(1.5 + 11.0 * k);
+          pulse_reg_reset();
+        end
+      join
+      host_abort = 1'b0;
+      pending_write = 1'b0;
+    end
+    check_settings("after resets during reg_ack");
 
     note("register port reset: access in the first cycle after reset");
     fork
