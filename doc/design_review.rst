@@ -10,9 +10,9 @@ page).
 Findings
 --------
 
-===== ======== ================================================================ ================================================= ==============================================
+===== ======== ================================================================ ================================================= ======================================================================================================
 Id    Severity Failing case                                                     Fix                                               Covered by
-===== ======== ================================================================ ================================================= ==============================================
+===== ======== ================================================================ ================================================= ======================================================================================================
 DR-1  serious  Bands 1 to 3 share a slope against band 0; adding only the       ``φ(b+1) = φ(b) + 448 σ(b) − a0(b)``, with        model check against a floating-point stitch;
                pair offset leaves bands 2 and 3 157.5 degrees off at their      ``a0`` referred from the centroid to bin 0        bench runs ``workload`` and ``orders``
                junctions
@@ -27,36 +27,36 @@ DR-4  serious  A frame dropped in mid-pair leaves stale products in the         
 DR-5  serious  The core acknowledges, the core reset falls, and ``reg_ack``     each domain takes a copy of the other's reset     runs ``core_reset``, ``reg_reset`` and
                still rises in reset; a register-side reset passes a live        that blocks the request and ``reg_ack`` at once;  ``both_resets``
                request with reset-valued data                                   held address and data without reset
-DR-6  serious  The SRAM address pins cannot meet the macro's 40 ps slew limit   one strong driver beside each address pin; the    electrical check at ss on the placed and
-               from the channel                                                 SDC sets the limit those drivers reach            routed layout (run records under runs/)
-DR-7  serious  Eight read buses overload the channel at the cut west of         one partner bus and one drain bus, AND-OR, about  global route of the first placement (run
-               column 3                                                         135 long nets at any cut                          records under runs/)
+DR-6  serious  The SRAM address pins cannot meet the macro's 40 ps slew limit   one strong driver beside each address pin; the    sign-off electrical check and the flow's
+               from the channel                                                 SDC sets the limit those drivers reach            slew check at ss: 0.091 ns in run full3
+DR-7  serious  Eight read buses overload the channel at the cut west of         one partner bus and one drain bus, AND-OR, about  global route: 16,224 tracks of overflow
+               column 3                                                         135 long nets at any cut                          from logic in the edge strips, then 0; the buses were not among the congested nets (first layout pass)
 DR-8  minor    The ratio guarded the wrong operand                              ``r = MA / MB`` with both sums guarded            run ``scenes``
 DR-9  minor    An offset sweep straddles the copy and mixes two frames          a read of 0x10 copies the live set to a shadow    run ``registers``
 DR-10 minor    alpha 1, beta 1/2 is 11.8% high and gives a gain step            ``max(L, 7L/8 + S/2)``, error −3% to +1%          model check; run ``scenes``
 DR-11 minor    The last bins of a frame are judged with the next frame's        threshold, pair and bank travel with each bin     run ``registers`` (order 1,2,3,0, threshold
                threshold                                                                                                          write in mid-frame)
-DR-12 minor    The logic budget was overstated                                  10.3 ns a cycle at ss; lean CORDIC step           placed-stage timing (run records)
+DR-12 minor    The logic budget was overstated                                  10.3 ns a cycle at ss; lean CORDIC step           placed-stage timing (first layout pass)
 DR-13 minor    No room around the macros for the port 1 tie cells               macros 20 um inside the core edge                 floorplan check in CI
-===== ======== ================================================================ ================================================= ==============================================
+===== ======== ================================================================ ================================================= ======================================================================================================
 
 Second reading
 --------------
 
-===== ================================================================== ============================================= ==============================
+===== ================================================================== ============================================= ================================
 Id    Failing case                                                       Fix                                           Covered by
-===== ================================================================== ============================================= ==============================
-R2-1  Gated bins 4 to 8 at 10,000 and 56 to 60 at 1,000: an unweighted   centroid weighted by ``mag(A) mag(B)``, from   model check (100:1 scene);
-      centroid refers the phase from bin 32 instead of about 6.5, 36     the sums ``W`` and ``WJ`` and the divider      run ``scenes``
+===== ================================================================== ============================================= ================================
+R2-1  Gated bins 4 to 8 at 10,000 and 56 to 60 at 1,000: an unweighted   centroid weighted by ``mag(A) mag(B)``, from  model check (100:1 scene);
+      centroid refers the phase from bin 32 instead of about 6.5, 36     the sums ``W`` and ``WJ`` and the divider     run ``scenes``
       degrees off
-R2-2  All overlap magnitudes 150, threshold 0: rounding ``C`` to 16 bits  each ``C[j]`` is shifted by its own amount to   model check (weak scene);
-      by a fixed shift zeroes every lag term while the counts say 63     16 bits; a zero ``C[j]`` is not lag-valid; a   run ``scenes``
-                                                                         zero sum is empty
-R2-3  A register-side reset asynchronously blocks a core write as the    the core takes the register-side reset         run ``reg_reset`` (each cycle of
+R2-2  All overlap magnitudes 150, threshold 0: rounding ``C`` to 16      each ``C[j]`` is shifted by its own amount to model check (weak scene);
+      bits by a fixed shift zeroes every lag term while the counts say   16 bits; a zero ``C[j]`` is not lag-valid; a  run ``scenes``
+      63                                                                 zero sum is empty
+R2-3  A register-side reset asynchronously blocks a core write as the    the core takes the register-side reset        run ``reg_reset`` (each cycle of
       clock gate closes, so only some bits of the hop order land         through a two-flop synchronizer in assertion  a write); crossings check
                                                                          too, so a begun access completes whole
-R2-4  A frame dropped after its last pair was solved has already been    the live set is copied only when the frame is  run ``marks`` (late drop)
+R2-4  A frame dropped after its last pair was solved has already been    the live set is copied only when the frame is run ``marks`` (late drop)
       copied to the readback registers                                   complete and its three pairs are solved
-R2-5  A drop right after a 3,2,1,0 frame clears the accumulators before  the drop travels down the estimator pipeline   run ``marks``
+R2-5  A drop right after a 3,2,1,0 frame clears the accumulators before  the drop travels down the estimator pipeline  run ``marks``
       that frame's last pair is summed                                   in order with the bins and carries a tag
-===== ================================================================== ============================================= ==============================
+===== ================================================================== ============================================= ================================

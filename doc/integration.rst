@@ -1,7 +1,7 @@
 Madrid-SBF integration
 ======================
 
-``madrid_sbf`` is a flat sky130hd block of 3,010.24 x 1,180.48 um with eight
+``madrid_sbf`` is a flat sky130hd block of 3,010.24 x 1,207.68 um with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in two rows and all logic in the channel between them. Its signals
 are routed on met1 to met4, and its supplies are brought out on met5. This guide gives what you need to place
 the block in a top level: its pins, its clocks, the views and how they are made, and its supplies.
@@ -37,7 +37,8 @@ Clock        Functional mode                   Shift mode            Registers
 ============ ================================= ===================== ========================================
 
 Port budgets count from the mean clock arrival at the registers, as the constraints state. Both trees reach
-their registers at about 3.0 ns at the slow corner. The reg_clk tree is delayed at its root to the mean arrival
+their registers at 2.2 to 2.6 ns at the slow corner, 1.2 to 1.4 ns at the typical corner and 0.8 to 0.9 ns at
+the fast corner (mean arrival of the port registers 2.41, 1.32 and 0.87 ns). The reg_clk tree is delayed at its root to the mean arrival
 of the core_clk tree, so that the two clocks can be driven from one source in the shift mode.
 
 The insertion delay of each group of clock pins is written by ``make check-insertion`` to

@@ -9,9 +9,9 @@ specification.
 Ports
 -----
 
-============================== ======= ===== ====== ===========================================================
+============================== ======= ====== ====== ===========================================================
 Port                           Dir     Width  Edge   Meaning
-============================== ======= ===== ====== ===========================================================
+============================== ======= ====== ====== ===========================================================
 ``core_clk``                   in      1      south  core clock, 12.987 ns (12.5 ns after the ECO)
 ``core_rst_n``                 in      1      south  core reset, active low, asynchronous assertion
 ``in_valid``                   in      1      west   bin offered by the front end
@@ -35,7 +35,7 @@ Port                           Dir     Width  Edge   Meaning
 ``scan_en``                    in      1      south  scan shift enable, also the clock gates' test enable
 ``scan_in``                    in      8      south  scan chain inputs
 ``scan_out``                   out     8      south  scan chain outputs
-============================== ======= ===== ====== ===========================================================
+============================== ======= ====== ====== ===========================================================
 
 Every port but the clocks and resets is timed on a rising edge of its clock. ``test_mode`` and ``scan_en`` must be 0
 in functional operation.
@@ -52,15 +52,15 @@ A frame is 2,048 transfers: four slots of 512 bins. Transfer ``k`` of a frame (0
 1,024 and 1,536 and 0 on all others. The sub-band (band) of a slot is given by the hop order register as latched at the
 frame's first transfer, not by the port.
 
-=========================================== ============================================================================
-Case                                        Outcome
-=========================================== ============================================================================
+============================================ ============================================================================
+Case                                         Outcome
+============================================ ============================================================================
 transfer with ``in_sof`` = 1, ``in_sob`` = 1 starts a frame; a frame in progress is dropped and flagged
 transfer with ``in_sof`` = 1, ``in_sob`` = 0 marks error: a frame in progress is dropped, the bin is discarded
 ``in_sob`` differs from the count mid-frame  marks error: the frame is dropped, the bin is discarded
 transfer with ``in_sof`` = 0 between frames  marks error: the bin is discarded
 transfer 2,047 with correct marks            the frame is complete, counted and queued for output
-=========================================== ============================================================================
+============================================ ============================================================================
 
 Every marks error sets status bit 0. After a dropped frame the block discards bins until the next transfer with
 ``in_sof`` and ``in_sob`` both 1. A dropped frame gives no output, leaves the readback registers and the completed frame

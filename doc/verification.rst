@@ -196,3 +196,28 @@ Where the Madrid-SBF interface leaves a detail open, the bench reads it as follo
 * The count in 0x19 is the frame count just after the frame completed, so the first frame after a reset shows 1.
 * A write whose request the host drops in a register port reset may or may not land. A request held through either
   reset is served when both resets have ended, so a write held through a core reset lands after it.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26
+and 14 of them. The first whole run caught enough to pass, and left seven survivors. The ``reg_ack`` check 0.5 ns
+after ``reg_rst_n`` falls now catches the one that dropped the asynchronous reset of ``reg_ack``. The others are
+still survivors:
+
+========================================================== ============================================================
+Mutant                                                     Status
+========================================================== ============================================================
+``u_solver.source_spread[10]`` stuck at 1 (normalization)  not caught; very small overlaps in ``scenes`` did not reach it
+bit 2 of a spacing-4 lag partial product stuck at 1        not caught by the same frames
+``u_estimator.snapshot_drop_tag[0]`` stuck at 1            not caught; drops just after a pair in ``marks`` did not
+                                                           reach the state, and no trace has shown why yet
+bit 3 of the solver's pair queue write stuck at 1          not caught; the back-to-back pairs of ``orders`` did not
+                                                           show it
+``u_output.u_corrector.step_valid`` without reset          no effect at the ports: the reset synchronizer holds the
+                                                           pipeline in reset for two edges, which load a 0 into it
+``u_output.band_first`` inverted                           no effect at the ports with a legal input: every
+                                                           correction is final before the drain reaches its band
+========================================================== ============================================================
+
+The first four are weaknesses of the bench, and the last two are reasoned, not proved.

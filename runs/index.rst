@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner (ss, 1.60 V, 100 C) with 5% derate and
+0.4 ns of setup uncertainty. Rows up to the routed stage come from the flow's own timing, and the sign-off rows
+from the sign-off command on the named layout. WNS and TNS are for ``core_clk`` at the period shown, and hold is
+the worst over every mode and corner that the run timed. The cell area is the standard-cell area without taps
+and fill as the sign-off command counts it, or the flow's count with taps before that run.
+
+=========================== ============ =========== ======== ======== ========= ======== === =============== =====================
+Run                         Stage        Period (ns) WNS (ns) TNS (ns) Hold (ns) Overflow DRC Cell area (um2) Record
+=========================== ============ =========== ======== ======== ========= ======== === =============== =====================
+trial synthesis, LAG 1 to 3 synthesis    12.987      n/a      n/a      n/a       n/a      n/a n/a             size_lag_count.rst
+first placement             placed       12.987      −0.94    −7.47    +0.12     n/a      n/a 479,227         layout_first_pass.rst
+first global route          global route 12.987      −3.79    n/a      n/a       16,224   n/a 479,227         layout_first_pass.rst
+strips blocked              global route 12.5        −0.35    n/a      n/a       352      n/a 526,240         layout_first_pass.rst
+gate copies, first route    routed       12.5        +0.07    0        +0.09     0        0   569,500         layout_first_pass.rst
+sign-off full1              sign-off     12.987      +0.51    0        −1.03     0        8   550,470         signoff_full.rst
+sign-off full2              sign-off     12.987      +0.62    0        +0.13     0        2   561,739         signoff_full.rst
+hand-built trunk            routed       12.5        +0.09    0        +0.13     0        0   562,331         signoff_full.rst
+sign-off full3              sign-off     12.987      +0.59    0        +0.13     0        0   562,331         signoff_full.rst
+=========================== ============ =========== ======== ======== ========= ======== === =============== =====================
+
+The model check against a floating-point stitch is recorded in ``model_check.rst``. ``signoff.csv`` holds the main
+figures of the run ``full3``, written by the sign-off command itself.
