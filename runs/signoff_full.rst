@@ -67,6 +67,25 @@ The project's own checks passed on the same layout: the latest clock arrival is 
 ns at ss (limit 0.1 ns), all eight chains shift (1,194 or 1,195 flops each), and no control output is unknown after
 reset in the four-state simulation.
 
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit ``d50b3f9`` rebuilt every stage from the committed files in 28 minutes
+and ran the whole sign-off and the own checks. The own checks passed (latest clock arrival within the limit,
+utilization 46.6%, SRAM address slew 0.092 ns, all chains shifting, control outputs known). The sign-off command
+failed on two items, because the rebuilt layout is not identical to the one of ``full3``:
+
+::
+
+    FAIL  electrical   capacitance/func/ss_100C_1v60: 1 pins over; worst u_store.u_sram7.u_macro/dout0[16] 29.5 fF (at most 27.56)
+    FAIL  record       excepted_endpoints: 218, recorded as 214 (within 0.02)
+    SIGNOFF FAIL madrid_sbf (not signed off): 28 passed; failed: electrical, record
+
+The flow's estimate after global routing kept that net under the limit. Repair on the global routes now keeps a
+20% load margin as well as the slew margin. The same clean clone rebuilt with it in 37 s, and ``--only
+slack,electrical,clocks`` then passed (setup +0.548 ns, hold +0.142 ns). The other checks and the record have not
+been run on that layout.
+
 What these runs leave out
 -------------------------
 
