@@ -80,3 +80,9 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 2048
+
+# Outline at 45% utilization: routed cell area with taps (about 583,000 um2) over the core outside the
+# eight macros, with half a point of tolerance. Both revisions keep this outline.
+[[goal]]
+figure = "die_area_um2"
+max = 3690000
