@@ -55,38 +55,52 @@ $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
 
 # The SRAM view's 0.04 ns slew limit on its address and mask pins stops repair at the slow corner. The
 # layout's copy holds them to 0.1 ns, which the address drivers reach.
-$(SRAM_LIB): $(SRAM_LIB_KIT) | $(dir $(SRAM_LIB))
-	sed -e 's/max_transition *: *0.04 *;/max_transition : 0.1 ;/' $< > $@
+SRAM_LIB_EDIT := s/max_transition *: *0.04 *;/max_transition : 0.1 ;/
+$(SRAM_LIB): $(STAMPS)/sram_lib | $(dir $(SRAM_LIB))
+	sed -e '$(SRAM_LIB_EDIT)' $(SRAM_LIB_KIT) > $@
+	@scripts/stamp.sh --made $(STAMPS)/sram_lib $@
 
 # The SRAM LEF gives its inputs no gate area, so nets into them would pass the antenna check unjudged. The
 # layout's copy gives each input 0.06 um2.
-$(SRAM_LEF): $(SRAM_LEF_KIT) | $(dir $(SRAM_LIB))
-	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+SRAM_LEF_EDIT := s/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/
+$(SRAM_LEF): $(STAMPS)/sram_lef | $(dir $(SRAM_LIB))
+	sed -e '$(SRAM_LEF_EDIT)' $(SRAM_LEF_KIT) > $@
+	@scripts/stamp.sh --made $(STAMPS)/sram_lef $@
 
-# stamps: a stage is redone only when the content of its inputs changes
+# stamps: a stage is redone only when the content of its inputs changes, or when its outputs were not made by
+# its own recipe from those inputs (each recipe records the stamp that it was made from)
+STAGE_RUN := THREADS=$(THREADS) REPAIR_PERIOD=$(REPAIR_PERIOD) flow/load.tcl flow/settings/design.tcl $(CONSTRAINTS) \
+    $(SRAM_LIB) $(SRAM_LEF) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB)
+$(STAMPS)/sram_lib: FORCE
+	@scripts/stamp.sh $@ $(SRAM_LIB) "EDIT=$(SRAM_LIB_EDIT)" $(SRAM_LIB_KIT)
+$(STAMPS)/sram_lef: FORCE
+	@scripts/stamp.sh $@ $(SRAM_LEF) "EDIT=$(SRAM_LEF_EDIT)" $(SRAM_LEF_KIT)
 $(STAMPS)/synth: $(SRAM_LIB) FORCE
-	@scripts/stamp.sh $@ CORE_PERIOD=$(CORE_PERIOD) "DONT_USE=$(DONT_USE)" tools/synth.tcl $(RTL_FILES) \
-	    $(CONSTRAINTS) $(SLOW_LIB) $(SRAM_LIB_KIT)
+	@scripts/stamp.sh $@ $(BUILD)/synth.v THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) "DONT_USE=$(DONT_USE)" tools/synth.tcl \
+	    $(TECH_LEF) \
+	    $(RTL_FILES) $(CONSTRAINTS) $(SLOW_LIB) $(SRAM_LIB)
 $(STAMPS)/floorplan: $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
-	@scripts/stamp.sh $@ $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) flow/load.tcl flow/floorplan.tcl flow/settings/design.tcl \
-	    flow/settings/floorplan.tcl scripts/address_drivers.tcl scripts/strip_ties.tcl scripts/scan_swap.tcl scripts/check_macros.tcl \
-	    $(CONSTRAINTS)
-$(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb flow/load.tcl flow/place.tcl flow/settings/design.tcl \
-	    flow/settings/place.tcl scripts/scan_stitch.tcl $(CONSTRAINTS)
-$(STAMPS)/timing: $(BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/3_place.odb flow/load.tcl flow/timing.tcl flow/settings/design.tcl $(CONSTRAINTS)
-$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/3_place.odb flow/load.tcl flow/cts.tcl flow/settings/design.tcl \
-	    flow/settings/cts.tcl flow/hold_shift.tcl scripts/clock_gate_split.tcl scripts/clock_trunk.tcl scripts/clock_insertion.tcl \
-	    $(CONSTRAINTS)
-$(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/4_cts.odb flow/load.tcl flow/groute.tcl flow/settings/design.tcl \
-	    flow/settings/groute.tcl $(CONSTRAINTS)
-$(STAMPS)/route: $(BUILD)/5_groute.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/5_groute.odb flow/load.tcl flow/route.tcl flow/settings/route.tcl
-$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
-	@scripts/stamp.sh $@ $(BUILD)/5_route.odb flow/load.tcl flow/final.tcl scripts/clock_insertion.tcl $(CONSTRAINTS)
+	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb $(STAGE_RUN) $(BUILD)/synth.v flow/floorplan.tcl \
+	    flow/settings/floorplan.tcl scripts/address_drivers.tcl scripts/strip_ties.tcl scripts/scan_swap.tcl \
+	    scripts/check_macros.tcl scripts/supply_pins.tcl
+$(STAMPS)/place: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/3_place.odb $(STAGE_RUN) $(BUILD)/2_floorplan.odb flow/place.tcl flow/settings/floorplan.tcl \
+	    flow/settings/place.tcl scripts/scan_stitch.tcl
+$(STAMPS)/timing: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(REPORTS)/timing_placed.txt $(STAGE_RUN) $(BUILD)/3_place.odb flow/timing.tcl
+$(STAMPS)/cts: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/4_cts.odb $(STAGE_RUN) $(BUILD)/3_place.odb flow/cts.tcl flow/hold_shift.tcl flow/settings/floorplan.tcl \
+	    flow/settings/place.tcl flow/settings/cts.tcl scripts/clock_gate_split.tcl scripts/clock_trunk.tcl \
+	    scripts/clock_insertion.tcl
+$(STAMPS)/groute: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_groute.odb $(STAGE_RUN) $(BUILD)/4_cts.odb flow/groute.tcl flow/settings/floorplan.tcl \
+	    flow/settings/cts.tcl flow/settings/groute.tcl
+$(STAMPS)/route: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/5_groute.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/5_route.odb $(STAGE_RUN) $(BUILD)/5_groute.odb flow/route.tcl flow/settings/floorplan.tcl \
+	    flow/settings/groute.tcl flow/settings/route.tcl
+$(STAMPS)/final: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/5_route.odb FORCE
+	@scripts/stamp.sh $@ $(BUILD)/final.def $(STAGE_RUN) CORE_PERIOD=$(CORE_PERIOD) $(BUILD)/5_route.odb flow/final.tcl \
+	    flow/settings/cts.tcl scripts/clock_insertion.tcl
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -97,6 +111,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth | $(BUILD)
 	cp $(SYNTH_DIR)/synth.v $@
 	tclsh scripts/count_cells.tcl $@ > $(BUILD)/synth_cells.txt
 	cat $(BUILD)/synth_cells.txt
+	@scripts/stamp.sh --made $(STAMPS)/synth $(BUILD)/synth.v
 $(BUILD)/synth_cells.txt: $(BUILD)/synth.v
 
 # layout stages
@@ -104,11 +119,13 @@ floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/floorplan.tcl,$(BUILD)/2_floorplan.log) > /dev/null || \
 	    (grep -iE "error|flow:" $(BUILD)/2_floorplan.log | tail -20; exit 1)
+	@scripts/stamp.sh --made $(STAMPS)/floorplan $@
 
 place: $(BUILD)/3_place.odb timing check
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/place.tcl,$(BUILD)/3_place.log) > /dev/null || \
 	    (grep -iE "error|flow:" $(BUILD)/3_place.log | tail -20; exit 1)
+	@scripts/stamp.sh --made $(STAMPS)/place $@
 
 timing: $(REPORTS)/timing_placed.txt
 $(REPORTS)/timing_placed.txt: $(STAMPS)/timing | $(REPORTS)
@@ -118,6 +135,7 @@ $(REPORTS)/timing_placed.txt: $(STAMPS)/timing | $(REPORTS)
 	        { tail -20 $(BUILD)/timing_$$period.log; exit 1; }; \
 	done
 	cat $@
+	@scripts/stamp.sh --made $(STAMPS)/timing $@
 
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(REPORTS)
@@ -127,18 +145,21 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(REPORTS)
 	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/hold_shift.tcl,$(BUILD)/4_cts_shift.log) > /dev/null || \
 	    (grep -iE "error|flow:" $(BUILD)/4_cts_shift.log | tail -20; exit 1)
 	grep -E "flow:" $(BUILD)/4_cts_shift.log
+	@scripts/stamp.sh --made $(STAMPS)/cts $@
 
 groute: $(BUILD)/5_groute.odb
 $(BUILD)/5_groute.odb: $(STAMPS)/groute | $(REPORTS)
 	CORE_PERIOD=$(REPAIR_PERIOD) $(call LAYOUT_RUN,flow/groute.tcl,$(BUILD)/5_groute.log) > /dev/null || \
 	    (grep -iE "error|flow:" $(BUILD)/5_groute.log | tail -20; exit 1)
 	grep -E "flow:|GRT-9010|ANT-000" $(BUILD)/5_groute.log
+	@scripts/stamp.sh --made $(STAMPS)/groute $@
 
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(STAMPS)/route | $(REPORTS)
 	$(call LAYOUT_RUN,flow/route.tcl,$(BUILD)/5_route.log) > /dev/null || \
 	    (grep -iE "error|flow:" $(BUILD)/5_route.log | tail -20; exit 1)
 	grep -E "flow:|DRT-0199|ANT-000" $(BUILD)/5_route.log | tail -5
+	@scripts/stamp.sh --made $(STAMPS)/route $@
 
 # final database, DEF, netlist and routed timing at the base period and the ECO's
 final: $(BUILD)/final.def
@@ -148,6 +169,7 @@ $(BUILD)/final.def: $(STAMPS)/final | $(REPORTS)
 	        { grep -iE "error|flow:" $(BUILD)/final_$$period.log | tail -20; exit 1; }; \
 	    grep -E "flow:|insertion:" $(BUILD)/final_$$period.log; \
 	done
+	@scripts/stamp.sh --made $(STAMPS)/final $@
 
 # hand-off views: timing model and parasitics by corner, each in a session of its own, the abstract, the
 # netlist and the constraints by mode
@@ -177,8 +199,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	    -rd lefs=$(LEFS) -rd gds=$(CELL_GDS),$(SRAM_GDS) -rd out=$@
 
 # floorplan and scan targets of the placed design
+# The placed design is held to 45% less the growth from placement to routing, which was 4.0 to 5.0 points.
+PLACED_UTILIZATION := 40.5
+PLACED_UTILIZATION_POINTS := 1.0
 check: $(BUILD)/3_place.def
-	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_UTILIZATION_TARGET=$(PLACED_UTILIZATION) CHECK_UTILIZATION_POINTS=$(PLACED_UTILIZATION_POINTS) \
+	    openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 picture: $(REPORTS)/placed.png $(REPORTS)/congestion.png $(REPORTS)/routed.png
 $(REPORTS)/placed.png: $(BUILD)/3_place.odb scripts/picture.py | $(REPORTS)
@@ -207,7 +233,7 @@ clean:
 # own sign-off checks of the final layout
 INSERTION_LIMIT ?= 3.5
 SRAM_SLEW_LIMIT ?= 0.1
-UTILIZATION_POINTS ?= 4
+UTILIZATION_POINTS := 0.5
 SIM_DIR := $(BUILD)/sim
 SRAM_MODEL := $(SIM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -231,7 +257,7 @@ check-insertion: $(VIEWS)/$(DESIGN).lef
 
 # (b, c) utilization, macros, pin sides and scan chains of the final layout
 check-layout: $(BUILD)/final.def
-	CHECK_DEF=$(PROJECT_DIR)/$(BUILD)/final.def CHECK_UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
+	CHECK_DEF=$(PROJECT_DIR)/$(BUILD)/final.def CHECK_UTILIZATION_TARGET=45.0 CHECK_UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
 	    $(call OPENROAD_RUN,$(THREADS),scripts/check_floorplan.tcl) > $(REPORTS)/check_layout.log 2>&1; \
 	    status=$$?; grep -E "FAIL|rules|utilization|chain lengths" $(REPORTS)/check_layout.log; exit $$status
 
@@ -241,9 +267,14 @@ check-sram-slew: $(VIEWS)/$(DESIGN).lef
 	    > $(REPORTS)/check_sram_slew.log 2>&1; status=$$?; grep "sram slew check" $(REPORTS)/check_sram_slew.log; exit $$status
 
 # The SRAM model prints every access unless VERBOSE is 0.
-$(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_MODEL_KIT := $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_MODEL_EDIT := s/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/
+$(STAMPS)/sram_model: FORCE
+	@scripts/stamp.sh $@ $(SRAM_MODEL) "EDIT=$(SRAM_MODEL_EDIT)" $(SRAM_MODEL_KIT)
+$(SRAM_MODEL): $(STAMPS)/sram_model
 	mkdir -p $(SIM_DIR)
-	sed -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	sed -e '$(SRAM_MODEL_EDIT)' $(SRAM_MODEL_KIT) > $@
+	@scripts/stamp.sh --made $(STAMPS)/sram_model $@
 
 # (e) scan shift through every chain of the final netlist
 check-scan: $(BUILD)/final.def $(SRAM_MODEL) scripts/scan_shift_tb.sv
