@@ -67,8 +67,10 @@ set_output_delay {*}$core_reference -max $budget_test $test_out
 set_output_delay {*}$core_reference -min 0.0 $test_out
 
 # slew
-# The SRAM view was characterized to 40 ps of input slew only and sets that as the address pins' limit, which
-# no cell meets. Those pins are held to this design limit instead, and each has its own driver beside it
-# that keeps its slew well below (the layout's copy of the view sets 0.1 ns there). A limit is only taken
-# for the whole design, so it is the cells' own 1.5 ns.
-set_max_transition 1.5 [current_design]
+# At ss the cells' tables are sampled at seven loads, and their fifth load point gives 0.40 to 0.78 ns of
+# output slew (buf_4 to a21oi_1). Beyond it the tables take one coarse step to about 1.6 ns, where each
+# cell's 1.45 to 1.5 ns limit lies. Data slew is held to 0.75 ns, so that delays come from the densely
+# sampled part of the tables. The SRAM view sets 40 ps on the address pins, which no cell meets, so those
+# pins are held to this limit instead, and each has its own driver beside it (the layout's copy of the view
+# sets 0.1 ns there).
+set_max_transition 0.75 [current_design]

@@ -18,11 +18,12 @@ set core_height [expr {2 * $macro_height + $channel_height + 2 * $edge_strip}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_space_x}]
-set die_height [expr {$core_height + 2 * $core_space_y}]
+set die_height [expr {$core_space_bottom + $core_height + $core_space_top}]
 # The core's top gets 2 nm more, because the row count is taken by a floor of the height and lost a row to
 # rounding.
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_space_x $core_space_y [expr {$core_space_x + $core_width}] [expr {$core_space_y + $core_height + 0.002}]]
+    -core_area [list $core_space_x $core_space_bottom [expr {$core_space_x + $core_width}] \
+        [expr {$core_space_bottom + $core_height + 0.002}]]
 source $platform_dir/make_tracks.tcl
 set_layout_rc
 set core [$block getCoreArea]
@@ -88,12 +89,12 @@ add_global_connection -net vssd1 -pin_pattern {^VNB$}
 add_global_connection -net vssd1 -pin_pattern {^vssd1$}
 global_connect
 
-# power grid: met1 rails and met4 stripes over the rows, met5 over the whole die
+# power grid: met1 rails and met4 stripes over the rows, met5 over the whole die to its west and east edges
 set_voltage_domain -power vccd1 -ground vssd1
-define_pdn_grid -name core -pins met5
+define_pdn_grid -name core
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $stripe_width -pitch $met4_pitch -offset $met4_offset
-add_pdn_stripe -grid core -layer met5 -width $stripe_width -pitch $met5_pitch -offset $met5_offset
+add_pdn_stripe -grid core -layer met5 -width $stripe_width -pitch $met5_pitch -offset $met5_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
@@ -102,6 +103,7 @@ define_pdn_grid -name sram -macro -cells $sram_master -halo [list $macro_halo $m
     -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 pdngen
+source $::env(PROJECT_DIR)/scripts/supply_pins.tcl
 
 # ties: one tie cell beside each tied pin, port 1 of the macros included
 set_placement_padding -masters $tie_master -left 1 -right 1

@@ -37,8 +37,10 @@ foreach inst [$block getInsts] {
 }
 set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
-set points [expr {[info exists ::env(CHECK_UTILIZATION_POINTS)] ? $::env(CHECK_UTILIZATION_POINTS) : 3}]
-rule [expr {abs($utilization - 45.0) <= $points}] [format "utilization %.1f%% within %s points of 45%%" $utilization $points]
+set target $::env(CHECK_UTILIZATION_TARGET)
+set points $::env(CHECK_UTILIZATION_POINTS)
+rule [expr {abs($utilization - $target) <= $points}] \
+    [format "utilization %.1f%% within %s points of %s%%" $utilization $points $target]
 
 # macros: slot, orientation, inset, gaps and keep-out
 rule [expr {[llength $macros] == 8}] "[llength $macros] SRAM macros"

@@ -58,38 +58,53 @@ for {set tap 0} {$tap < $clock_taps} {incr tap} {
     lappend groups [lrange $sinks [expr {$tap * $count / $clock_taps}] [expr {($tap + 1) * $count / $clock_taps - 1}]]
 }
 
-# Drive each half of the channel from its own trunk buffer beside the port, at the foot of the centre
-# gap. The port's wire stays short, and each trunk net runs up the gap and along the channel to its taps.
+# Drive each half of the channel from trunk buffers beside the port, at the foot of the centre gap, each with
+# its own run of taps, nearest first. The port's wire stays short, and each trunk net runs up the gap and
+# along the channel to its taps. One buffer for a whole half gave 0.82 ns of slew at its taps at ss.
 set trunk_y [expr {[[$block getCoreArea] yMin] + round(($edge_strip + $macro_halo) * $dbu)}]
-set trunks {}
-foreach side {west east} offset {-1 1} {
-    set driver [odb::dbInst_create $block $trunk_master "clock_trunk_$side"]
-    dict set trunks $side [connect_clock_cell $driver $clock_net "core_clk_trunk_$side"]
-    place_clock_cell $driver [expr {$port_x + $offset * round(4 * $dbu)}] $trunk_y
-}
-
-# Put each tap at the centre of its sinks and move the sinks onto it.
-set tap_nets {}
+set sides {}
 set number 0
 foreach group $groups {
     lassign [group_centre $group] x y
     set side [expr {$x < $port_x ? "west" : "east"}]
-    set tap [odb::dbInst_create $block $trunk_master "clock_tap_$number"]
-    set net [connect_clock_cell $tap [dict get $trunks $side] "core_clk_tap_$number"]
-    foreach item $group {
-        [lindex $item 0] disconnect
-        [lindex $item 0] connect $net
-    }
-    place_clock_cell $tap $x $y
-    lappend tap_nets [$net getName]
-    puts [format "clock trunk: tap %d (%s) with %d sinks at %.0f %.0f um" $number $side [llength $group] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict lappend sides $side [list $number $x $y $group]
     incr number
 }
+set tap_nets {}
+set trunk_count 0
+foreach side {west east} offset {-1 1} {
+    set taps [lsort -integer -index 1 [dict get $sides $side]]
+    if {$side eq "west"} { set taps [lreverse $taps] }
+    set count [llength $taps]
+    for {set trunk 0} {$trunk < $clock_trunks_per_side} {incr trunk} {
+        set name "clock_trunk_${side}_$trunk"
+        set driver [odb::dbInst_create $block $trunk_master $name]
+        set trunk_net [connect_clock_cell $driver $clock_net "core_clk_trunk_${side}_$trunk"]
+        place_clock_cell $driver [expr {$port_x + $offset * round((4 + 12 * $trunk) * $dbu)}] $trunk_y
+        incr trunk_count
+
+        # Put each tap at the centre of its sinks and move the sinks onto it.
+        foreach item [lrange $taps [expr {$trunk * $count / $clock_trunks_per_side}] \
+                [expr {($trunk + 1) * $count / $clock_trunks_per_side - 1}]] {
+            lassign $item number x y group
+            set tap [odb::dbInst_create $block $trunk_master "clock_tap_$number"]
+            set net [connect_clock_cell $tap $trunk_net "core_clk_tap_$number"]
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            place_clock_cell $tap $x $y
+            lappend tap_nets [$net getName]
+            puts [format "clock trunk: tap %d (%s) with %d sinks at %.0f %.0f um" $number $name [llength $group] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+}
+
 # Keep the trunk, the leaf drivers and the clock gates from repair. It downsized a tenth of the gates to
 # sdlclkp_1, whose slower edges spread the arrivals behind them.
 foreach inst [$block getInsts] {
     if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend clock_cells [$inst getName] }
 }
 set_dont_touch [get_cells $clock_cells]
-puts "clock trunk: $leaves leaf drivers, [llength $tap_nets] taps on two trunk buffers"
+puts "clock trunk: $leaves leaf drivers, [llength $tap_nets] taps on $trunk_count trunk buffers"

@@ -18,10 +18,11 @@ set clock_ndr none
 set clock_sink_clusters {28 20 24}
 set clock_target 2.9
 
-# trunk: two buffers beside the core_clk port, each driving its half of the channel, and taps at the
+# trunk: two buffers for each half of the channel beside the core_clk port, and taps at the
 # centres of equal shares of the clock's sinks
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_taps 32
+set clock_trunks_per_side 2
 
 # Registers and SRAM pins straight on a clock port get a driver per group, in the place of a gate.
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8

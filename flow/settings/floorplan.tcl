@@ -5,21 +5,21 @@
 # utilization, counted as cell area (logic, buffers, ties, taps) over the core area outside the macro
 # outlines. With the eight macros at 2,276,308 um2, a cell area A needs a core height of
 # (A / 0.45 + 2,276,308) / 2,992.76 um, and the channel is that height less 2 x 416.54 um of macro and
-# 2 x 20 um of strip. The first routed block at LAG_COUNT 3 held 566,337 um2 of cells and taps (48.2% at
-# a channel of 280.2 um, with the clock tree, clock gate copies and repair), which asks for a core height of
-# 1,181.1 um and a channel of 308 um.
+# 2 x 20 um of strip. With the 0.75 ns slew limit the routed block holds about 613,000 um2 of cells and
+# taps, which asks for a core height of 1,215.8 um (447 rows) and a channel of 342.76 um.
 # The router's gcells are 6.9 um from the die origin, and columns of SRAMs routed clean where each top edge
-# stood about 1 to 1.5 um above a gcell line. The core's origin snaps to whole rows from the die origin. A
-# channel of 307.4 um (434 rows) with a core offset of five rows (13.6 um) puts the top edges 1.24 and 1.08 um
-# above a line and the routed block at about 45%.
+# stood less than about 1.5 um above a gcell line (2.5 and 3.6 um overflowed). The core's origin snaps to
+# whole rows from the die origin. A core offset of two rows (5.44 um) puts the macro top edges 0.38 and
+# 0.68 um above a line, and one row above the core keeps the die under its area goal.
 set macro_width 683.1
 set macro_height 416.54
 set edge_strip 20.0
 set address_gap 60.0
 set entry_gap 100.0
-set channel_height 307.4
+set channel_height 342.76
 set core_space_x 8.74
-set core_space_y 13.6
+set core_space_bottom 5.44
+set core_space_top 2.72
 
 # Macro halo for rows and the grid; cells keep off the macro edge by this much.
 set macro_halo 2.0
@@ -41,6 +41,7 @@ set met4_pitch 27.14
 set met4_offset 13.57
 set met5_pitch 27.2
 set met5_offset 13.6
+set supply_pin_length 5.0
 
 # taps, ties and SRAM address drivers
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1

@@ -11,6 +11,10 @@ set relaxed_adjustments {{met1 0.0 met2 0.05} {met1 0.0 met2 0.0}}
 # no gain after routing.
 set routed_setup_margin 0.15
 
+# slew and load margins of repair on the global routes, in percent
+set slew_margin 30
+set cap_margin 20
+
 # antennas
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
