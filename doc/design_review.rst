@@ -43,20 +43,20 @@ DR-13 minor    No room around the macros for the port 1 tie cells               
 Second reading
 --------------
 
-===== ================================================================== ============================================= ================================
-Id    Failing case                                                       Fix                                           Covered by
-===== ================================================================== ============================================= ================================
-R2-1  Gated bins 4 to 8 at 10,000 and 56 to 60 at 1,000: an unweighted   centroid weighted by ``mag(A) mag(B)``, from  model check (100:1 scene);
-      centroid refers the phase from bin 32 instead of about 6.5, 36     the sums ``W`` and ``WJ`` and the divider     run ``scenes``
-      degrees off
-R2-2  All overlap magnitudes 150, threshold 0: rounding ``C`` to 16      each ``C[j]`` is shifted by its own amount to model check (weak scene);
-      bits by a fixed shift zeroes every lag term while the counts say   16 bits; a zero ``C[j]`` is not lag-valid; a  run ``scenes``
-      63                                                                 zero sum is empty
-R2-3  A register-side reset asynchronously blocks a core write as the    the core takes the register-side reset        run ``reg_reset`` (each cycle of
-      clock gate closes, so only some bits of the hop order land         through a two-flop synchronizer in assertion  a write); crossings check
-                                                                         too, so a begun access completes whole
-R2-4  A frame dropped after its last pair was solved has already been    the live set is copied only when the frame is run ``marks`` (late drop)
-      copied to the readback registers                                   complete and its three pairs are solved
-R2-5  A drop right after a 3,2,1,0 frame clears the accumulators before  the drop travels down the estimator pipeline  run ``marks``
-      that frame's last pair is summed                                   in order with the bins and carries a tag
-===== ================================================================== ============================================= ================================
+===== ======== ================================================================== ============================================= ================================
+Id    Severity Failing case                                                       Fix                                           Covered by
+===== ======== ================================================================== ============================================= ================================
+R2-1  serious  Gated bins 4 to 8 at 10,000 and 56 to 60 at 1,000: an unweighted   centroid weighted by ``mag(A) mag(B)``, from  model check (100:1 scene);
+               centroid refers the phase from bin 32 instead of about 6.5, 36     the sums ``W`` and ``WJ`` and the divider     run ``scenes``
+               degrees off
+R2-2  serious  All overlap magnitudes 150, threshold 0: rounding ``C`` to 16      each ``C[j]`` is shifted by its own amount to model check (weak scene);
+               bits by a fixed shift zeroes every lag term while the counts say   16 bits; a zero ``C[j]`` is not lag-valid; a  run ``scenes``
+               63                                                                 zero sum is empty
+R2-3  serious  A register-side reset asynchronously blocks a core write as the    the core takes the register-side reset        run ``reg_reset`` (each cycle of
+               clock gate closes, so only some bits of the hop order land         through a two-flop synchronizer in assertion  a write); crossings check
+                                                                                  too, so a begun access completes whole
+R2-4  minor    A frame dropped after its last pair was solved has already been    the live set is copied only when the frame is run ``marks`` (late drop)
+               copied to the readback registers                                   complete and its three pairs are solved
+R2-5  serious  A drop right after a 3,2,1,0 frame clears the accumulators before  the drop travels down the estimator pipeline  run ``marks``
+               that frame's last pair is summed                                   in order with the bins and carries a tag
+===== ======== ================================================================== ============================================= ================================
