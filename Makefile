@@ -295,8 +295,9 @@ check-control: $(SRAM_MODEL)
 	grep -q "control check: PASS" $(SIM_DIR)/control.log
 
 # whole sign-off: layout, GDS, views and pictures, the sign-off command, then the own checks
+SIGNOFF_ARGS ?=
 signoff: gds views picture
-	signoff run signoff/madrid_sbf.toml --out build/signoff/full || failed=1; \
+	signoff run signoff/madrid_sbf.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	test -z "$$failed"
 
