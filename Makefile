@@ -206,12 +206,15 @@ check: $(BUILD)/3_place.def
 	CHECK_UTILIZATION_TARGET=$(PLACED_UTILIZATION) CHECK_UTILIZATION_POINTS=$(PLACED_UTILIZATION_POINTS) \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
-picture: $(REPORTS)/placed.png $(REPORTS)/congestion.png $(REPORTS)/routed.png
+picture: $(REPORTS)/placed.png $(REPORTS)/congestion.png $(REPORTS)/routed.png $(REPORTS)/units.png
 $(REPORTS)/placed.png: $(BUILD)/3_place.odb scripts/picture.py | $(REPORTS)
 	klayout -zz -r scripts/picture.py -rd def=$(BUILD)/3_place.def -rd lefs=$(LEFS) -rd out=$@
 $(REPORTS)/congestion.png: $(BUILD)/5_groute.odb scripts/picture.py | $(REPORTS)
 	klayout -zz -r scripts/picture.py -rd def=$(BUILD)/3_place.def -rd lefs=$(LEFS) -rd out=$@ \
 	    -rd congestion=$(REPORTS)/congestion.rpt
+$(REPORTS)/units.png: $(BUILD)/final.def scripts/unit_picture.py | $(REPORTS)
+	klayout -zz -r scripts/unit_picture.py -rd def=$(BUILD)/final.def \
+	    -rd lef=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF) -rd out=$@
 $(REPORTS)/routed.png: $(BUILD)/final.def scripts/picture.py | $(REPORTS)
 	klayout -zz -r scripts/picture.py -rd def=$(BUILD)/final.def -rd lefs=$(LEFS) -rd out=$@ \
 	    -rd width=1500 -rd height=600
