@@ -2,7 +2,8 @@
 
 # The rows between the macros and the core edge are closed to logic at placement, so the tie cells of the
 # macro pins are put on a free site near their pin here and fixed. Each keeps one free site on both sides
-# (npc.2).
+# (npc.2). Repair must leave them alone: a tie that repair replaced was legalized into the channel, and
+# its wire down to the south macro row broke the pin's slew limit.
 set site [expr {round($site_width * $dbu)}]
 
 # occupied spans by row, taps included
@@ -59,6 +60,10 @@ foreach inst [$block getInsts] {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
     dict lappend occupied $y [list [expr {$x - $site}] [expr {$x + $width + $site}]]
     incr fixed
 }
