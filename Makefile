@@ -175,7 +175,7 @@ $(BUILD)/final.def: $(STAMPS)/final | $(REPORTS)
 # netlist and the constraints by mode
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-views: $(VIEWS)/$(DESIGN).lef
+views: $(VIEWS)/$(DESIGN).lef $(INSERTION_TABLE)
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def flow/views.tcl flow/views_sdc.tcl flow/settings/views.tcl $(CONSTRAINTS)
 	mkdir -p $(VIEWS)/model_sdc
 	cp constraints/func.sdc $(VIEWS)/model_sdc/func.sdc
@@ -246,17 +246,20 @@ OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
 
 own-checks: check-insertion check-layout check-sram-slew check-scan check-control
 
-# (a) insertion delay by clock pin group, at each corner and mode
-check-insertion: $(VIEWS)/$(DESIGN).lef
-	rm -f $(VIEWS)/insertion_delay.txt $(VIEWS)/insertion_*.log
+# (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
+# every corner and mode passed
+INSERTION_TABLE := $(VIEWS)/insertion_delay.txt
+$(INSERTION_TABLE): $(VIEWS)/$(DESIGN).lef scripts/check_insertion.tcl scripts/clock_insertion.tcl
+	rm -f $@ $(VIEWS)/insertion_*.log
 	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
-	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIMIT=$(INSERTION_LIMIT) \
-	        CHECK_TABLE=$(PROJECT_DIR)/$(VIEWS)/insertion_delay.txt \
-	        $(call OPENROAD_RUN,$(THREADS),scripts/check_insertion.tcl) > $(VIEWS)/insertion_$${corner}_$$mode.log 2>&1 \
-	        || failed=1; \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIMIT=$(INSERTION_LIMIT) CHECK_TABLE=$(PROJECT_DIR)/$@ \
+	        $(call OPENROAD_RUN,$(THREADS),scripts/check_insertion.tcl) > $(VIEWS)/insertion_$${corner}_$$mode.log 2>&1; \
 	    grep "insertion check:" $(VIEWS)/insertion_$${corner}_$$mode.log | tail -1; \
-	done; done; \
-	cat $(VIEWS)/insertion_delay.txt; test -z "$$failed"
+	done; done
+check-insertion: $(INSERTION_TABLE)
+	cat $<
+	passed=$$(cat $(VIEWS)/insertion_*_*.log | grep -c "^insertion check: pass$$"); \
+	echo "insertion check: $$passed of 6 corners and modes passed"; test "$$passed" -eq 6
 
 # (b, c) utilization, macros, pin sides and scan chains of the final layout
 check-layout: $(BUILD)/final.def
