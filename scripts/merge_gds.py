@@ -41,5 +41,8 @@ print(f"merge: {copied} pin shapes copied to the drawing layers")
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.delete()
-layout.write(out)
+# Write no time stamps, so that the same layout always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"merge: wrote {out}")
