@@ -100,7 +100,7 @@ $(STAMPS)/route: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/5_groute.odb FORCE
 	    flow/settings/groute.tcl flow/settings/route.tcl
 $(STAMPS)/final: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/final.def $(STAGE_RUN) CORE_PERIOD=$(CORE_PERIOD) $(BUILD)/5_route.odb flow/final.tcl \
-	    flow/settings/cts.tcl scripts/clock_insertion.tcl
+	    flow/settings/cts.tcl flow/settings/views.tcl scripts/clock_insertion.tcl
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -319,3 +319,6 @@ ci-flow: place
 ci:
 	signoff run signoff/madrid_sbf.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
+
+# timing ECO on the routed base
+include eco/eco.mk
