@@ -33,7 +33,7 @@ global_route -start_incremental
 # margins, because these estimates read up to 26% under the extracted slew of a long single-sink net (0.755 ns
 # against the 0.75 ns limit) and 7% under the extracted load on an SRAM data output (29.5 fF against 27.56).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
@@ -87,7 +87,7 @@ check_antennas -report_file $reports/antenna_groute.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 close_strips
 set_placement_padding -masters $tie_master -left 1 -right 1

@@ -15,6 +15,11 @@ set routed_setup_margin 0.15
 set slew_margin 30
 set cap_margin 20
 
+# Nets are split every millimetre. A 1.4 mm net that repair had driven with one inv_16 read 0.08 ns of slew
+# at its far load on these estimates and 0.756 ns at sign-off, once routed partly on met1, against the 0.75 ns
+# limit. Timing at 12.5 ns moved by 0.03 ns.
+set max_wire_length 1000
+
 # antennas
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
