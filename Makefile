@@ -300,11 +300,13 @@ check-control: $(SRAM_MODEL)
 	$(call SIM_RUN,$(SIM_DIR)/control.f,sbf_control_x_tb,$(CONTROL_SEED)) | tee $(SIM_DIR)/control.log
 	grep -q "control check: PASS" $(SIM_DIR)/control.log
 
-# whole sign-off: layout, GDS, views and pictures, the sign-off command, then the own checks
+# whole sign-off of both revisions: the base layout, GDS, views and pictures, the sign-off command and the own
+# checks, then the ECO revision the same way
 SIGNOFF_ARGS ?=
 signoff: gds views picture
 	signoff run signoff/madrid_sbf.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || failed=1; \
 	$(MAKE) own-checks || failed=1; \
+	$(MAKE) eco-signoff || failed=1; \
 	test -z "$$failed"
 
 # quick flow for CI: through placement with its checks, equivalence of the placed netlist, the sign-off
@@ -314,11 +316,15 @@ ci-flow: place
 	signoff run signoff/madrid_sbf.toml --early $(BUILD)/3_place.def --out build/signoff/early
 
 
-# continuous integration: the function checks of the sign-off command on the RTL and bench, then the quick flow
-.PHONY: ci
+# continuous integration: the function checks of the sign-off command on the RTL and bench, side by side with
+# the quick flow. The function checks spend most of their time compiling the bench's models, so they get every
+# core that the flow leaves.
+CI_JOBS ?= $(shell expr $$(nproc) - $(THREADS) / 2)
+.PHONY: ci ci-function
 ci:
-	signoff run signoff/madrid_sbf.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) ci-flow
+	$(MAKE) -j 2 ci-function ci-flow
+ci-function:
+	signoff run signoff/madrid_sbf.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # timing ECO on the routed base
 include eco/eco.mk

@@ -77,6 +77,7 @@ eco-checks: $(ECO_VIEWS)/$(DESIGN).lef
 
 # sign-off of the ECO revision, then its own checks
 eco-signoff: eco eco-views
-	signoff run signoff/madrid_sbf_eco.toml -D base=$(BUILD) -D layout=$(ECO_BUILD) --out build/signoff/eco || failed=1; \
+	signoff run signoff/madrid_sbf_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) -D base=$(BUILD) -D layout=$(ECO_BUILD) \
+	    --out build/signoff/eco || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
 	test -z "$$failed"
