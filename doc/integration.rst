@@ -1,10 +1,28 @@
 Madrid-SBF integration
 ======================
 
-``madrid_sbf`` is a flat sky130hd block of 3,010.24 x 1,207.68 um with eight
+``madrid_sbf`` is a flat sky130hd block of 3,010.24 x 1,224.00 um with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in two rows and all logic in the channel between them. Its signals
 are routed on met1 to met4, and its supplies are brought out on met5. This guide gives what you need to place
-the block in a top level: its pins, its clocks, the views and how they are made, and its supplies.
+the block in a top level: its pins, its clocks, the views of each revision and how they are made, and its
+supplies.
+
+Revisions
+---------
+
+The block is delivered in two revisions with the same outline, pins, macros, power grid and clock tree.
+
+=========== ============ ====================================================================================
+Revision    core_clk     Made by
+=========== ============ ====================================================================================
+base        12.987 ns    the flow from RTL to GDS (``make gds views``), views in ``build/madrid_sbf/views``
+ECO         12.5 ns      the timing ECO on the base's routed database (``make eco eco-views``), views in
+                         ``build/madrid_sbf_eco/views``
+=========== ============ ====================================================================================
+
+The ECO resizes, adds and moves standard cells only, so the pins, the abstract's outline and the supply pins
+are the same in both. Take every view of one revision from that revision's folder, because the netlists,
+parasitics, timing models and insertion delays differ.
 
 Pins
 ----
@@ -32,17 +50,17 @@ Clocks
 ============ ================================= ===================== ========================================
 Clock        Functional mode                   Shift mode            Registers
 ============ ================================= ===================== ========================================
-``core_clk`` 12.987 ns (12.5 ns after the ECO) 50 ns                 all but the register port
+``core_clk`` 12.987 ns (base), 12.5 ns (ECO)   50 ns                 all but the register port
 ``reg_clk``  40 ns, asynchronous to core_clk   50 ns, same source    the register port
 ============ ================================= ===================== ========================================
 
-Port budgets count from the mean clock arrival at the registers, as the constraints state. Both trees reach
-their registers at 2.2 to 2.6 ns at the slow corner, 1.2 to 1.4 ns at the typical corner and 0.8 to 0.9 ns at
-the fast corner (mean arrival of the port registers 2.41, 1.32 and 0.87 ns). The reg_clk tree is delayed at its root to the mean arrival
-of the core_clk tree, so that the two clocks can be driven from one source in the shift mode.
+Port budgets count from the mean clock arrival at the registers, as the constraints state. The reg_clk tree is
+delayed at its root to the mean arrival of the core_clk tree, so that the two clocks can be driven from one
+source in the shift mode. The ECO does not touch the clock tree, so both revisions have the same arrivals to
+within the load of the resized cells on the clock pins.
 
-The insertion delay of each group of clock pins is written by ``make check-insertion`` to
-``build/madrid_sbf/views/insertion_delay.txt``, for every corner and mode. The groups are the flops of each
+The insertion delay of each group of clock pins is written with the views to ``views/insertion_delay.txt`` of
+each revision, for every corner and mode. The groups are the flops of each
 unit (``u_writer``, ``u_store``, ``u_estimator``, ``u_solver``, ``u_output``, ``u_regport``, ``u_regfile``
 and the top), the SRAM clock pins and the registers on port paths. The arrivals are taken from the extracted
 layout without the derates of the constraints, and no pin may be later than 3.5 ns. Use these figures when you
@@ -51,17 +69,20 @@ balance the top's tree against the block.
 Views
 -----
 
-``make views`` writes the hand-off views to ``build/madrid_sbf/views`` from the final database.
+``make views`` writes the base's hand-off views to ``build/madrid_sbf/views`` from the final database, and
+``make eco-views`` the ECO revision's to ``build/madrid_sbf_eco/views``. Each folder holds the following, and
+the GDS is ``final.gds`` one folder up.
 
 =========================== =================================================================================
 File                        Content
 =========================== =================================================================================
-``madrid_sbf.lef``          abstract with pins, obstructions and the met5 supply pins
+``madrid_sbf.lef``          abstract with pins, obstructions and the supply pins at the met5 stripe ends
 ``madrid_sbf.v``            final netlist, with the scan chains, the clock tree, fill and taps
 ``madrid_sbf_CORNER.lib``   timing model of the block at the corner
 ``madrid_sbf_CORNER.spef``  parasitics of the corner
 ``madrid_sbf.func.sdc``     functional constraints, as the layout was timed
 ``madrid_sbf.shift.sdc``    scan shift constraints
+``insertion_delay.txt``     insertion delay of each clock pin group at each corner and mode
 =========================== =================================================================================
 
 Each corner is written in a session of its own, because a session with several corners loaded gives the fast
@@ -89,5 +110,14 @@ Supplies
 
 The supplies are ``vccd1`` and ``vssd1``. The block has met1 rails and met4 stripes (1.6 um at a 27.14 um pitch)
 over its rows, and met5 stripes of 1.6 um at a 27.2 um pitch over the whole die, which also join each macro's
-met4 ring. The met5 stripes are the block's supply pins, so your grid should cross them on met5 or join them
-from above. No signal of the block uses met5.
+met4 ring. The met5 stripes run from the west die edge to the east die edge, alternating between the two
+nets, and the block covers all of its area with them. met5 is the top metal of the kit, so nothing can cross
+the block from above. Your grid joins the block at the stripe ends: the last 5 um of each stripe at the west
+and east edges is a supply pin (86 pin shapes on ``vccd1`` and 88 on ``vssd1``), and your met5 stripes
+should meet them end to end at the same pitch and offset (the first stripe's centre 13.6 um above the die's
+south edge). No signal of the block uses met5.
+
+The static drop inside the block, fed at those pin shapes alone, is 0.30% (5.3 mV) at 86.9 mW, the
+workload's power at 77 MHz with each SRAM taken as 5 mW. The drop of your own grid up to the stripe ends
+adds to it, so the two levels share the 3% limit. The figure is an estimate, because the SRAM's power is
+not modelled beyond that figure.
