@@ -227,6 +227,7 @@ equiv: $(BUILD)/synth.v $(if $(filter placed,$(EQUIV_NETLIST)),$(BUILD)/3_place.
 	$(EQUIV_REFERENCE)
 	$(EQUIV_RUN)
 
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb ;
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 	$(call LAYOUT_RUN,flow/netlist.tcl,$(BUILD)/3_place_netlist.log) > /dev/null
 
@@ -244,7 +245,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 CHECK_NETLIST ?= $(BUILD)/final.v
 OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
 
-own-checks: check-insertion check-layout check-sram-slew check-scan check-control
+own-checks: check-insertion check-layout check-sram-slew check-scan check-control check-resets
 
 # (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
 # every corner and mode passed
@@ -325,6 +326,10 @@ ci:
 	$(MAKE) -j 2 ci-function ci-flow
 ci-function:
 	signoff run signoff/madrid_sbf.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) check-resets
 
 # timing ECO on the routed base
 include eco/eco.mk
+
+# reset runs from random start states
+include tests/tests.mk

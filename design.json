@@ -65,7 +65,10 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=random_start +reset=core",
+      "+test=random_start +reset=port",
+      "+test=random_start +reset=both"
     ]
   },
   "spec": "doc/specification.rst",

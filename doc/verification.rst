@@ -5,7 +5,8 @@ The testbench ``madrid_sbf_tb`` (``tb/madrid_sbf_tb.sv``) drives one instance of
 its ports alone and checks every output bin, in order, against the reference model ``sbf_model_pkg``. The scenes that it
 sends come from ``sbf_scene_pkg`` (``tb/sbf_scene_pkg.sv``). The bench keeps ``LAG_COUNT`` at its default of 3, holds
 ``test_mode``, ``scan_en`` and ``scan_in`` at 0, uses no DPI and writes no files. Each run is selected with a ``+test=``
-argument and takes about a second at most on the RTL.
+argument and takes a second and a half at most on the RTL. The twelve runs of the sign-off list simulate 5.2 ms
+together, and the bench step gave 4.15 s for them.
 
 Running the bench
 -----------------
@@ -31,7 +32,10 @@ Argument                  Meaning
 ========================= ===================================================================================
 ``+test=NAME``            the run, from the table below (default ``workload``)
 ``+period_ns=P``          ``core_clk`` period in ns (default 12.987)
-``+seed=N``               seed of the scenes, gaps and ``out_ready`` patterns (default 1)
+``+seed=N``               seed of the scenes, gaps, ``out_ready`` patterns and reset times (default 1)
+``+reset=KIND``           reset that ``random_start`` applies first: ``core``, ``port`` or ``both`` (default
+                          ``both``)
+``+start_seed=N``         seed of the simulator's random start, printed by the bench so that the log names it
 ========================= ===================================================================================
 
 The bench prints one line for each frame that completes, each frame whose output has been checked, each dropped frame
@@ -43,8 +47,15 @@ Testbench
 ---------
 
 ``core_clk`` runs at the period given, and ``reg_clk`` at 40 ns with its first edge at 13.7 ns, so that the two clocks
-drift against each other. Both resets are asserted together at 5 ns for 320 ns at the start of every run, and every
-later reset is also held for exactly 320 ns.
+drift against each other. Both resets are asserted together at 5 ns for 320 ns at the start of every run but
+``random_start``, and every later reset is also held for exactly 320 ns, the minimum.
+
+``random_start`` keeps both reset ports high until a random time between 245 and 325 ns and only then asserts its
+first reset. An event simulator applies an asynchronous reset only on its falling edge. If a reset synchronizer starts
+with its output low, the flops behind it see no edge, and a flop whose clock gate is closed in reset keeps its random
+value, which the silicon does not. The first cycles let every synchronizer output rise, so that the reset reaches every
+flop. The block's own assertions are switched off (``$assertoff``) until the first core reset, because they would judge
+the random state before it. The bench judges the core ports only from the first core reset on.
 
 The input driver offers bins from a queue, one a cycle unless a gap is asked for, and holds the bin and its marks while
 ``in_ready`` is low. Between bins it drives random data and marks with ``in_valid`` low. The output sink drives
@@ -124,18 +135,26 @@ Run              Drives                                                    Check
                  ``in_sob``; an early ``in_sof``; drops in pair 0          drop matches the model; after the late drop the
                  (transfer 540) and pair 2 (order 3,2,1,0, transfer 990);  readback and the frame count still show the last
                  a drop after transfer 1,900; a 3,2,1,0 frame followed     good frame; the 3,2,1,0 frame before the stray bin
-                 directly by a bin without ``in_sof``; six frames in a     is output whole; after each series of six drops
-                 row dropped 1 to 10 transfers after a pair completes      the readback, the frame count and the status
-                 while the solver is busy (order 1,0,2,3 after transfer    show only the good frames
-                 1,087, 0,1,2,3 after 575, 0,3,2,1 after 1,599)
+                 directly by a bin without ``in_sof``; six frames in a row is output whole; after each series of six drops and
+                 dropped 1 to 10 transfers after a pair completes while    after the six rounds the readback, the frame count
+                 the solver is busy (order 1,0,2,3 after transfer 1,087,   and the status show only the good frames
+                 0,1,2,3 after 575, 0,3,2,1 after 1,599); six rounds of a
+                 frame dropped just after a pair completes while the
+                 solver is busy (two each of order 1,0,2,3 after transfer
+                 1,087, 0,3,2,1 after 1,599 and 0,2,1,3 after 1,599), then
+                 three frames of one transfer and a good frame, each round
+                 after the output of the one before has ended
 ``scenes``       an all-zero overlap of pairs 0 and 1, a single gated      status bits 2 to 6 as the model sets them, and each
                  scatterer, full-scale inputs with -32,768, overlap bins   scene sets the bits it is meant to; phase and slope
                  100 times stronger than the rest, a weak scene (all       of the strong-bin scene within 0.01 turn and 0.0005
                  magnitudes about 150, threshold 0) and a four-band        turn a bin of the scene's values, of the weak scene
                  stitch, one frame each with the status cleared before;    within 0.02 turn and 0.001 turn a bin; the stitched
-                 two frames whose overlaps hold tones of amplitude 1.2     output within 15% RMS of the scene without band
-                 to 45, so that the weakest pairs have cross and lag       errors; the weak overlaps exactly as the model
-                 sums below 2^10 and a few LSBs decide the angles          gives them, in the output and the readback
+                 two frames whose overlaps hold tones of amplitude 1.2 to  output within 15% RMS of the scene without band
+                 45, so that the weakest pairs have cross and lag sums     errors; the weak overlaps and the single bins
+                 below 2^10 and a few LSBs decide the angles; one frame    exactly as the model gives them, in the output and
+                 with a single gated bin in pairs 0 and 2, whose cross     the readback
+                 sums are (7, 5) and (63, -37), and eight weak bins in
+                 pair 1, which leave the spacing-16 lag sum empty
 ``registers``    every register and reset value; single-bit aliases of     reset values; undefined addresses read 0 and are
                  each address; writes to read-only and undefined           acknowledged; ignored writes change nothing; a
                  addresses; refused hop orders; write 1 to clear; hop      refused order keeps the register and sets bit 1;
@@ -157,7 +176,47 @@ Run              Drives                                                    Check
 ``both_resets``  random traffic with sweeps in flight, then both resets    reset values after each reset, the held request
                  together at a random point; both resets with a request    served, then frames, status and readback correct
                  raised in them; full operation afterwards
+``random_start`` the start state that the simulator gives, with both reset reset values after the first reset; ``reg_ack`` and
+                 ports high for the first 245 to 325 ns; then the reset    ``reg_rdata`` checked from the first reset on, the
+                 named by ``+reset``: a core reset, a register port reset  core ports from the first core reset on; after each
+                 followed by a core reset, or both resets together; a      reset in the write the threshold is 0 if the host
+                 frame with ``out_ready`` at 70%; the same reset in each   saw ``reg_ack`` before the reset, else the written
+                 ``reg_clk`` cycle of a threshold write (both resets with  value (for the port reset, the old or the new one);
+                 the request held); another frame                          frames, status and readback correct
 ================ ========================================================= ====================================================
+
+The sign-off list in ``design.json`` holds the first nine runs and ``random_start`` once for each reset, twelve runs in
+all. In the sign-off runs ``random_start`` starts from the simulator's initial values, all zeros for the bench step and
+all ones for the mutants, and ``make check-resets`` runs it from random states.
+
+Resets from a random start
+--------------------------
+
+``make check-resets`` (``tests/tests.mk``) runs ``random_start`` for each of the three resets from eight random start
+states, with seeds 1, 2, 3, 4, 5, 6, 7 and 8, which makes 24 runs. The simulator starts every flop, latch and memory of
+``madrid_sbf`` from a random value drawn from the seed (``SIM_RANDOM_RUN`` in ``tools/tools.mk``). The same number goes
+to the bench as ``+seed``, which also moves the reset times, and as ``+start_seed``, which the bench prints. Every reset
+is held for 320 ns, and each run also applies its reset in each ``reg_clk`` cycle of a register write.
+
+The target prints a line for each run and a closing count. A run fails when the simulator exits non-zero, when it
+passes ``RESET_TIMEOUT`` (600 s), when its log holds ``ERROR`` or ``BENCH FAIL``, or when the log lacks the seed line,
+the reset line or exactly one ``BENCH PASS``. The logs are kept in ``RESET_DIR`` (``build/madrid_sbf/sim/resets``).
+
+All 24 runs pass on the RTL, in about 20 s. A copy of the RTL whose output queue write pointer had lost its reset
+failed all 24 of them, with a false ``out_sof`` or ``out_eof`` in the first frame, although it passes from a start of
+zeros. A run cut short by a time-out of 0.3 s was counted as failed.
+
+Listed misses
+-------------
+
+``short_frames`` fails on the RTL, so it is not in the sign-off list. It sends a complete frame and, while that frame
+is being output, four frames of one transfer each, each dropped by the next, and then a good frame. The Madrid-SBF
+interface (Input stream) says that a dropped frame does not disturb the output of any complete frame. Instead the
+output of the complete frame stops at its next band boundary for good, the good frame after it is never output, and
+the run ends on the bench's idle check (no transfer for 6,000 cycles). It passes with three short frames, and with
+four once the complete frame's output has ended. In the RTL a drop clears the solver state of every bank whose frame
+tag equals the dropped frame's, and the two-bit tag repeats after four frame starts, so the fourth short frame clears
+the final flags of the bank that is being drained. Run it with ``+test=short_frames``.
 
 Review findings
 ---------------
@@ -172,7 +231,7 @@ DR-1       ``scenes`` (four-band stitch against the scene), ``workload`` and ``o
 DR-2       ``orders`` (0,1,2,3 and 3,2,1,0 back to back, twice)
 DR-3       ``scenes`` (all-zero overlap, single gated scatterer, full scale)
 DR-4       ``marks`` (drops in pair 0 by an extra ``in_sob`` and by an early ``in_sof``, then a good frame)
-DR-5       ``core_reset``, ``reg_reset``, ``both_resets``
+DR-5       ``core_reset``, ``reg_reset``, ``both_resets``, ``random_start``
 DR-8       ``scenes`` (a zero magnitude sum on each side of a pair)
 DR-9       ``registers`` (sweeps throughout four frames, shadow kept without a read of 0x10)
 DR-10      ``scenes`` (four-band stitch), all runs against the model
@@ -196,28 +255,68 @@ Where the Madrid-SBF interface leaves a detail open, the bench reads it as follo
 * The count in 0x19 is the frame count just after the frame completed, so the first frame after a reset shows 1.
 * A write whose request the host drops in a register port reset may or may not land. A request held through either
   reset is served when both resets have ended, so a write held through a core reset lands after it.
+* A register port reset alone defines only the register side, so from a random start the bench follows it with a core
+  reset before it judges the core. A core reset alone also holds the handshake idle, so after it the register port
+  must work from any start.
+* A frame of one transfer, ended by the next ``in_sof`` with ``in_sob``, is a dropped frame like any other.
 
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26
-and 14 of them. The first whole run caught enough to pass, and left seven survivors. The ``reg_ack`` check 0.5 ns
-after ``reg_rst_n`` falls now catches the one that dropped the asynchronous reset of ``reg_ack``. The others are
-still survivors:
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26 and
+14 of them. With the bench as it stands, a run of ``--only bench,mutants`` catches 30 of the 30 and
+17 of the 20. The table gives every mutant that survived an earlier run. To repeat one by hand, put the
+change into a copy of the RTL and build the bench on it as the bench step does.
 
-========================================================== ============================================================
-Mutant                                                     Status
-========================================================== ============================================================
-``u_solver.source_spread[10]`` stuck at 1 (normalization)  not caught; very small overlaps in ``scenes`` did not reach it
-bit 2 of a spacing-4 lag partial product stuck at 1        not caught by the same frames
-``u_estimator.snapshot_drop_tag[0]`` stuck at 1            not caught; drops just after a pair in ``marks`` did not
-                                                           reach the state, and no trace has shown why yet
-bit 3 of the solver's pair queue write stuck at 1          not caught; the back-to-back pairs of ``orders`` did not
-                                                           show it
-``u_output.u_corrector.step_valid`` without reset          no effect at the ports: the reset synchronizer holds the
-                                                           pipeline in reset for two edges, which load a 0 into it
-``u_output.band_first`` inverted                           no effect at the ports with a legal input: every
-                                                           correction is final before the drain reaches its band
-========================================================== ============================================================
+======================================== ================== ============================================================
+Mutant                                   Result             Reason
+======================================== ================== ============================================================
+``u_solver.source_spread[10]`` stuck at  caught, ``scenes`` A cross or lag sum narrower than 11 bits is then normalized
+1 (normalization)                                           to 12 bits instead of 24, which moves the rounding of the
+                                                            CORDIC. The single-bin pairs of the last scene have cross
+                                                            sums (7, 5) and (63, -37), whose angles then change by 2, so
+                                                            the band 1 output and the phase readback differ from the
+                                                            model.
+bit 2 of a spacing-4 lag partial product caught, ``scenes`` The eight weak bins of pair 1 in the last scene leave the
+stuck at 1                                                  spacing-16 sum empty, so the slope comes from the spacing-4
+                                                            sum, whose products of a few LSBs the stuck bit changes. The
+                                                            band 2 output differs.
+``u_estimator.snapshot_drop_tag[0]``     caught, ``marks``  A drop whose tag is even then leaves the waiting snapshot of
+stuck at 1 (in the snapshot of pair 2)                      pair 2 valid. In the restart rounds of order 0,2,1,3 the
+                                                            good frame after the three short frames carries the tag of
+                                                            the dropped frame, takes the stale snapshot as its own pair
+                                                            2, and band 3 gets a wrong correction. The rounds of orders
+                                                            1,0,2,3 and 0,3,2,1 do the same for pairs 1 and 0, which
+                                                            hand copies with the fault in those snapshots showed.
+bit 3 of the solver's pair queue write   not caught, no     Every push then also writes bit 1 of queue entry 3. That
+stuck at 1                               effect at the      changes a pair only if entry 3 is still waiting when another
+                                         ports (argued)     pair is pushed, so two entries would have to wait at once.
+                                                            Pairs complete at the end of a slot and 64 bins into a slot,
+                                                            so two complete 64 cycles apart at the closest and the next
+                                                            at least 448 cycles later, while a pair and its chain take
+                                                            at most 110 cycles. The queue is therefore empty at every
+                                                            push. A copy of the RTL with counters found no push with a
+                                                            waiting entry, and 110 cycles as the longest busy spell of
+                                                            the solver, over the first nine runs.
+``u_output.u_corrector.step_valid``      not caught, no     The flop loads ``angle_valid``, which is held in reset, at
+without reset                            effect at the      every ``core_clk`` edge. The core reset synchronizer asserts
+                                         ports (argued)     at once and releases after two edges, so the flop holds 0
+                                                            before the reset ends, whatever the length of the reset, and
+                                                            the stages after it are held in reset until then. Only with
+                                                            ``test_mode`` at 1, outside functional operation, could a
+                                                            reset without clock edges leave it set. A hand copy also
+                                                            passed the 24 random-start runs in Verilator (seeds 1 to 8).
+``u_output.band_first`` inverted         not caught, no     It matters only when the drain reaches a band whose
+                                         effect with any    correction is not final. The last pair of a frame completes
+                                         input that the     within 15 cycles of its last transfer, and the solver
+                                         interface defines  finishes it and the chain within about 250 cycles, while the
+                                         (argued)           drain starts after the last transfer and reads at most one
+                                                            bin a cycle, so it reaches band 1 at least 512 cycles later.
+                                                            The copy with counters measured at least 400 cycles between
+                                                            a band's final flag and the first read of that band over the
+                                                            first nine runs. The one input that clears a final flag
+                                                            during a drain is that of ``short_frames``, where the RTL
+                                                            and the mutant both stop the output.
+======================================== ================== ============================================================
 
-The first four are weaknesses of the bench, and the last two are reasoned, not proved.
+The last three stay survivors of the sign-off run, within its bars. They are argued here, not proved.

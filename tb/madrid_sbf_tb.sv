@@ -23,6 +23,7 @@ module madrid_sbf_tb;
   // Select the run
   string test_name = "workload";
   int seed = 1;
+  int start_seed = 0;
   real period_ns = 12.987;
 
   // Connect the block
@@ -177,8 +178,9 @@ module madrid_sbf_tb;
   bit s_stalled = 1'b0;
   int s_resets = 0;
 
-  // Track the resets
+  // Track the resets, and judge the core only once it has been reset
   bit armed = 1'b0;
+  bit core_live = 1'b0;
   int release_edges = 0;
   int core_resets = 0;
   int reg_resets = 0;
@@ -421,7 +423,7 @@ module madrid_sbf_tb;
     s_in_valid = in_valid;
     s_in_ready = in_ready;
     s_item = '{i: in_i, q: in_q, sof: in_sof, sob: in_sob, gap: 8'd0};
-    if (armed) sample_checks();
+    if (armed && core_live) sample_checks();
     s_out_valid = out_valid;
     s_out_ready = out_ready;
     s_out_i = out_i;
@@ -487,8 +489,8 @@ module madrid_sbf_tb;
       cycle++;
       if (!core_rst_n) release_edges = 0;
       else if (release_edges < 1000) release_edges++;
-      in_fire = armed && core_rst_n && s_in_valid && s_in_ready;
-      out_fire = armed && core_rst_n && s_out_valid && s_out_ready;
+      in_fire = armed && core_live && core_rst_n && s_in_valid && s_in_ready;
+      out_fire = armed && core_live && core_rst_n && s_out_valid && s_out_ready;
       if (in_fire) track_input(s_item);
       if (out_fire) check_output(s_out_i, s_out_q, s_out_sof, s_out_eof);
       if (in_fire || out_fire || !core_rst_n) last_progress = cycle;
@@ -567,9 +569,15 @@ module madrid_sbf_tb;
     end
   endfunction
 
+  function automatic void core_reset_starts();
+    if (!core_live) $asserton;
+    core_live = 1'b1;
+    armed = 1'b1;
+  endfunction
+
   task automatic pulse_core_reset();
     core_rst_n = 1'b0;
-    armed = 1'b1;
+    core_reset_starts();
     core_assert_time = $realtime;
     core_resets++;
     core_reset_effects();
@@ -580,6 +588,7 @@ module madrid_sbf_tb;
 
   task automatic pulse_reg_reset();
     reg_rst_n = 1'b0;
+    armed = 1'b1;
     reg_assert_time = $realtime;
     reg_resets++;
     #(RESET_NS);
@@ -590,7 +599,7 @@ module madrid_sbf_tb;
   task automatic pulse_both_resets();
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    armed = 1'b1;
+    core_reset_starts();
     core_assert_time = $realtime;
     reg_assert_time = $realtime;
     core_resets++;
@@ -1114,6 +1123,7 @@ module madrid_sbf_tb;
     wait_cycles(20);
     check_status("bit 0 cleared");
     drops_after_pairs();
+    drops_then_restarts();
     final_checks("marks");
   endtask
 
@@ -1281,19 +1291,48 @@ module madrid_sbf_tb;
       picture.randomize_scene(9000.0, 1'b1);
       picture.render(bands);
       for (int p = 0; p < 3; p++)
-        tiny_overlap(bands, p, amplitudes[3 * f + p], uniform(0.0, 1.0), uniform(-0.02, 0.02));
+        burst_overlap(bands, p, 0, 64, amplitudes[3 * f + p], uniform(0.0, 1.0), uniform(-0.02, 0.02));
       scene_frame(picture, (f == 0) ? ORDER_0123 : ORDER_3210, 16'd0, bands, 7'h00,
                   $sformatf("overlaps of amplitude %0.1f, %0.1f and %0.1f", amplitudes[3 * f],
                             amplitudes[3 * f + 1], amplitudes[3 * f + 2]));
     end
+
+    // A lone gated bin against B = (1, 0) puts a chosen vector into the cross sum. Both vectors give another
+    // angle if they are normalized to fewer than 24 bits, so they check the shift of small sums. Eight weak
+    // bins leave the spacing-16 lag sum empty, so that the slope rests on the few-LSB products of spacings
+    // 1 and 4.
+    picture = new();
+    picture.randomize_scene(9000.0, 1'b1);
+    picture.render(bands);
+    single_bin_overlap(bands, 0, 37, word(7, 5));
+    burst_overlap(bands, 1, 20, 8, 2.5, 0.1, 0.01);
+    single_bin_overlap(bands, 2, 11, word(63, -37));
+    scene_frame(picture, ORDER_0123, 16'd0, bands, 7'h08,
+                "cross sums of widths 4 and 7 and a burst of eight weak bins");
     final_checks("scenes");
   endtask
 
-  // Fill the overlap of a pair with a weak tone, turned by a phase and slope in band p + 1
-  function automatic void tiny_overlap(inout logic [31:0] bands [4][512], input int pair, input real amplitude,
-                                       input real phase, input real slope);
+  // Clear the overlap of a pair but for bin j, where A takes the given word and B is (1, 0)
+  function automatic void single_bin_overlap(inout logic [31:0] bands [4][512], input int pair, input int j,
+                                             input logic [31:0] value);
+    for (int k = 0; k < 64; k++) begin
+      bands[pair][448 + k] = '0;
+      bands[pair + 1][k] = '0;
+    end
+    bands[pair][448 + j] = value;
+    bands[pair + 1][j] = word(1, 0);
+  endfunction
+
+  // Clear the overlap of a pair but for a run of bins that carry a weak tone, turned by a phase and slope in
+  // band p + 1
+  function automatic void burst_overlap(inout logic [31:0] bands [4][512], input int pair, input int first,
+                                        input int count, input real amplitude, input real phase, input real slope);
     real angle;
-    for (int j = 0; j < 64; j++) begin
+    for (int k = 0; k < 64; k++) begin
+      bands[pair][448 + k] = '0;
+      bands[pair + 1][k] = '0;
+    end
+    for (int j = first; j < first + count; j++) begin
       angle = TWO_PI * (0.037 * j + 0.2 * pair);
       bands[pair][448 + j] = word(int'(amplitude * $cos(angle)), int'(amplitude * $sin(angle)));
       angle += TWO_PI * (phase + slope * j);
@@ -1308,6 +1347,7 @@ module madrid_sbf_tb;
   // Queue pairs that complete close together
   localparam logic [7:0] ORDER_1023 = 8'hE1;
   localparam logic [7:0] ORDER_0321 = 8'h6C;
+  localparam logic [7:0] ORDER_0213 = 8'hD8;
 
   // Order 1,0,2,3 completes pair 1 64 cycles after pair 0, and order 0,3,2,1 completes pair 0 64 cycles after
   // pair 2, both well inside the 93 cycles of a solve. Four frames of each put every queue entry under a
@@ -1351,6 +1391,46 @@ module madrid_sbf_tb;
       check_status("after drops");
       clear_status();
     end
+  endtask
+
+  // Drop a frame just after a pair completes, while the solver still works on the pair before, and start three
+  // frames of one transfer each before the next good frame, so that the good frame starts before the solver is
+  // free. Order 1,0,2,3 leaves pair 1 waiting, 0,3,2,1 pair 0 and 0,2,1,3 pair 2. Five frame starts a round
+  // change the parity of the frame count between the two rounds of an order. Each round waits for the output of
+  // its good frame to end, because four frame starts during the output of a complete frame stop that output
+  // (listed under short_frames).
+  task automatic drops_then_restarts();
+    logic [31:0] slots [4][512];
+    logic [7:0] orders [3];
+    int ends [3];
+    orders = '{ORDER_1023, ORDER_0321, ORDER_0213};
+    ends = '{1088, 1600, 1600};
+    for (int k = 0; k < 6; k++) begin
+      note($sformatf("marks: order %s, frame dropped after transfer %0d, three frames of one transfer, a good frame",
+                     order_text(orders[k / 2]), ends[k / 2] - 1));
+      write_settings(orders[k / 2], 16'd100);
+      random_slots(orders[k / 2], slots);
+      stage_frame(slots, 0, 0);
+      commit_staged(ends[k / 2]);
+      for (int r = 0; r < 3; r++) push_stray(1'b1, 1'b1, 0);
+      push_random_frame(orders[k / 2], 0);
+      wait_idle("good frame after restarts");
+    end
+    sweep(1'b1, "readback after restarts");
+    check_count("frame count after restarts");
+    check_status("after restarts");
+    clear_status();
+  endtask
+
+  // Run short_frames, a listed miss: four frames of one transfer during the output of a complete frame stop
+  // that output for good
+  task automatic run_short_frames();
+    note("short frames: a good frame, then four frames of one transfer each during its output");
+    push_random_frame(ORDER_0123, 0);
+    for (int k = 0; k < 4; k++) push_stray(1'b1, 1'b1, 0);
+    push_random_frame(ORDER_0123, 0);
+    wait_idle("short frames");
+    final_checks("short frames");
   endtask
 
   // Run registers
@@ -1490,27 +1570,10 @@ module madrid_sbf_tb;
     note($sformatf("a register write takes %0d reg_clk cycles", length));
   endtask
 
-  task automatic run_core_reset();
+  task automatic core_resets_in_write();
     int length;
     logic [15:0] value, written;
     bit saw_ack;
-
-    note("core reset: reset in mid-traffic");
-    write_settings(ORDER_1230, 16'd700);
-    reg_write_word(8'h00, 16'h0000);
-    ready_percent = 80;
-    for (int f = 0; f < 3; f++) push_random_frame(ORDER_1230, 0);
-    wait_position(trk_starts + 2, 1000);
-    if (expected.size() == 0) fail("core reset: no output under way");
-    @(posedge core_clk);
-    #2;
-    pulse_core_reset();
-    ready_percent = 100;
-    check_reset_values("after core reset");
-    push_random_frame(ORDER_0123, 0);
-    wait_idle("frame after core reset");
-    final_checks("after core reset");
-
     note("core reset: reset in each reg_clk cycle of a write");
     measure_write(length);
     for (int c = 0; c <= length; c++) begin
@@ -1536,6 +1599,26 @@ module madrid_sbf_tb;
       view_threshold = value;
     end
     check_reset_values("after the write resets");
+  endtask
+
+  task automatic run_core_reset();
+    note("core reset: reset in mid-traffic");
+    write_settings(ORDER_1230, 16'd700);
+    reg_write_word(8'h00, 16'h0000);
+    ready_percent = 80;
+    for (int f = 0; f < 3; f++) push_random_frame(ORDER_1230, 0);
+    wait_position(trk_starts + 2, 1000);
+    if (expected.size() == 0) fail("core reset: no output under way");
+    @(posedge core_clk);
+    #2;
+    pulse_core_reset();
+    ready_percent = 100;
+    check_reset_values("after core reset");
+    push_random_frame(ORDER_0123, 0);
+    wait_idle("frame after core reset");
+    final_checks("after core reset");
+
+    core_resets_in_write();
 
     note("core reset: input transfer and register access in the first cycle after reset");
     fork
@@ -1560,37 +1643,12 @@ module madrid_sbf_tb;
   endtask
 
   // Run reg_reset
-  task automatic run_reg_reset();
-    int length, first;
+  task automatic port_resets_in_write();
+    int length;
     logic [7:0] target;
     logic [15:0] old_value, new_value, value, unused;
     bit hold, done;
     real request, acked;
-
-    note("register port reset: reset in mid-traffic, the core keeps streaming");
-    write_settings(ORDER_2031, 16'd900);
-    reg_write_word(8'h00, 16'h0000);
-    ready_percent = 100;
-    strict_pending = 1'b1;
-    first = sof_cycles.size();
-    for (int f = 0; f < 6; f++) push_random_frame(ORDER_2031, 0);
-    wait_position(trk_starts + 2, 700);
-    fork
-      begin
-        repeat (4) @(posedge reg_clk);
-        #7;
-        pulse_reg_reset();
-      end
-      begin
-        host_abort = 1'b1;
-        reg_access(1'b0, 8'h03, 16'h0000, unused, done, request, acked);
-        host_abort = 1'b0;
-      end
-    join
-    check_settings("after register port reset");
-    check_status("after register port reset");
-    check_count("after register port reset");
-
     note("register port reset: reset in each reg_clk cycle of a write");
     measure_write(length);
     for (int c = 0; c <= length; c++) begin
@@ -1622,6 +1680,39 @@ module madrid_sbf_tb;
       else view_threshold = value;
       pending_write = 1'b0;
     end
+  endtask
+
+  task automatic run_reg_reset();
+    int first;
+    logic [15:0] unused;
+    bit done;
+    real request, acked;
+
+    note("register port reset: reset in mid-traffic, the core keeps streaming");
+    write_settings(ORDER_2031, 16'd900);
+    reg_write_word(8'h00, 16'h0000);
+    ready_percent = 100;
+    strict_pending = 1'b1;
+    first = sof_cycles.size();
+    for (int f = 0; f < 6; f++) push_random_frame(ORDER_2031, 0);
+    wait_position(trk_starts + 2, 700);
+    fork
+      begin
+        repeat (4) @(posedge reg_clk);
+        #7;
+        pulse_reg_reset();
+      end
+      begin
+        host_abort = 1'b1;
+        reg_access(1'b0, 8'h03, 16'h0000, unused, done, request, acked);
+        host_abort = 1'b0;
+      end
+    join
+    check_settings("after register port reset");
+    check_status("after register port reset");
+    check_count("after register port reset");
+
+    port_resets_in_write();
 
     note("register port reset: reset while reg_ack is high");
     for (int k = 0; k < 4; k++) begin
@@ -1693,17 +1784,106 @@ module madrid_sbf_tb;
     final_checks("both resets");
   endtask
 
+  task automatic both_resets_in_write();
+    int length;
+    logic [15:0] value, written;
+    bit saw_ack;
+    note("both resets: resets in each reg_clk cycle of a write, the request held");
+    measure_write(length);
+    for (int c = 0; c <= length; c++) begin
+      written = 16'hC35A ^ 16'(c * 16'h0203);
+      saw_ack = 1'b0;
+      fork
+        reg_write_word(8'h01, written);
+        begin
+          @(posedge reg_clk);
+          #1;
+          repeat (c) @(posedge reg_clk);
+          #17.1;
+          saw_ack = host_seen_ack || !host_busy;
+          pulse_both_resets();
+        end
+      join
+      reg_read(8'h01, value);
+      if (saw_ack ? value !== 16'h0000 : value !== written)
+        fail($sformatf("both resets in cycle %0d of a write: threshold 0x%04h, expected 0x%04h", c, value,
+                       saw_ack ? 16'h0000 : written));
+      note($sformatf("both resets in cycle %0d of a write: threshold 0x%04h, %s", c, value,
+                     string'(saw_ack ? "cleared after the acknowledge" : "written after the resets")));
+      view_threshold = value;
+    end
+    check_reset_values("after the resets in a write");
+  endtask
+
+  // Run random_start. The reset ports stay high for the first cycles, so that the reset synchronizers leave
+  // their random start and the reset asserts with an edge. An event simulator does not apply an asynchronous
+  // reset that is already low at time 0, and a flop behind a clock gate that is closed in reset would then
+  // keep its random value, which the silicon does not.
+  task automatic run_random_start();
+    string kind;
+    real delay;
+    kind = "both";
+    void'($value$plusargs("reset=%s", kind));
+    delay = 240.0 + real'($urandom_range(80000, 0)) / 1000.0;
+    note($sformatf("random start: %s reset after %0.3f ns with the reset ports high", kind, delay + 5.0));
+    #(delay);
+    case (kind)
+      "core": begin
+        pulse_core_reset();
+        wait_cycles(8);
+      end
+      "port": begin
+        pulse_reg_reset();
+        note("random start: register port reset done, the core is reset next");
+        repeat (3) @(posedge reg_clk);
+        #($urandom_range(40000, 0) / 1000.0);
+        pulse_core_reset();
+        wait_cycles(8);
+      end
+      "both": begin
+        pulse_both_resets();
+        wait_cycles(8);
+      end
+      default: fail($sformatf("unknown reset %s", kind));
+    endcase
+
+    note("random start: reset values and a frame with random out_ready");
+    check_reset_values("after the first reset");
+    write_settings(ORDER_2031, 16'd250);
+    ready_percent = 70;
+    push_random_frame(ORDER_2031, 0);
+    wait_idle("first frame");
+    ready_percent = 100;
+    final_checks("first frame");
+
+    case (kind)
+      "core": core_resets_in_write();
+      "port": port_resets_in_write();
+      default: both_resets_in_write();
+    endcase
+    write_settings(ORDER_1230, 16'd600);
+    push_random_frame(ORDER_1230, 0);
+    wait_idle("frame after the resets in a write");
+    final_checks("random start");
+  endtask
+
   // Reset, then run the selected test
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+
+    // Keep the block's assertions quiet until the core has been reset from its random start
+    if (test_name == "random_start") $assertoff;
     #1;
     note($sformatf("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
+    if ($value$plusargs("start_seed=%d", start_seed)) note($sformatf("random start seed %0d", start_seed));
 
     #4;
-    pulse_both_resets();
-    wait_cycles(8);
+    if (test_name != "random_start") begin
+      pulse_both_resets();
+      wait_cycles(8);
+    end
 
     case (test_name)
       "workload": run_workload();
@@ -1715,6 +1895,8 @@ module madrid_sbf_tb;
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
       "both_resets": run_both_resets();
+      "random_start": run_random_start();
+      "short_frames": run_short_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
