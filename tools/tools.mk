@@ -18,3 +18,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # four-state simulation: SIM_RUN,FILE_LIST,TOP,SEED
 SIM_RUN = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# simulation with the instances of one module in two states from a random start seeded by SEED:
+# SIM_RANDOM_RUN,FILE_LIST,TOP,SEED,MODULE
+SIM_RANDOM_RUN = poppy sim -f $(1) --top $(2) --seed $(3) --threads 1 --build-threads 1 --timescale 1ns/1ps \
+    --two-state=random:$(3) --two-state-module $(4)
