@@ -1867,7 +1867,8 @@ module madrid_sbf_tb;
     final_checks("random start");
   endtask
 
-  // Reset, then run the selected test
+  // Reset, then start the selected test
+  bit prologue_done;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1885,25 +1886,106 @@ module madrid_sbf_tb;
       wait_cycles(8);
     end
 
-    case (test_name)
-      "workload": run_workload();
-      "orders": run_orders();
-      "backpressure": run_backpressure();
-      "marks": run_marks();
-      "scenes": run_scenes();
-      "registers": run_registers();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "both_resets": run_both_resets();
-      "random_start": run_random_start();
-      "short_frames": run_short_frames();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "orders", "backpressure", "marks", "scenes", "registers", "core_reset", "reg_reset", "both_resets", "random_start", "short_frames"}))
+      fail($sformatf("unknown test %s", test_name));
+    prologue_done = 1;
+  end
 
+  // Give each test an initial block of its own. The simulator compiles each block into a function of its own,
+  // where one block for all tests gave one function too large to compile in a reasonable time.
+  task automatic end_run();
     note($sformatf("%0d frames complete, %0d output, %0d dropped, %0d marks errors", frames_total, outputs_done,
                    trk_drops, marks_errors));
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "workload") begin
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "orders") begin
+      run_orders();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "marks") begin
+      run_marks();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "scenes") begin
+      run_scenes();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "registers") begin
+      run_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "reg_reset") begin
+      run_reg_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "both_resets") begin
+      run_both_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "random_start") begin
+      run_random_start();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (prologue_done);
+    if (test_name == "short_frames") begin
+      run_short_frames();
+      end_run();
+    end
   end
 
 endmodule
