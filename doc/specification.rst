@@ -236,8 +236,14 @@ sequencer and the output pins at the east end. The read-data registers sit at th
 data pins.
 
 The die is sized for 45% utilization: standard-cell area (logic, buffers, clock tree and taps) over the core area
-outside the macros. Signals route on met1 to met4. The power grid has met1 rails, met4 stripes over the logic and met5
-stripes over the whole die, joined to each macro's ring.
+outside the macros. With about 613,000 um2 of routed cells and taps this gives a die of 3,010.24 x 1,224.00 um and a
+channel of 342.76 um. Signals route on met1 to met4. The power grid has met1 rails, met4 stripes over the logic and
+met5 stripes over the whole die, joined to each macro's ring. The met5 stripes run to the west and east die edges, and
+their ends there are the block's supply pins, where the top joins the grid.
+
+Data slew is held to 0.75 ns at ss. At the fifth of their seven load points the cells' tables give 0.40 to 0.78 ns
+of output slew, and beyond it they take one coarse step to about 1.6 ns, so the limit keeps delays in the densely
+sampled part of the tables.
 
 The SRAM Liberty view was characterized only up to 40 ps of input slew, and sets that as the limit on the address
 pins. Each address pin gets its own strong driver placed beside it, and the constraints set the limit that those
