@@ -16,6 +16,11 @@ models and the kit's SRAM model, and runs it once for each entry of ``bench.plus
 project root. It appends ``+period_ns=`` with the ``core_clk`` period (12.987 ns). A run passes when its last line is
 ``BENCH PASS``, not counting the report that Verilator itself prints at ``$finish``.
 
+Each test has an initial block of its own, which waits for the common reset at the start and runs only when its
+name was selected. Verilator compiles an initial block with its called tasks into one C++ function, and one block
+for all tests gave a function of 200,000 lines that took 17 minutes or more to compile in every bench, coverage
+and mutant build. With one block a test the bench builds in under a minute.
+
 To run it by hand, build from the project root with a copy of the SRAM model whose ``VERBOSE`` parameter is set to 0,
 kept outside the repository, because the kit's model prints a line for every access:
 
