@@ -48,7 +48,8 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/merge_gds.py
 
 # The base's own targets run on the ECO folder. The ECO's DEF and views are taken as they are, since the
 # base's rules would rebuild them from stages that the ECO folder lacks.
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) CORE_PERIOD=$(ECO_PERIOD) -o $(ECO_BUILD)/final.def
+# The nested make's own ECO folder is moved aside, or its ECO rules would name the same files as the base's.
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/nested CORE_PERIOD=$(ECO_PERIOD) -o $(ECO_BUILD)/final.def
 
 # Equivalence of each round's netlist with the RTL, and with the base's netlist register by register.
 ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
