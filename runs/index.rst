@@ -19,7 +19,17 @@ sign-off full1              sign-off     12.987      +0.51    0        −1.03  
 sign-off full2              sign-off     12.987      +0.62    0        +0.13     0        2   561,739         signoff_full.rst
 hand-built trunk            routed       12.5        +0.09    0        +0.13     0        0   562,331         signoff_full.rst
 sign-off full3              sign-off     12.987      +0.59    0        +0.13     0        0   562,331         signoff_full.rst
+0.75 ns slew limit, 45%     routed       12.5        −0.28    −0.67    +0.14     0        0   613,286         base_closure.rst
+sign-off so1 (ddc4012)      sign-off     12.987      +0.44    0        +0.13     0        0   588,474         base_closure.rst
+sign-off so2 (41c8c3b)      sign-off     12.987      +0.52    0        +0.14     0        0   588,267         base_closure.rst
+nets split at 1 mm          sign-off     12.987      +0.49    0        +0.13     n/a      n/a n/a             base_closure.rst
+base at 12.5 ns             sign-off     12.5        +0.0005  0        +0.13     n/a      n/a n/a             eco.rst
+ECO round 1 (54 touched)    sign-off     12.5        +0.006   0        +0.13     n/a      0   n/a             eco.rst
+sign-off final, base        sign-off     12.987      +0.487   0        +0.131    0        0   588,188         base_closure.rst
+sign-off eco, ECO revision  sign-off     12.5        +0.006   0        +0.131    0        0   588,310         eco.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
-The model check against a floating-point stitch is recorded in ``model_check.rst``. ``signoff.csv`` holds the main
-figures of the run ``full3``, written by the sign-off command itself.
+The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
+in ``eco_development.rst``. ``signoff.csv`` holds the main figures of both configurations from the run ``final``,
+written by the sign-off command itself. Rows marked n/a were partial runs (``--only``) that measured the figure
+in question not at all.

@@ -24,6 +24,10 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# The workload runs at the ECO's period, as the power check asks.
+[power]
+workload = "test=workload +period_ns=12.5"
+
 [frozen]
 start = "$base/final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
