@@ -67,8 +67,11 @@ asserts this in simulation. The partner's word reaches the estimator three cycle
 is delayed to match.
 
 Each bin carries its pair number, its bank, its frame's threshold and its frame's tag down the estimator pipeline. A
-drop travels down the same pipeline, in order with the bins, and carries the tag of the dropped frame, so that it
-clears or discards only the sums, snapshots and solver work of that frame.
+drop travels down the same pipeline, in order with the bins, and carries the bank and tag of the dropped frame, so that
+it clears or discards only the sums, snapshots and solver work of that frame. The two-bit tag repeats after four frame
+starts, and frames dropped after a few transfers can start four times while a complete frame in the other bank is
+still being solved or output. The bank in the compare keeps such a drop away from the complete frame, because every
+frame started meanwhile goes to the other bank.
 
 Estimator arithmetic
 --------------------

@@ -60,6 +60,7 @@ module madrid_sbf #(
   logic [15:0] est_threshold;
   logic [31:0] est_data;
   logic        drop_valid;
+  logic        drop_bank;
   logic [1:0]  drop_tag;
   logic        frame_start;
   logic        frame_start_bank;
@@ -179,6 +180,7 @@ module madrid_sbf #(
     .est_threshold    (est_threshold),
     .est_data         (est_data),
     .drop_valid       (drop_valid),
+    .drop_bank        (drop_bank),
     .drop_tag         (drop_tag),
     .frame_start      (frame_start),
     .frame_start_bank (frame_start_bank),
@@ -224,6 +226,7 @@ module madrid_sbf #(
     .est_threshold (est_threshold),
     .est_data      (est_data),
     .drop_valid    (drop_valid),
+    .drop_bank     (drop_bank),
     .drop_tag      (drop_tag),
     .partner_data  (partner_data),
     .snap_take     (snap_take),
@@ -266,6 +269,7 @@ module madrid_sbf #(
     .snap_select      (snap_select),
     .snap_take        (snap_take),
     .drop_valid       (drop_valid),
+    .drop_bank        (drop_bank),
     .drop_tag         (drop_tag),
     .frame_start      (frame_start),
     .frame_start_bank (frame_start_bank),

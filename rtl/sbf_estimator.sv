@@ -14,6 +14,7 @@ module sbf_estimator #(
   input  logic [15:0]        est_threshold,
   input  logic [31:0]        est_data,
   input  logic               drop_valid,
+  input  logic               drop_bank,
   input  logic [1:0]         drop_tag,
   input  logic [31:0]        partner_data,
   input  logic [2:0]         snap_take,
@@ -460,14 +461,17 @@ module sbf_estimator #(
     addend_index_high <= 35'(product_weight) * 35'(product_info.index[5:3]);
   end
 
-  // Delay the drop
+  // Delay the drop. A drop names its frame by bank and tag: the frames of one bank follow each other, so the
+  // tag tells a bank's frame from the one before it, and the bank keeps a drop of the other bank's frames
+  // (each dropped after a few transfers, so that the tag wraps) away from a complete frame that is still
+  // being summed or solved.
 
   logic [DROP_DELAY-1:0]      drop_pipe_valid;
-  logic [DROP_DELAY-1:0][1:0] drop_pipe_tag;
+  logic [DROP_DELAY-1:0][2:0] drop_pipe_tag;
   logic                       sum_drop;
   logic                       snapshot_drop;
-  logic [1:0]                 sum_drop_tag;
-  logic [1:0]                 snapshot_drop_tag;
+  logic [2:0]                 sum_drop_tag;
+  logic [2:0]                 snapshot_drop_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -478,7 +482,7 @@ module sbf_estimator #(
   end
 
   always_ff @(posedge clk) begin
-    drop_pipe_tag <= {drop_pipe_tag[DROP_DELAY-2:0], drop_tag};
+    drop_pipe_tag <= {drop_pipe_tag[DROP_DELAY-2:0], {drop_bank, drop_tag}};
   end
 
   assign sum_drop = drop_pipe_valid[DROP_DELAY-2];
@@ -509,6 +513,7 @@ module sbf_estimator #(
   wire  [LAG_COUNT-1:0][6:0]   sum_lag_n;
   logic                        live_after_bin;
   logic [1:0]                  tag_after_bin;
+  logic                        bank_after_bin;
   logic                        sum_complete;
 
   assign addend_first = addend_info.index == 6'd0;
@@ -577,6 +582,7 @@ module sbf_estimator #(
   // A bin and a drop in the same cycle act in that order.
   assign live_after_bin = (addend_valid && addend_first) || sum_live;
   assign tag_after_bin = (addend_valid && addend_first) ? addend_info.tag : sum_tag;
+  assign bank_after_bin = (addend_valid && addend_first) ? addend_info.bank : sum_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -584,7 +590,7 @@ module sbf_estimator #(
       sum_tag <= '0;
       sum_complete <= 1'b0;
     end else begin
-      sum_live <= live_after_bin && !(sum_drop && (sum_drop_tag == tag_after_bin));
+      sum_live <= live_after_bin && !(sum_drop && (sum_drop_tag == {bank_after_bin, tag_after_bin}));
       sum_tag <= tag_after_bin;
       sum_complete <= addend_valid && addend_last && live_after_bin;
     end
@@ -610,6 +616,7 @@ module sbf_estimator #(
     logic                       copy;
     logic                       gated_clk;
     logic [1:0]                 tag_after_copy;
+    logic                       bank_after_copy;
     logic                       held_bank;
     logic [1:0]                 held_tag;
     logic [39:0]                held_x_re;
@@ -625,6 +632,7 @@ module sbf_estimator #(
 
     assign copy = sum_complete && (sum_pair == 2'(pair));
     assign tag_after_copy = copy ? sum_tag : held_tag;
+    assign bank_after_copy = copy ? sum_bank : held_bank;
 
     sbf_clock_gate u_gate (
       .clk         (clk),
@@ -654,7 +662,7 @@ module sbf_estimator #(
         snapshot_valid[pair] <= 1'b0;
       end else begin
         snapshot_valid[pair] <= (copy || (snapshot_valid[pair] && !snap_take[pair]))
-                                && !(snapshot_drop && (snapshot_drop_tag == tag_after_copy));
+                                && !(snapshot_drop && (snapshot_drop_tag == {bank_after_copy, tag_after_copy}));
       end
     end
 

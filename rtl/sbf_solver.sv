@@ -21,6 +21,7 @@ module sbf_solver #(
   output logic [1:0]           snap_select,
   output logic [2:0]           snap_take,
   input  logic                 drop_valid,
+  input  logic                 drop_bank,
   input  logic [1:0]           drop_tag,
   input  logic                 frame_start,
   input  logic                 frame_start_bank,
@@ -89,10 +90,11 @@ module sbf_solver #(
   logic [EVENT_DELAY-1:0]      delay_drop;
   logic [EVENT_DELAY-1:0]      delay_start;
   logic [EVENT_DELAY-1:0]      delay_done;
-  logic [EVENT_DELAY-1:0][1:0] delay_drop_tag;
+  logic [EVENT_DELAY-1:0][2:0] delay_drop_frame;
   logic [EVENT_DELAY-1:0][2:0] delay_start_frame;
   logic [EVENT_DELAY-1:0][2:0] delay_done_frame;
   logic                        event_drop;
+  logic                        event_drop_bank;
   logic [1:0]                  event_drop_tag;
   logic                        event_start;
   logic                        event_start_bank;
@@ -114,13 +116,13 @@ module sbf_solver #(
   end
 
   always_ff @(posedge clk) begin
-    delay_drop_tag <= {delay_drop_tag[EVENT_DELAY-2:0], drop_tag};
+    delay_drop_frame <= {delay_drop_frame[EVENT_DELAY-2:0], {drop_bank, drop_tag}};
     delay_start_frame <= {delay_start_frame[EVENT_DELAY-2:0], {frame_start_bank, frame_start_tag}};
     delay_done_frame <= {delay_done_frame[EVENT_DELAY-2:0], {frame_done_bank, frame_done_tag}};
   end
 
   assign event_drop = delay_drop[EVENT_DELAY-1];
-  assign event_drop_tag = delay_drop_tag[EVENT_DELAY-1];
+  assign {event_drop_bank, event_drop_tag} = delay_drop_frame[EVENT_DELAY-1];
   assign event_start = delay_start[EVENT_DELAY-1];
   assign {event_start_bank, event_start_tag} = delay_start_frame[EVENT_DELAY-1];
   assign event_done = delay_done[EVENT_DELAY-1];
@@ -232,11 +234,11 @@ module sbf_solver #(
     if (!rst_n) begin
       work_abandoned <= 1'b0;
     end else if (copy) begin
-      work_abandoned <= (event_drop && (event_drop_tag == snap_tag))
+      work_abandoned <= (event_drop && (event_drop_bank == snap_bank) && (event_drop_tag == snap_tag))
                         || (event_start && (event_start_bank == snap_bank));
     end else if (state != STATE_IDLE) begin
       work_abandoned <= work_abandoned
-                        || (event_drop && (event_drop_tag == work_tag))
+                        || (event_drop && (event_drop_bank == work_bank) && (event_drop_tag == work_tag))
                         || (event_start && (event_start_bank == work_bank));
     end
   end
@@ -695,7 +697,7 @@ module sbf_solver #(
           band_final[bank][chain_band] <= 1'b1;
           bank_flags[bank][3] <= bank_flags[bank][3] || chain_clipped;
         end
-        if (event_drop && bank_live[bank] && (bank_tag[bank] == event_drop_tag)) begin
+        if (event_drop && (event_drop_bank == 1'(bank)) && bank_live[bank] && (bank_tag[bank] == event_drop_tag)) begin
           bank_live[bank] <= 1'b0;
           bank_done[bank] <= 1'b0;
           bank_flags[bank] <= '0;

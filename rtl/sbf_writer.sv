@@ -28,6 +28,7 @@ module sbf_writer (
   output logic [15:0] est_threshold,
   output logic [31:0] est_data,
   output logic        drop_valid,
+  output logic        drop_bank,
   output logic [1:0]  drop_tag,
   output logic        frame_start,
   output logic        frame_start_bank,
@@ -237,6 +238,7 @@ module sbf_writer (
     est_bank <= bank;
     est_tag <= frame_tag;
     est_threshold <= frame_gate;
+    drop_bank <= bank;
     drop_tag <= tag;
   end
 
