@@ -5,8 +5,8 @@ The testbench ``madrid_sbf_tb`` (``tb/madrid_sbf_tb.sv``) drives one instance of
 its ports alone and checks every output bin, in order, against the reference model ``sbf_model_pkg``. The scenes that it
 sends come from ``sbf_scene_pkg`` (``tb/sbf_scene_pkg.sv``). The bench keeps ``LAG_COUNT`` at its default of 3, holds
 ``test_mode``, ``scan_en`` and ``scan_in`` at 0, uses no DPI and writes no files. Each run is selected with a ``+test=``
-argument and takes a second and a half at most on the RTL. The twelve runs of the sign-off list simulate 5.2 ms
-together, and the bench step gave 4.15 s for them.
+argument and takes under three seconds on the RTL. The twelve runs of the sign-off list simulate 5.2 ms together,
+and the bench step gave 4.37 s for them.
 
 Running the bench
 -----------------
@@ -140,15 +140,15 @@ Run              Drives                                                    Check
                  ``in_sob``; an early ``in_sof``; drops in pair 0          drop matches the model; after the late drop the
                  (transfer 540) and pair 2 (order 3,2,1,0, transfer 990);  readback and the frame count still show the last
                  a drop after transfer 1,900; a 3,2,1,0 frame followed     good frame; the 3,2,1,0 frame before the stray bin
-                 directly by a bin without ``in_sof``; six frames in a row is output whole; after each series of six drops and
-                 dropped 1 to 10 transfers after a pair completes while    after the six rounds the readback, the frame count
-                 the solver is busy (order 1,0,2,3 after transfer 1,087,   and the status show only the good frames
-                 0,1,2,3 after 575, 0,3,2,1 after 1,599); six rounds of a
+                 directly by a bin without ``in_sof``; six frames in a row is output whole; after each series of six drops,
+                 dropped 1 to 10 transfers after a pair completes while    after the six rounds and during and after the
+                 the solver is busy (order 1,0,2,3 after transfer 1,087,   ``short_frames`` sequence the readback, the frame
+                 0,1,2,3 after 575, 0,3,2,1 after 1,599); six rounds of a  count and the status show only the good frames
                  frame dropped just after a pair completes while the
                  solver is busy (two each of order 1,0,2,3 after transfer
-                 1,087, 0,3,2,1 after 1,599 and 0,2,1,3 after 1,599), then
-                 three frames of one transfer and a good frame, each round
-                 after the output of the one before has ended
+                 1,087, 0,3,2,1 after 1,599 and 0,2,1,3 after 1,599),
+                 three frames of one transfer and a good frame, with no
+                 gap between rounds; then the ``short_frames`` sequence
 ``scenes``       an all-zero overlap of pairs 0 and 1, a single gated      status bits 2 to 6 as the model sets them, and each
                  scatterer, full-scale inputs with -32,768, overlap bins   scene sets the bits it is meant to; phase and slope
                  100 times stronger than the rest, a weak scene (all       of the strong-bin scene within 0.01 turn and 0.0005
@@ -188,11 +188,19 @@ Run              Drives                                                    Check
                  frame with ``out_ready`` at 70%; the same reset in each   saw ``reg_ack`` before the reset, else the written
                  ``reg_clk`` cycle of a threshold write (both resets with  value (for the port reset, the old or the new one);
                  the request held); another frame                          frames, status and readback correct
+``short_frames`` three series of frames of one transfer, each started      every complete frame output whole as the model
+                 right after the last transfer of a complete frame and     gives it; during each good frame the readback and
+                 followed by a good frame: 8 back to back after order      the frame count show the complete frame before it
+                 1,2,3,0 (threshold 0), 16 at 7-cycle intervals after      and status bit 0 is set; at the end 4 frames
+                 3,2,1,0 (100), 8 at 201-cycle intervals after 1,0,2,3     complete and 32 dropped, the readback shows the
+                 (300); the last good frame has order 0,1,2,3 (50)         last, and the status reads 0 after a write of
+                                                                           0x7F
 ================ ========================================================= ====================================================
 
 The sign-off list in ``design.json`` holds the first nine runs and ``random_start`` once for each reset, twelve runs in
-all. In the sign-off runs ``random_start`` starts from the simulator's initial values, all zeros for the bench step and
-all ones for the mutants, and ``make check-resets`` runs it from random states.
+all. ``marks`` ends with the ``short_frames`` sequence, so the list runs it too. In the sign-off runs ``random_start``
+starts from the simulator's initial values, all zeros for the bench step and all ones for the mutants, and ``make
+check-resets`` runs it from random states.
 
 Resets from a random start
 --------------------------
@@ -211,17 +219,33 @@ All 24 runs pass on the RTL, in about 20 s. A copy of the RTL whose output queue
 failed all 24 of them, with a false ``out_sof`` or ``out_eof`` in the first frame, although it passes from a start of
 zeros. A run cut short by a time-out of 0.3 s was counted as failed.
 
-Listed misses
--------------
+Frames of one transfer
+----------------------
 
-``short_frames`` fails on the RTL, so it is not in the sign-off list. It sends a complete frame and, while that frame
-is being output, four frames of one transfer each, each dropped by the next, and then a good frame. The Madrid-SBF
-interface (Input stream) says that a dropped frame does not disturb the output of any complete frame. Instead the
-output of the complete frame stops at its next band boundary for good, the good frame after it is never output, and
-the run ends on the bench's idle check (no transfer for 6,000 cycles). It passes with three short frames, and with
-four once the complete frame's output has ended. In the RTL a drop clears the solver state of every bank whose frame
-tag equals the dropped frame's, and the two-bit tag repeats after four frame starts, so the fourth short frame clears
-the final flags of the bank that is being drained. Run it with ``+test=short_frames``.
+A frame of one transfer, ended by the next ``in_sof`` with ``in_sob``, is dropped. The drop names its frame by bank
+and two-bit tag, and the tag repeats every four frame starts. While a complete frame waits in one bank, every frame
+that starts goes to the other bank, so a drop with the complete frame's tag must leave that frame alone (Madrid-SBF
+specification, Partner reads).
+
+``short_frames`` starts each series right after the last transfer of a complete frame, so every fourth drop carries
+that frame's tag. Orders 1,2,3,0 and 3,2,1,0 complete a pair with the last transfer. In the first series the drops
+with the same tag follow the last transfer by 5 and 9 cycles, and in the second series by 35 to 113 cycles. All but
+the last of them reach the solver while it still works on that pair and no band of the frame is final. In the third
+series the drops meet the output of the frame. A drop cannot meet a waiting snapshot of a complete frame, because a
+snapshot waits only while the solver works on another pair of the same frame. Two pairs complete 64 cycles apart at
+the closest, and a pair that completes with the last transfer follows the one before by 448 cycles or more, so the
+solver has taken every snapshot of the frame before a later frame starts.
+
+A copy of the RTL in which a drop compared the tag alone fails both runs, because a drop of the other bank clears the
+final flags of the frame that is being output:
+
+.. code-block:: text
+
+   short_frames: ERROR frame start 27 never reached transfer 300, output of frame 1 stopped at bin 512
+   marks:        ERROR frame start 68 never reached transfer 300, output of frame 23 stopped at bin 1408
+
+``marks`` fails there in the six rounds, which now follow each other without a gap. With the rounds left out, it
+fails in the first series with ``readback after series 1: readback shows frame 22, expected frame 23``.
 
 Review findings
 ---------------
@@ -269,9 +293,10 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 26 and
-14 of them. With the bench as it stands, a run of ``--only bench,mutants`` catches 30 of the 30 and
-17 of the 20. The table gives every mutant that survived an earlier run. To repeat one by hand, put the
-change into a copy of the RTL and build the bench on it as the bench step does.
+14 of them. With the bench as it stands, a run of ``--only design,bench,coverage,mutants`` catches 29 of the 30 and 17
+of the 20. The table gives the four survivors of that run, and three mutants that earlier runs left and that the
+bench now catches (the last of them is no longer drawn and was checked with a hand copy). To repeat one by hand, put
+the change into a copy of the RTL and build the bench on it as the bench step does.
 
 ======================================== ================== ============================================================
 Mutant                                   Result             Reason
@@ -290,9 +315,19 @@ stuck at 1                                                  spacing-16 sum empty
 stuck at 1 (in the snapshot of pair 2)                      pair 2 valid. In the restart rounds of order 0,2,1,3 the
                                                             good frame after the three short frames carries the tag of
                                                             the dropped frame, takes the stale snapshot as its own pair
-                                                            2, and band 3 gets a wrong correction. The rounds of orders
-                                                            1,0,2,3 and 0,3,2,1 do the same for pairs 1 and 0, which
-                                                            hand copies with the fault in those snapshots showed.
+                                                            2, and band 3 gets a wrong correction. A hand copy fails
+                                                            at frame 28, bin 1,408.
+``u_solver.delay_drop_frame[12]`` stuck  not caught, no     Bit 0 of the tag at the fifth stage of the solver's drop
+at 1 (tag of a drop)                     effect at the      delay. A drop with an even tag then reaches the solver with
+                                         ports (argued)     an odd one, so it neither clears its bank's state nor
+                                                            abandons the work on its frame. The bank is the dropped
+                                                            frame's own, and the next frame to start takes that bank,
+                                                            which clears the same state and abandons the same work.
+                                                            Until then the bank is neither copied to the readback nor
+                                                            reported in the status, because both need a complete frame.
+                                                            A hand copy with counters passed the twelve runs and
+                                                            ``short_frames`` with 54 drops ignored by the solver, some
+                                                            of them while it worked on the dropped frame.
 bit 3 of the solver's pair queue write   not caught, no     Every push then also writes bit 1 of queue entry 3. That
 stuck at 1                               effect at the      changes a pair only if entry 3 is still waiting when another
                                          ports (argued)     pair is pushed, so two entries would have to wait at once.
@@ -300,9 +335,10 @@ stuck at 1                               effect at the      changes a pair only 
                                                             so two complete 64 cycles apart at the closest and the next
                                                             at least 448 cycles later, while a pair and its chain take
                                                             at most 110 cycles. The queue is therefore empty at every
-                                                            push. A copy of the RTL with counters found no push with a
-                                                            waiting entry, and 110 cycles as the longest busy spell of
-                                                            the solver, over the first nine runs.
+                                                            push. A copy of the RTL with counters found none of the 397
+                                                            pushes with a waiting entry, and 110 cycles as the longest
+                                                            busy spell of the solver, over the twelve runs and
+                                                            ``short_frames``.
 ``u_output.u_corrector.step_valid``      not caught, no     The flop loads ``angle_valid``, which is held in reset, at
 without reset                            effect at the      every ``core_clk`` edge. The core reset synchronizer asserts
                                          ports (argued)     at once and releases after two edges, so the flop holds 0
@@ -317,11 +353,12 @@ without reset                            effect at the      every ``core_clk`` e
                                          interface defines  finishes it and the chain within about 250 cycles, while the
                                          (argued)           drain starts after the last transfer and reads at most one
                                                             bin a cycle, so it reaches band 1 at least 512 cycles later.
-                                                            The copy with counters measured at least 400 cycles between
-                                                            a band's final flag and the first read of that band over the
-                                                            first nine runs. The one input that clears a final flag
-                                                            during a drain is that of ``short_frames``, where the RTL
-                                                            and the mutant both stop the output.
+                                                            A drop clears the final flags of its own bank only, never
+                                                            those of a bank that is being drained. The copy with
+                                                            counters measured at least 400 cycles between a band's
+                                                            final flag and the first read of that band, and no read of
+                                                            a band without a final correction, over the twelve runs and
+                                                            ``short_frames``.
 ======================================== ================== ============================================================
 
-The last three stay survivors of the sign-off run, within its bars. They are argued here, not proved.
+The four survivors stay within the bars of the sign-off run. They are argued here, not proved.

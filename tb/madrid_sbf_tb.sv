@@ -914,7 +914,12 @@ module madrid_sbf_tb;
     waited = 0;
     while (trk_starts < start || (trk_starts == start && trk_active && trk_count < position)) begin
       @(posedge core_clk);
-      if (++waited > 20000) fail($sformatf("frame start %0d never reached transfer %0d", start, position));
+      if (++waited > 20000) begin
+        if (expected.size() > 0)
+          fail($sformatf("frame start %0d never reached transfer %0d, output of frame %0d stopped at bin %0d", start,
+                         position, expected[0].count, expected[0].out_index));
+        fail($sformatf("frame start %0d never reached transfer %0d", start, position));
+      end
     end
   endtask
 
@@ -1124,6 +1129,7 @@ module madrid_sbf_tb;
     check_status("bit 0 cleared");
     drops_after_pairs();
     drops_then_restarts();
+    run_short_frames();
     final_checks("marks");
   endtask
 
@@ -1393,44 +1399,97 @@ module madrid_sbf_tb;
     end
   endtask
 
-  // Drop a frame just after a pair completes, while the solver still works on the pair before, and start three
-  // frames of one transfer each before the next good frame, so that the good frame starts before the solver is
-  // free. Order 1,0,2,3 leaves pair 1 waiting, 0,3,2,1 pair 0 and 0,2,1,3 pair 2. Five frame starts a round
-  // change the parity of the frame count between the two rounds of an order. Each round waits for the output of
-  // its good frame to end, because four frame starts during the output of a complete frame stop that output
-  // (listed under short_frames).
+  // Drop a frame just after a pair completes, while the solver still works on the pair before, then start three
+  // frames of one transfer and a good frame, which starts before the solver is free. Order 1,0,2,3 leaves pair 1
+  // waiting, 0,3,2,1 pair 0 and 0,2,1,3 pair 2. Five frame starts a round change the parity of the frame count
+  // between the two rounds of an order. The rounds follow each other without a gap, so that the drops of a round
+  // also meet the output of the good frame before it, in the other bank, with its tag.
   task automatic drops_then_restarts();
     logic [31:0] slots [4][512];
     logic [7:0] orders [3];
     int ends [3];
+    int first;
     orders = '{ORDER_1023, ORDER_0321, ORDER_0213};
     ends = '{1088, 1600, 1600};
+    note("marks: six rounds of a frame dropped after a pair, three frames of one transfer and a good frame");
+    write_settings(orders[0], 16'd100);
+    first = trk_starts;
     for (int k = 0; k < 6; k++) begin
-      note($sformatf("marks: order %s, frame dropped after transfer %0d, three frames of one transfer, a good frame",
-                     order_text(orders[k / 2]), ends[k / 2] - 1));
-      write_settings(orders[k / 2], 16'd100);
       random_slots(orders[k / 2], slots);
       stage_frame(slots, 0, 0);
       commit_staged(ends[k / 2]);
       for (int r = 0; r < 3; r++) push_stray(1'b1, 1'b1, 0);
       push_random_frame(orders[k / 2], 0);
-      wait_idle("good frame after restarts");
     end
+
+    // Change the order during the good frame before each new pair of rounds
+    for (int k = 2; k < 6; k += 2) begin
+      wait_position(first + 5 * k, 300);
+      note($sformatf("marks: order %s from round %0d", order_text(orders[k / 2]), k + 1));
+      write_settings(orders[k / 2], 16'd100);
+    end
+    wait_idle("rounds of restarts");
+
     sweep(1'b1, "readback after restarts");
     check_count("frame count after restarts");
     check_status("after restarts");
     clear_status();
   endtask
 
-  // Run short_frames, a listed miss: four frames of one transfer during the output of a complete frame stop
-  // that output for good
+  // Run short_frames
+  // Each series starts frames of one transfer right behind the last transfer of a complete frame, and ends with
+  // a good frame. The two-bit tag repeats every four frame starts, so every fourth drop carries the tag of the
+  // complete frame. Back to back, these drops meet its last pair in the sums and the solver, 7 cycles apart
+  // they meet the solver and the chain, and 200 cycles apart they meet its output.
   task automatic run_short_frames();
-    note("short frames: a good frame, then four frames of one transfer each during its output");
-    push_random_frame(ORDER_0123, 0);
-    for (int k = 0; k < 4; k++) push_stray(1'b1, 1'b1, 0);
-    push_random_frame(ORDER_0123, 0);
+    logic [7:0] orders [4];
+    logic [15:0] thresholds [4];
+    int counts [3];
+    int gaps [3];
+    int starts [4];
+    int frames_before, drops_before, drops_expected;
+    orders = '{ORDER_1230, ORDER_3210, ORDER_1023, ORDER_0123};
+    thresholds = '{16'd0, 16'd100, 16'd300, 16'd50};
+    counts = '{8, 16, 8};
+    gaps = '{0, 6, 200};
+    frames_before = frames_total;
+    drops_before = trk_drops;
+    drops_expected = 0;
+
+    // Queue the complete frames and the series between them
+    write_settings(orders[0], thresholds[0]);
+    starts[0] = trk_starts + 1;
+    push_random_frame(orders[0], 0);
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < counts[s]; k++) push_stray(1'b1, 1'b1, gaps[s]);
+      push_random_frame(orders[s + 1], 0);
+      starts[s + 1] = starts[s] + counts[s] + 1;
+      drops_expected += counts[s];
+    end
+
+    // Check each series during the good frame after it
+    for (int f = 0; f < 4; f++) begin
+      wait_position(starts[f], 300);
+      if (f < 3) write_settings(orders[f + 1], thresholds[f + 1]);
+      if (f == 0) continue;
+      note($sformatf("short frames: %0d frames of one transfer, %0d cycles apart, after frame %0d", counts[f - 1],
+                     gaps[f - 1] + 1, frames_done));
+      sweep(1'b1, $sformatf("readback after series %0d", f));
+      check_count($sformatf("frame count after series %0d", f));
+      check_status($sformatf("after series %0d", f));
+      clear_status();
+    end
     wait_idle("short frames");
-    final_checks("short frames");
+
+    if (frames_total - frames_before != 4 || trk_drops - drops_before != drops_expected)
+      fail($sformatf("short frames: %0d frames complete and %0d dropped, expected 4 and %0d",
+                     frames_total - frames_before, trk_drops - drops_before, drops_expected));
+    sweep(1'b1, "readback after short frames");
+    check_count("frame count after short frames");
+    check_status("after short frames");
+    clear_status();
+    wait_cycles(20);
+    expect_reg(8'h02, 16'h0000, "status cleared after short frames");
   endtask
 
   // Run registers
