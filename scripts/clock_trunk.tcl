@@ -60,7 +60,8 @@ for {set tap 0} {$tap < $clock_taps} {incr tap} {
 
 # Drive each half of the channel from trunk buffers beside the port, at the foot of the centre gap, each with
 # its own run of taps, nearest first. The port's wire stays short, and each trunk net runs up the gap and
-# along the channel to its taps. One buffer for a whole half gave 0.82 ns of slew at its taps at ss.
+# along the channel to its taps. One buffer for a whole half gave 0.82 ns of slew at its taps at ss, so the
+# taps of a half are shared out between clock_trunks_per_side buffers, the nearest taps to the first.
 set trunk_y [expr {[[$block getCoreArea] yMin] + round(($edge_strip + $macro_halo) * $dbu)}]
 set sides {}
 set number 0

@@ -18,11 +18,12 @@ set clock_ndr none
 set clock_sink_clusters {28 20 24}
 set clock_target 2.9
 
-# trunk: two buffers for each half of the channel beside the core_clk port, and taps at the
-# centres of equal shares of the clock's sinks
+# trunk: three buffers for each half of the channel beside the core_clk port, and taps at the
+# centres of equal shares of the clock's sinks. Each far trunk net runs about 1.4 mm to the die's end, and
+# with two buffers a side the far one's eight taps read 0.755 ns of slew at ss against the 0.75 ns limit.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_taps 32
-set clock_trunks_per_side 2
+set clock_trunks_per_side 3
 
 # Registers and SRAM pins straight on a clock port get a driver per group, in the place of a gate.
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
