@@ -22,12 +22,15 @@ Target                Result
                       ``final.v``, ``final_slow.spef``, ``final_fast.spef``, ``touched.txt`` and ``final.gds``
                       in ``build/madrid_sbf_eco``
 ``make eco-equiv``    equivalence of each round's netlist with the RTL, and with the base's netlist register by
-                      register
+                      register (the job against the RTL ends without an answer on routed netlists)
+``make                equivalence of each round's netlist with the base's netlist alone, a few seconds a round
+eco-equiv-base``
 ``make eco-views``    hand-off views at 12.5 ns in ``build/madrid_sbf_eco/views``, with the insertion delay
                       table of every clock pin group, corner and mode
 ``make eco-checks``   the base's own checks on the ECO layout: insertion delay, layout, SRAM address slew and
                       scan shift
-``make eco-signoff``  the sign-off command with ``signoff/madrid_sbf_eco.toml``, then ``make eco-checks``
+``make eco-signoff``  the sign-off command with ``signoff/madrid_sbf_eco.toml``, then ``make eco-equiv-base``
+                      and ``make eco-checks``
 ===================== ==========================================================================================
 
 ``ECO_ROUNDS`` (default 1) sets the number of rounds, and ``ECO_BUILD`` the folder. The base is taken from

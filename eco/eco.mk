@@ -8,7 +8,7 @@ ECO_VIEWS := $(ECO_BUILD)/views
 ECO_REPAIR_HOOK := tools/eco_repair.tcl
 ECO_FILES := eco/round.tcl eco/settings.tcl eco/func.sdc $(ECO_REPAIR_HOOK)
 
-.PHONY: eco eco-equiv eco-views eco-checks eco-signoff
+.PHONY: eco eco-equiv eco-equiv-base eco-views eco-checks eco-signoff
 
 $(ECO_STAMPS)/eco: $(BUILD)/final.def $(VIEWS)/$(DESIGN).lef $(SRAM_LIB) $(SRAM_LEF) FORCE
 	@scripts/stamp.sh $@ $(ECO_BUILD)/final.def THREADS=$(THREADS) ECO_ROUNDS=$(ECO_ROUNDS) $(BUILD)/final.odb \
@@ -51,10 +51,12 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/merge_gds.py
 # The nested make's own ECO folder is moved aside, or its ECO rules would name the same files as the base's.
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/nested CORE_PERIOD=$(ECO_PERIOD) -o $(ECO_BUILD)/final.def
 
-# Equivalence of each round's netlist with the RTL, and with the base's netlist register by register.
+# Equivalence of each round's netlist with the RTL, and with the base's netlist register by register. The
+# job against the RTL runs to its hour's budget without an answer on routed netlists, so the sign-off target
+# runs only the job against the base.
 ECO_ROUND_LIST = $(shell seq 1 $(ECO_ROUNDS))
-eco-equiv: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round$(round)/equiv/report_eco.json \
-    $(ECO_BUILD)/round$(round)/equiv_base/report_base.json)
+eco-equiv: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round$(round)/equiv/report_eco.json) eco-equiv-base
+eco-equiv-base: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round$(round)/equiv_base/report_base.json)
 $(ECO_BUILD)/round%/equiv/report_eco.json: EQUIV_DIR = $(@D)
 $(ECO_BUILD)/round%/equiv/report_eco.json: $(ECO_BUILD)/final.def FORCE
 	tools/equiv_job.sh eco $(EQUIV_DIR) $(ECO_BUILD)/round$*/final.v $(SYNTH_DIR)/stages $(SLOW_LIB) $(SRAM_LIB)
@@ -76,9 +78,10 @@ $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_BUILD)/final.def flow/views.tcl flow/views_sdc
 eco-checks: $(ECO_VIEWS)/$(DESIGN).lef
 	$(ECO_MAKE) -o $(ECO_VIEWS)/$(DESIGN).lef -k check-insertion check-layout check-sram-slew check-scan
 
-# sign-off of the ECO revision, then its own checks
+# sign-off of the ECO revision, then the equivalence of each round with the base and the own checks
 eco-signoff: eco eco-views
 	signoff run signoff/madrid_sbf_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) -D base=$(BUILD) -D layout=$(ECO_BUILD) \
 	    --out build/signoff/eco || failed=1; \
+	$(MAKE) eco-equiv-base || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
 	test -z "$$failed"
