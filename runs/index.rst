@@ -27,9 +27,13 @@ base at 12.5 ns             sign-off     12.5        +0.0005  0        +0.13    
 ECO round 1 (54 touched)    sign-off     12.5        +0.006   0        +0.13     n/a      0   n/a             eco.rst
 sign-off final, base        sign-off     12.987      +0.487   0        +0.131    0        0   588,188         base_closure.rst
 sign-off eco, ECO revision  sign-off     12.5        +0.006   0        +0.131    0        0   588,310         eco.rst
+drop1, drop fix (7d75b20)   sign-off     12.987      +0.574   0        +0.111    n/a      0   591,482         drop_fix.rst
+drop2, three trunks a half  sign-off     12.987      +0.561   0        +0.117    0        0   593,200         drop_fix.rst
+drop2 at 12.5 ns            sign-off     12.5        +0.074   0        +0.117    n/a      n/a n/a             eco.rst
+drop2_eco (8 touched)       sign-off     12.5        +0.064   0        +0.117    0        0   593,229         eco.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
-in ``eco_development.rst``. ``signoff.csv`` holds the main figures of both configurations from the run ``final``,
-written by the sign-off command itself. Rows marked n/a were partial runs (``--only``) that measured the figure
+in ``eco_development.rst``. ``signoff.csv`` holds the main figures of both configurations from the runs
+``drop2`` and ``drop2_eco``, written by the sign-off command itself. Rows marked n/a were partial runs (``--only``) that measured the figure
 in question not at all.
