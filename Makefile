@@ -299,6 +299,7 @@ check-control: $(SRAM_MODEL)
 	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(PROJECT_DIR)/$(SRAM_MODEL) \
 	    $(PROJECT_DIR)/tests/sbf_control_x_tb.sv > $(SIM_DIR)/control.f
 	$(call SIM_RUN,$(SIM_DIR)/control.f,sbf_control_x_tb,$(CONTROL_SEED)) | tee $(SIM_DIR)/control.log
+	@if grep -q "ERROR\|FAIL" $(SIM_DIR)/control.log; then echo "control check: errors in the log"; exit 1; fi
 	grep -q "control check: PASS" $(SIM_DIR)/control.log
 
 # whole sign-off of both revisions: the base layout, GDS, views and pictures, the sign-off command and the own

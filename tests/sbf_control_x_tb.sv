@@ -4,8 +4,8 @@ module sbf_control_x_tb;
 
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic in_valid;
   logic in_ready;
   logic [15:0] in_i;
@@ -90,9 +90,15 @@ module sbf_control_x_tb;
     end
   endtask
 
+  // Assert both resets with a falling edge at 1 ns, before the first clock edge, so that the asynchronous
+  // resets act as they do at power-on. Held low from time zero, they raise no edge, and the first clock edge
+  // then meets unknown request enables in the SRAM assertions.
   initial begin
+    #1;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     $display("control check: both resets held for 400 ns");
-    #400;
+    #399;
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
 
