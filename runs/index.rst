@@ -31,6 +31,10 @@ drop1, drop fix (7d75b20)   sign-off     12.987      +0.574   0        +0.111   
 drop2, three trunks a half  sign-off     12.987      +0.561   0        +0.117    0        0   593,200         drop_fix.rst
 drop2 at 12.5 ns            sign-off     12.5        +0.074   0        +0.117    n/a      n/a n/a             eco.rst
 drop2_eco (8 touched)       sign-off     12.5        +0.064   0        +0.117    0        0   593,229         eco.rst
+release0, base (cdf4042)    sign-off     12.987      +0.561   0        +0.117    0        0   593,200         release.rst
+release0, ECO revision      sign-off     12.5        +0.064   0        +0.117    0        0   593,229         release.rst
+release, base (e62d912)     sign-off     12.987      +0.561   0        +0.117    0        0   593,200         release.rst
+release, ECO revision       sign-off     12.5        +0.064   0        +0.117    0        0   593,229         release.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs

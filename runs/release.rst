@@ -1,0 +1,65 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``e62d912``. Run ``release`` is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+that commit with an empty build folder, at 8 threads. It started at 14:05:35 UTC on 2026-12-24 and ended after
+2,743 s (45.7 minutes). In that time it built the base from RTL to GDS with its hand-off
+views and pictures, ran the sign-off command on the base configuration and the own checks, then built the ECO
+revision and its views, ran the sign-off command on the ECO configuration, proved the ECO round equal to the
+base's routed netlist, and ran the own checks on the ECO layout. The make exit status was 0.
+
+Both runs of the sign-off command used ``--release``, and nothing was open (no pending list). Their figures
+equal those of ``drop2`` and ``drop2_eco`` in ``signoff.csv``, and the final DEF of each revision has the same
+sha256 as the one that those runs judged (base ``de0a452166d08466``, ECO ``80cf82c6a3f2d809``, first 16 digits).
+
+An earlier run of the same command on commit ``cdf4042`` (run ``release0``, 2,370 s) gave the same verdicts and
+figures. Its four-state control check printed PASS, but its log also held the RTL's SRAM assertions on unknown
+requests at the first clock edge, which the check did not read. The testbench's resets now fall with an edge
+before that clock edge, and the check fails on any error line (commit ``790f97e``), so the release was run
+again.
+
+========================================= ========================= =========================
+Figure                                    Base, 12.987 ns           ECO, 12.5 ns
+========================================= ========================= =========================
+verdict                                   SIGNOFF PASS, 30 checks   SIGNOFF PASS, 31 checks
+setup slack, ss                           +0.561 ns                 +0.064 ns
+hold slack                                +0.117 ns                 +0.117 ns
+touched instances                         n/a                       8 of 1,500
+power (estimate)                          87.45 mW                  89.31 mW
+insertion check (own)                     6 of 6 pass               6 of 6 pass
+reset runs from random starts (own)       24 of 24 pass             not run (same RTL)
+layout, SRAM slew, scan shift (own)       pass                      pass
+four-state control outputs (own)          pass                      not run (same RTL)
+ECO equivalent to the base (own job)      n/a                       EQUIVALENT
+========================================= ========================= =========================
+
+The base's run:
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 318 s
+    PASS  slack        48 of 48 items passed, 318 s
+    PASS  bench        16 of 16 items passed, 336 s
+    PASS  clocks       16 of 16 items passed, 387 s
+    PASS  gatesim      24 of 24 items passed, 407 s
+    PASS  ir           2 of 2 items passed, 427 s
+    PASS  mutants      2 of 2 items passed, 510 s
+    PASS  lvs          10 of 10 items passed, 550 s
+    PASS  rtl          7 of 7 items passed, 847 s
+    PASS  drc          3 of 3 items passed, 910 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS madrid_sbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO revision's run:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 155 s
+    PASS  electrical   19 of 19 items passed, 230 s
+    PASS  slack        48 of 48 items passed, 232 s
+    PASS  frozen       8 of 8 items passed, 255 s
+    PASS  lvs          10 of 10 items passed, 665 s
+    PASS  drc          3 of 3 items passed, 1156 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS madrid_sbf_eco: 31 passed; not applicable: rebuilt, levels, faults
