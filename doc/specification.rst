@@ -205,6 +205,15 @@ Clock        ``func``                ``shift``               Domain
 Every register group with an enable is behind a clock gate, a ``sky130_fd_sc_hd__sdlclkp`` whose test enable is
 ``scan_en``.
 
+Each SRAM's ``clk0`` also has its own gate inside ``sbf_sram``, open in exactly the cycles that select the macro
+(``csb0`` low), because the macro's timing view charges each clock edge whether the macro is selected or not. A macro
+is accessed in about a quarter of the cycles, so the gates save about 12.8 mW at 77 MHz. ``sbf_sram`` asserts in
+simulation that the gated clock rises only in a cycle with ``csb0`` low, outside shift. An enable that opens too
+often changes no output, so only the assertion and the power figure can show it. With the clock stopped, the macro
+holds its last read word on ``dout0``, and the read-data register samples it only in the cycle after a read. In shift,
+``scan_en`` opens every gate, so the macros are clocked and can be written with the chains' state. Their contents are
+part of no test.
+
 The register port crosses between the clocks in both directions with two-flop synchronizers. The request level goes
 to the core, and the response level comes back. The address, write flag and write data are held in ``reg_clk`` flops
 without reset from the request until the response, and the core samples them only after its synchronized request

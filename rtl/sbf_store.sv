@@ -48,6 +48,7 @@ module sbf_store (
   // place the macros
   sbf_sram u_sram0 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[0]),
     .read_en  (macro_read[0]),
     .addr     (macro_addr[0]),
@@ -57,6 +58,7 @@ module sbf_store (
 
   sbf_sram u_sram1 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[1]),
     .read_en  (macro_read[1]),
     .addr     (macro_addr[1]),
@@ -66,6 +68,7 @@ module sbf_store (
 
   sbf_sram u_sram2 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[2]),
     .read_en  (macro_read[2]),
     .addr     (macro_addr[2]),
@@ -75,6 +78,7 @@ module sbf_store (
 
   sbf_sram u_sram3 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[3]),
     .read_en  (macro_read[3]),
     .addr     (macro_addr[3]),
@@ -84,6 +88,7 @@ module sbf_store (
 
   sbf_sram u_sram4 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[4]),
     .read_en  (macro_read[4]),
     .addr     (macro_addr[4]),
@@ -93,6 +98,7 @@ module sbf_store (
 
   sbf_sram u_sram5 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[5]),
     .read_en  (macro_read[5]),
     .addr     (macro_addr[5]),
@@ -102,6 +108,7 @@ module sbf_store (
 
   sbf_sram u_sram6 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[6]),
     .read_en  (macro_read[6]),
     .addr     (macro_addr[6]),
@@ -111,6 +118,7 @@ module sbf_store (
 
   sbf_sram u_sram7 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .write_en (write_select[7]),
     .read_en  (macro_read[7]),
     .addr     (macro_addr[7]),

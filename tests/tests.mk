@@ -30,3 +30,35 @@ check-resets: $(SRAM_MODEL)
 	done; done; \
 	echo "reset check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
+
+# The SRAM clock gate's assertion (design review DR-14): the bench on a copy of the RTL whose gate enable is
+# stuck at 1 must stop on the assertion, and the same run on the RTL as it is must pass without it.
+GATE_DIR ?= $(SIM_DIR)/sram_gate
+GATE_RUN ?= +test=workload
+GATE_MESSAGE := sbf_sram: macro clock rose in a cycle without an access
+GATE_EDIT := s/\.enable      (access),/.enable      (1'b1),/
+
+.PHONY: check-sram-gate
+check-sram-gate: $(SRAM_MODEL)
+	rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)/stuck
+	cp $(RTL_FILES) $(GATE_DIR)/stuck/
+	sed -i -e "$(GATE_EDIT)" $(GATE_DIR)/stuck/sbf_sram.sv
+	@if [ "$$(grep -c "\.enable      (1'b1)," $(GATE_DIR)/stuck/sbf_sram.sv)" != 1 ]; then \
+	    echo "sram gate check: FAIL, the enable of the copy was not edited"; exit 1; fi
+	@for copy in rtl stuck; do \
+	    if [ $$copy = rtl ]; then files="$(RTL_FILES)"; else files="$(addprefix $(PROJECT_DIR)/$(GATE_DIR)/stuck/,$(notdir $(RTL_FILES)))"; fi; \
+	    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $$files $(PROJECT_DIR)/$(SRAM_MODEL) \
+	        $(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv $(PROJECT_DIR)/tb/madrid_sbf_tb.sv \
+	        > $(GATE_DIR)/$$copy.f; \
+	    $(call SIM_RUN,$(GATE_DIR)/$$copy.f,madrid_sbf_tb,1) $(GATE_RUN) +period_ns=12.987 > $(GATE_DIR)/$$copy.log 2>&1; \
+	    echo "$$?" > $(GATE_DIR)/$$copy.status; \
+	done
+	@rtl=$$(cat $(GATE_DIR)/rtl.status); stuck=$$(cat $(GATE_DIR)/stuck.status); failed=0; \
+	if [ "$$rtl" != 0 ] || ! grep -q '^BENCH PASS$$' $(GATE_DIR)/rtl.log || grep -q "$(GATE_MESSAGE)" $(GATE_DIR)/rtl.log; then \
+	    echo "sram gate check: FAIL, the RTL's run did not pass cleanly (exit $$rtl, $(GATE_DIR)/rtl.log)"; failed=1; \
+	else echo "sram gate check: the RTL's run passed with no gate assertion"; fi; \
+	count=$$(grep -c "$(GATE_MESSAGE)" $(GATE_DIR)/stuck.log); \
+	if [ "$$stuck" = 0 ] || [ "$$count" = 0 ]; then \
+	    echo "sram gate check: FAIL, the copy with the enable stuck at 1 did not stop on the assertion (exit $$stuck, $$count messages)"; failed=1; \
+	else echo "sram gate check: the copy with the enable stuck at 1 stopped on the assertion (exit $$stuck)"; fi; \
+	if [ $$failed = 0 ]; then echo "sram gate check: PASS"; else exit 1; fi
