@@ -23,6 +23,11 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# Workload power at 77 MHz, with each SRAM's clock gated to its accesses.
+[[goal]]
+figure = "power_mw"
+max = 78.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -37,6 +37,11 @@ layers = ["met5", "via4"]
 figure = "period_ns"
 max = 12.5
 
+# Workload power at 80 MHz.
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 [[goal]]
 figure = "touched_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
