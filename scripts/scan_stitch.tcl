@@ -2,7 +2,8 @@
 
 # Stitch the scan flops into chain_count chains of equal length (within one flop) by location. Chains 0 to
 # 6 hold core_clk flops only. Chain 7 starts with every reg_clk flop, passes a lockup latch on reg_clk and
-# goes on with core_clk flops. No chain ends on a synchronizer's first stage.
+# goes on with core_clk flops. Each chain ends on the flop nearest its scan_out pin, never on a
+# synchronizer's first stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,19 +49,6 @@ proc serpentine {flops strip} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
-# A chain must not end on a synchronizer's first stage: move the last such flop forward.
-proc fix_end {chain} {
-    set last [lindex $chain end]
-    if {![string match *first_stage* [$last getName]]} { return $chain }
-    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-        set flop [lindex $chain $index]
-        if {![string match *first_stage* [$flop getName]]} {
-            return [lreplace [lreplace $chain $index $index $last] end end $flop]
-        }
-    }
-    error "scan stitch: a chain of first stages only"
-}
-
 set core_flops {}
 set reg_flops {}
 foreach inst [$block getInsts] {
@@ -81,19 +69,44 @@ set last_chain [expr {$chain_count - 1}]
 if {[llength $reg_flops] > [lindex $lengths $last_chain]} { error "scan stitch: more reg_clk flops than a chain holds" }
 puts "scan stitch: $total flops ([llength $reg_flops] on reg_clk) in $chain_count chains of $base to [expr {$base + ($longer > 0)}]"
 
+# End each chain on the free core_clk flop nearest its scan_out pin, so that the port's path in the
+# functional mode stays short. The flops of a slab come before it.
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    foreach flop $core_flops {
+        if {[string match *first_stage* [$flop getName]]} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $flop] }
+    }
+    lassign $nearest distance flop
+    dict set ends $chain $flop
+    set core_flops [lsearch -all -inline -not -exact $core_flops $flop]
+    puts [format "scan stitch: chain %d ends on %s, %.1f um from its pin" $chain [$flop getName] [expr {$distance / double($dbu)}]]
+}
+
 # Slabs of core_clk flops from west to east; chain 7's slab lies in the middle, where the register port is.
+# Each slab runs from its edge nearer the centre gap outwards, so that the way from scan_in is short, and
+# the hop from the slab's far end to the last flop is timed over a whole cycle.
 set by_x [lmap item [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [$flop getLocation] 0] $flop }]] { lindex $item 1 }]
 set order [concat [lrange {0 1 2 3 4 5 6} 0 [expr {$chain_count / 2 - 1}]] $last_chain \
     [lrange {0 1 2 3 4 5 6} [expr {$chain_count / 2}] [expr {$chain_count - 2}]]]
 set strip [expr {round($strip_width * $dbu)}]
 set start 0
+set position 0
 foreach chain $order {
-    set count [lindex $lengths $chain]
+    set count [expr {[lindex $lengths $chain] - 1}]
     if {$chain == $last_chain} { set count [expr {$count - [llength $reg_flops]}] }
     set slab [serpentine [lrange $by_x $start [expr {$start + $count - 1}]] $strip]
+    if {$position < $chain_count / 2} { set slab [lreverse $slab] }
     incr start $count
+    incr position
     if {$chain == $last_chain} { set slab [concat [serpentine $reg_flops $strip] $slab] }
-    dict set chains $chain [fix_end $slab]
+    dict set chains $chain [concat $slab [list [dict get $ends $chain]]]
 }
 
 set lockup_cell [$db findMaster $lockup_master]
