@@ -3,7 +3,7 @@
 # Needs split_group, sink_item and group_centre from scripts/clock_gate_split.tcl.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set tap_master [[ord::get_db] findMaster $clock_tap_buffer]
 set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 
 set clock_cells {}
@@ -79,7 +79,7 @@ foreach side {west east} offset {-1 1} {
     set count [llength $taps]
     for {set trunk 0} {$trunk < $clock_trunks_per_side} {incr trunk} {
         set name "clock_trunk_${side}_$trunk"
-        set driver [odb::dbInst_create $block $trunk_master $name]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_trunk_buffers $trunk]] $name]
         set trunk_net [connect_clock_cell $driver $clock_net "core_clk_trunk_${side}_$trunk"]
         place_clock_cell $driver [expr {$port_x + $offset * round((4 + 12 * $trunk) * $dbu)}] $trunk_y
         incr trunk_count
@@ -88,7 +88,7 @@ foreach side {west east} offset {-1 1} {
         foreach item [lrange $taps [expr {$trunk * $count / $clock_trunks_per_side}] \
                 [expr {($trunk + 1) * $count / $clock_trunks_per_side - 1}]] {
             lassign $item number x y group
-            set tap [odb::dbInst_create $block $trunk_master "clock_tap_$number"]
+            set tap [odb::dbInst_create $block $tap_master "clock_tap_$number"]
             set net [connect_clock_cell $tap $trunk_net "core_clk_tap_$number"]
             foreach sink $group {
                 [lindex $sink 0] disconnect

@@ -21,7 +21,11 @@ set clock_target 2.9
 # trunk: three buffers for each half of the channel beside the core_clk port, and taps at the
 # centres of equal shares of the clock's sinks. Each far trunk net runs about 1.4 mm to the die's end, and
 # with two buffers a side the far one's eight taps read 0.755 ns of slew at ss against the 0.75 ns limit.
-set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Trunk buffers of a half, nearest taps first. The nearest trunk's short wire put its taps 0.4 ns ahead of
+# the far trunk's at ss, most of the spread of the arrivals, so it gets a smaller buffer.
+set clock_trunk_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
 set clock_taps 32
 set clock_trunks_per_side 3
 
