@@ -47,7 +47,8 @@ export SYNTH_NETLIST := $(PROJECT_DIR)/$(BUILD)/synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan place timing cts groute route final gds views picture equiv check clean FORCE \
-    signoff ci-flow own-checks check-insertion check-layout check-sram-slew check-scan check-control
+    signoff ci-flow own-checks check-insertion check-layout check-sram-slew check-scan check-control check-ports \
+    power-parts clock-spread
 all: gds picture
 
 $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
@@ -100,7 +101,7 @@ $(STAMPS)/route: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/5_groute.odb FORCE
 	    flow/settings/groute.tcl flow/settings/route.tcl
 $(STAMPS)/final: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/5_route.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/final.def $(STAGE_RUN) CORE_PERIOD=$(CORE_PERIOD) $(BUILD)/5_route.odb flow/final.tcl \
-	    flow/settings/cts.tcl flow/settings/views.tcl scripts/clock_insertion.tcl
+	    flow/extract.tcl flow/routed_timing.tcl flow/settings/cts.tcl flow/settings/views.tcl scripts/clock_insertion.tcl
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -161,15 +162,29 @@ $(BUILD)/5_route.odb: $(STAMPS)/route | $(REPORTS)
 	grep -E "flow:|DRT-0199|ANT-000" $(BUILD)/5_route.log | tail -5
 	@scripts/stamp.sh --made $(STAMPS)/route $@
 
-# final database, DEF, netlist and routed timing at the base period and the ECO's
+# final database, DEF and netlist, the parasitics of each corner, and the routed timing at the base period
+# and the ECO's
+EXTRACT_CORNERS := slow typical fast
 final: $(BUILD)/final.def
 $(BUILD)/final.def: $(STAMPS)/final | $(REPORTS)
+	$(call LAYOUT_RUN,flow/final.tcl,$(BUILD)/final.log) > /dev/null || \
+	    { grep -iE "error|flow:" $(BUILD)/final.log | tail -20; exit 1; }
+	$(MAKE) extract
 	for period in $(CORE_PERIOD) $(REPAIR_PERIOD); do \
-	    CORE_PERIOD=$$period $(call LAYOUT_RUN,flow/final.tcl,$(BUILD)/final_$$period.log) > /dev/null || \
+	    CORE_PERIOD=$$period $(call LAYOUT_RUN,flow/routed_timing.tcl,$(BUILD)/final_$$period.log) > /dev/null || \
 	        { grep -iE "error|flow:" $(BUILD)/final_$$period.log | tail -20; exit 1; }; \
 	    grep -E "flow:|insertion:" $(BUILD)/final_$$period.log; \
 	done
 	@scripts/stamp.sh --made $(STAMPS)/final $@
+
+# parasitics of the final DEF at each corner, each in a session of its own
+.PHONY: extract
+extract:
+	for corner in $(EXTRACT_CORNERS); do \
+	    EXTRACT_CORNER=$$corner $(call OPENROAD_RUN,$(THREADS),flow/extract.tcl) > $(BUILD)/extract_$$corner.log 2>&1 || \
+	        { grep -iE "error" $(BUILD)/extract_$$corner.log | tail -20; exit 1; }; \
+	    grep "extract:" $(BUILD)/extract_$$corner.log; \
+	done
 
 # hand-off views: timing model and parasitics by corner, each in a session of its own, the abstract, the
 # netlist and the constraints by mode
@@ -245,7 +260,8 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 CHECK_NETLIST ?= $(BUILD)/final.v
 OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
 
-own-checks: check-insertion check-layout check-sram-slew check-scan check-control check-resets
+own-checks: check-insertion check-layout check-sram-slew check-scan check-control check-resets check-sram-gate \
+    check-ports power-parts clock-spread
 
 # (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
 # every corner and mode passed
@@ -302,6 +318,32 @@ check-control: $(SRAM_MODEL)
 	@if grep -q "ERROR\|FAIL" $(SIM_DIR)/control.log; then echo "control check: errors in the log"; exit 1; fi
 	grep -q "control check: PASS" $(SIM_DIR)/control.log
 
+# (g) the flow's port slacks of the final layout against sign-off's, within 20 ps
+SIGNOFF_OUT ?= build/signoff/full
+PORT_SLACKS := $(REPORTS)/port_slacks.txt
+PORT_LIMIT := 0.020
+$(PORT_SLACKS): $(VIEWS)/$(DESIGN).lef flow/ports.tcl flow/load.tcl $(CONSTRAINTS)
+	PORT_SLACKS=$(PROJECT_DIR)/$@ $(call LAYOUT_RUN,flow/ports.tcl,$(REPORTS)/port_slacks.log) > /dev/null || \
+	    { grep -iE "error|flow:" $(REPORTS)/port_slacks.log | tail -20; exit 1; }
+	grep "flow: port slacks" $(REPORTS)/port_slacks.log
+check-ports: $(PORT_SLACKS)
+	python3 scripts/port_correlation.py --flow $(PORT_SLACKS) --limit $(PORT_LIMIT) --label $(CORE_PERIOD) \
+	    --setup $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/sta.tsv --hold $(SIGNOFF_OUT)/timing/func/ff_n40C_1v95/sta.tsv \
+	    > $(REPORTS)/port_correlation.txt; status=$$?; cat $(REPORTS)/port_correlation.txt; exit $$status
+
+# (h) workload power by part, from the sign-off power check's instance table
+power-parts:
+	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
+	    > $(REPORTS)/power_parts.txt; status=$$?; cat $(REPORTS)/power_parts.txt; exit $$status
+
+# (i) core_clk arrivals at the slow corner by part of the tree: trunk and tap, the builder's trees, and the
+# gates and leaf drivers
+clock-spread: $(VIEWS)/$(DESIGN).lef
+	SPREAD_CORNER=slow SPREAD_DEF=$(PROJECT_DIR)/$(BUILD)/final.def SPREAD_SPEF=$(PROJECT_DIR)/$(VIEWS)/$(DESIGN)_slow.spef \
+	    SPREAD_TABLE=$(PROJECT_DIR)/$(REPORTS)/clock_spread.txt $(call OPENROAD_RUN,$(THREADS),scripts/clock_spread.tcl) \
+	    > $(REPORTS)/clock_spread.log 2>&1; status=$$?; grep "clock spread" $(REPORTS)/clock_spread.log | tail -3; \
+	    grep -E "^(block|u_estimator) .* total" $(REPORTS)/clock_spread.txt; exit $$status
+
 # whole sign-off of both revisions: the base layout, GDS, views and pictures, the sign-off command and the own
 # checks, then the ECO revision the same way
 SIGNOFF_ARGS ?=
@@ -327,7 +369,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-flow
 ci-function:
 	signoff run signoff/madrid_sbf.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) check-resets
+	$(MAKE) check-resets check-sram-gate
 
 # timing ECO on the routed base
 include eco/eco.mk

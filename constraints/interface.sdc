@@ -33,8 +33,20 @@ set_load 0.030 [all_outputs]
 
 # budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_reference [at_mean_arrival core_clk]
-set reg_reference [at_mean_arrival reg_clk]
+# The layout flow, with both corners loaded, names the reference register at the slow corner itself. Its
+# timer bounds an output by the reference's early arrival for setup and by the late one for hold, where
+# sign-off's takes the late and the early. The flow therefore times its outputs from the clock, with the
+# reference's late arrival at the slow corner taken off for setup and its early arrival at the fast corner
+# for hold: {options setup hold}.
+if {[info procs ::port_reference] ne ""} {
+    lassign [port_reference core_clk] core_reference core_output
+    lassign [port_reference reg_clk] reg_reference reg_output
+} else {
+    set core_reference [at_mean_arrival core_clk]
+    set reg_reference [at_mean_arrival reg_clk]
+    set core_output [list $core_reference 0.0 0.0]
+    set reg_output [list $reg_reference 0.0 0.0]
+}
 set budget_in [dict get $port_budget in]
 set budget_out [dict get $port_budget out]
 set budget_reg [dict get $port_budget reg]
@@ -43,28 +55,28 @@ set budget_test [dict get $port_budget test]
 # front end
 set_input_delay {*}$core_reference -max $budget_in $front_in
 set_input_delay {*}$core_reference -min 0.0 $front_in
-set_output_delay {*}$core_reference -max $budget_in $front_out
-set_output_delay {*}$core_reference -min 0.0 $front_out
+set_output_delay {*}[lindex $core_output 0] -max [expr {$budget_in - [lindex $core_output 1]}] $front_out
+set_output_delay {*}[lindex $core_output 0] -min [expr {0.0 - [lindex $core_output 2]}] $front_out
 
 # range transform
 set_input_delay {*}$core_reference -max $budget_out $back_in
 set_input_delay {*}$core_reference -min 0.0 $back_in
-set_output_delay {*}$core_reference -max $budget_out $back_out
-set_output_delay {*}$core_reference -min 0.0 $back_out
+set_output_delay {*}[lindex $core_output 0] -max [expr {$budget_out - [lindex $core_output 1]}] $back_out
+set_output_delay {*}[lindex $core_output 0] -min [expr {0.0 - [lindex $core_output 2]}] $back_out
 
 # register port
 set_input_delay {*}$reg_reference -max $budget_reg $register_in
 set_input_delay {*}$reg_reference -min 0.0 $register_in
-set_output_delay {*}$reg_reference -max $budget_reg $register_out
-set_output_delay {*}$reg_reference -min 0.0 $register_out
+set_output_delay {*}[lindex $reg_output 0] -max [expr {$budget_reg - [lindex $reg_output 1]}] $register_out
+set_output_delay {*}[lindex $reg_output 0] -min [expr {0.0 - [lindex $reg_output 2]}] $register_out
 
 # resets, test and scan
 set_input_delay {*}$core_reference -max $budget_test $core_test_in
 set_input_delay {*}$core_reference -min 0.0 $core_test_in
 set_input_delay {*}$reg_reference -max $budget_test $reg_test_in
 set_input_delay {*}$reg_reference -min 0.0 $reg_test_in
-set_output_delay {*}$core_reference -max $budget_test $test_out
-set_output_delay {*}$core_reference -min 0.0 $test_out
+set_output_delay {*}[lindex $core_output 0] -max [expr {$budget_test - [lindex $core_output 1]}] $test_out
+set_output_delay {*}[lindex $core_output 0] -min [expr {0.0 - [lindex $core_output 2]}] $test_out
 
 # slew
 # At ss the cells' tables are sampled at seven loads, and their fifth load point gives 0.40 to 0.78 ns of

@@ -6,7 +6,7 @@ ECO_PERIOD := $(shell sed -n 's/^set ::CORE_PERIOD *//p' eco/func.sdc)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_REPAIR_HOOK := tools/eco_repair.tcl
-ECO_FILES := eco/round.tcl eco/settings.tcl eco/func.sdc $(ECO_REPAIR_HOOK)
+ECO_FILES := eco/round.tcl eco/settings.tcl eco/func.sdc $(ECO_REPAIR_HOOK) flow/extract.tcl
 
 .PHONY: eco eco-equiv eco-equiv-base eco-views eco-checks eco-signoff
 
@@ -38,8 +38,9 @@ $(ECO_BUILD)/final.def: $(ECO_STAMPS)/eco
 	    done; \
 	    last=$$folder; \
 	done; \
-	cp $$last/final.odb $$last/final.v $$last/final_slow.spef $$last/final_fast.spef $$last/touched.txt $(ECO_BUILD)/ && \
+	cp $$last/final.odb $$last/final.v $$last/touched.txt $(ECO_BUILD)/ && \
 	cp $$last/final.def $(ECO_BUILD)/final.def
+	$(ECO_MAKE) extract
 	@scripts/stamp.sh --made $(ECO_STAMPS)/eco $@
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/merge_gds.py
@@ -76,7 +77,8 @@ $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_BUILD)/final.def flow/views.tcl flow/views_sdc
 
 # own checks of the ECO layout
 eco-checks: $(ECO_VIEWS)/$(DESIGN).lef
-	$(ECO_MAKE) -o $(ECO_VIEWS)/$(DESIGN).lef -k check-insertion check-layout check-sram-slew check-scan
+	$(ECO_MAKE) -o $(ECO_VIEWS)/$(DESIGN).lef -k check-insertion check-layout check-sram-slew check-scan check-ports \
+	    power-parts clock-spread SIGNOFF_OUT=build/signoff/eco
 
 # sign-off of the ECO revision, then the equivalence of each round with the base and the own checks
 eco-signoff: eco eco-views

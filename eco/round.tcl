@@ -322,13 +322,17 @@ foreach kind {added resized moved removed} {
 }
 if {[change_total $total] > $touched_limit} { lappend problems "[change_total $total] instances touched, over $touched_limit" }
 
-# extract and time the result at each corner
-set_layout_rc
+# Extract the result from its DEF with the flow's extractor, a session for each corner, and time it.
 foreach corner $corners {
-    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-    write_spef $out/final_$corner.spef
+    exec env BUILD_DIR=$out EXTRACT_CORNER=$corner openroad -exit -no_splash -threads $::env(THREADS) \
+        $::env(FLOW_DIR)/extract.tcl >& $out/extract_$corner.log
 }
-read_parasitics [dict create slow $out/final_slow.spef fast $out/final_fast.spef]
+# Read the constraints again on the result's parasitics, so that the port budgets count from its own
+# reference register, and the parasitics after them once more for the output loads.
+set final_spef [dict create slow $out/final_slow.spef fast $out/final_fast.spef]
+read_parasitics $final_spef
+read_sdc [dict get $constraints $mode]
+read_parasitics $final_spef
 report_ends after
 
 if {[llength $problems]} {

@@ -3,10 +3,12 @@
 # cap on the instances touched over all rounds, counted against the base layout
 set touched_limit 1500
 
-# The layout tool's extraction reads more load than the sign-off's on long nets, and its port budgets count
-# from a register that clocks earlier, so its slacks mostly lie below the sign-off's. One path read 13 ps
-# above it on the base layout, which these margins cover.
-set eco_setup_margin 0.05
+# The start's parasitics come from sign-off's extractor and its port budgets from the register that sign-off
+# takes, but the changed nets are timed on estimates, so the ends keep a margin. At 12.5 ns the base's worst
+# ends are the ways from two scan inputs to their chains' first flops (0.33 and 0.37 ns), and its worst
+# functional end has 0.58 ns. The setup margin of 0.5 ns lets the ECO take those test ports out of the
+# revision's margin. A hold margin of 0.15 ns made repair add 1,998 cells for 35 ends.
+set eco_setup_margin 0.5
 set eco_hold_margin 0.05
 
 # Clock network cells by master: buffers, inverters and gates are passed through, anything else is a sink.

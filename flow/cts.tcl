@@ -100,6 +100,7 @@ source $::env(PROJECT_DIR)/scripts/clock_insertion.tcl
 file delete $reports/insertion_cts.txt
 report_insertion $reports/insertion_cts.txt tree $insertion_limit
 read_constraints
+estimate_parasitics -placement
 
 # Repair slew and load with scan_en and test_mode free, so that the nets into the test enables of the gate
 # copies are repaired too. Held at 0, they were left alone.

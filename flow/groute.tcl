@@ -25,7 +25,9 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
     -allow_congestion -verbose
 puts "flow: global route took [expr {[clock seconds] - $started}] s"
 
-# repair on the global routes
+# repair on the global routes, with the port budgets from the routes' clock arrivals
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 puts [format "flow: worst setup %.3f ns before repair on the global routes" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 global_route -start_incremental

@@ -16,6 +16,8 @@ set_propagated_clock [all_clocks]
 set_layout_rc
 set_dont_use $dont_use
 estimate_parasitics -placement
+read_constraints shift
+estimate_parasitics -placement
 puts [format "flow: worst hold %.3f ns in the shift mode before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 repair_timing -hold -hold_margin $shift_hold_margin

@@ -18,6 +18,39 @@ if {[llength $corners] > 1} {
     read_liberty $sram_lib
 }
 
+# Port budgets count from the register nearest the clock's mean arrival. Sign-off picks it in a session of
+# one corner, while the constraints' own pick ranks the registers over every corner loaded. With both corners
+# loaded, the constraints take it from here at the slow corner instead. The late arrival is the slow
+# corner's, and it ranks the registers as sign-off's midway arrival does, because the derates are uniform.
+# The second word gives the outputs' options with the reference's late arrival at the slow corner and its
+# early arrival at the fast one.
+if {[llength $corners] > 1} {
+    proc port_reference {clock} {
+        set ideal [list -clock $clock]
+        if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return [list $ideal [list $ideal 0.0 0.0]] }
+        set_propagated_clock [all_clocks]
+        set arrivals {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            if {[string match *sram* [get_property [$pin instance] ref_name]]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+            lappend arrivals [list [get_full_name $pin] $arrival]
+        }
+        if {![llength $arrivals]} { return [list $ideal [list $ideal 0.0 0.0]] }
+        set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+        set ranked [lsort -real -index 0 [lsort -index 1 [lmap item $arrivals {
+            list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+        }]]]
+        set name [lindex $ranked 0 1]
+        set pin [get_pins $name]
+        set slow_late [get_property $pin arrival_max_rise]
+        set fast_early [get_property $pin arrival_min_rise]
+        puts [format "flow: %s port budgets from %s, %.3f ns off the mean of %.3f ns, outputs from %.3f and %.3f ns" \
+            $clock $name [lindex $ranked 0 0] $mean $slow_late $fast_early]
+        list [list -clock $clock -reference_pin $pin] [list $ideal $slow_late $fast_early]
+    }
+}
+
 # Read the constraints of a mode, the functional ones by default. A warning while they are read (an object that matches nothing) stops
 # the stage, since sign-off treats it as an error.
 proc read_constraints {{mode func}} {
@@ -87,4 +120,29 @@ proc save_stage {name} {
     write_db $::env(BUILD_DIR)/$name.odb
     write_def $::env(BUILD_DIR)/$name.def
     puts "flow: wrote $name.odb and $name.def"
+}
+
+# Write the worst setup slack at the slow corner and the worst hold slack at the fast corner of each data
+# port, with the register at the other end, for comparison with sign-off's port slacks.
+proc report_port_slacks {file} {
+    set channel [open $file w]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {core_clk reg_clk}} continue
+        set direction [get_property $port direction]
+        foreach {side corner} {max slow min fast} {
+            if {$direction eq "input"} {
+                set path [find_timing_paths -from $port -path_delay $side -corner $corner]
+                set other endpoint
+            } else {
+                set path [find_timing_paths -to $port -path_delay $side -corner $corner]
+                set other startpoint
+            }
+            set path [lindex $path 0]
+            if {$path eq ""} continue
+            puts $channel [format "%s %s %s %.4f %s" $side $direction $name [get_property $path slack] \
+                [get_full_name [get_property $path $other]]]
+        }
+    }
+    close $channel
 }

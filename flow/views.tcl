@@ -13,14 +13,17 @@ set corner $::env(VIEW_CORNER)
 
 # The models are made from a copy of the functional constraints without the ports' driving cells, which
 # would tie the model's input slews to the slow library.
+# parasitics of the corner, as extracted from the final DEF
+file copy -force $::env(BUILD_DIR)/final_$corner.spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
+# Read the constraints on the extracted wires, so that the port budgets count from the routed clock
+# arrivals, and the parasitics once more for the output loads.
 set CORE_PERIOD $::env(CORE_PERIOD)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-# parasitics of the corner
-extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # timing model
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

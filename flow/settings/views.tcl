@@ -6,3 +6,7 @@ set extraction_rules [dict create \
     slow $rules_dir/rules.openrcx.sky130A.max.calibre \
     typical $rules_dir/rules.openrcx.sky130A.nom.calibre \
     fast $rules_dir/rules.openrcx.sky130A.min.calibre]
+
+# the kit's typical resistance of each contact and via in ohms a cut (its resistor and capacitor corner
+# models)
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
