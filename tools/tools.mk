@@ -12,6 +12,9 @@ EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SR
     --findings $(EQUIV_DIR)/work/reference.found -o $(EQUIV_DIR)/work/reference.v $(RTL_FILES)
 EQUIV_RUN = cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml
 
+# the layout tool's own settings for the flow's repairs
+export FLOW_REPAIR_HOOK := tools/flow_repair.tcl
+
 # one layout stage: LAYOUT_RUN,SCRIPT,LOG
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
