@@ -108,9 +108,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# setup at the slow corner
+# setup at the slow corner, with the layout tool's own settings from its hook
 # The repair's last steps resize and move clock cells, which lengthened the tree by 0.14 ns.
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+source $::env(PROJECT_DIR)/$::env(FLOW_REPAIR_HOOK)
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$flow_cts_setup_tool_args
 
 # Repair hold at both corners in the functional mode, with scan_en free so that the scan data inputs are
 # held too; flow/hold_shift.tcl repairs the shift mode. test_mode stays at 0, or the reset ports' bypass

@@ -66,7 +66,7 @@ proc read_constraints {{mode func}} {
 
 # Fail on endpoints that no constraint reaches.
 proc check_constrained {} {
-    set text [with_output_to_variable report { check_setup -unconstrained_endpoints -verbose }]
+    with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
     if {[regexp {[Uu]nconstrained endpoints} $text]} {
         puts $text
         error "flow: unconstrained endpoints"
