@@ -48,7 +48,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place timing cts groute route final gds views picture equiv check clean FORCE \
     signoff ci-flow own-checks check-insertion check-layout check-sram-slew check-scan check-control check-ports \
-    power-parts clock-spread
+    power-parts clock-spread sram-margins
 all: gds picture
 
 $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
@@ -261,7 +261,7 @@ CHECK_NETLIST ?= $(BUILD)/final.v
 OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
 
 own-checks: check-insertion check-layout check-sram-slew check-scan check-control check-resets check-sram-gate \
-    check-ports power-parts clock-spread
+    check-ports power-parts clock-spread sram-margins
 
 # (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
 # every corner and mode passed
@@ -336,6 +336,11 @@ power-parts:
 	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
 	    > $(REPORTS)/power_parts.txt; status=$$?; cat $(REPORTS)/power_parts.txt; exit $$status
 
+# worst slacks into and out of the SRAMs and at their clock gates' enables, from the sign-off run's tables
+sram-margins:
+	python3 scripts/sram_margins.py $(SIGNOFF_OUT)/timing/func > $(REPORTS)/sram_margins.txt; status=$$?; \
+	    cat $(REPORTS)/sram_margins.txt; exit $$status
+
 # (i) core_clk arrivals at the slow corner by part of the tree: trunk and tap, the builder's trees, and the
 # gates and leaf drivers
 clock-spread: $(VIEWS)/$(DESIGN).lef
@@ -349,7 +354,7 @@ clock-spread: $(VIEWS)/$(DESIGN).lef
 SIGNOFF_ARGS ?=
 signoff: gds views picture
 	signoff run signoff/madrid_sbf.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || failed=1; \
-	$(MAKE) own-checks || failed=1; \
+	$(MAKE) -k own-checks || failed=1; \
 	$(MAKE) eco-signoff || failed=1; \
 	test -z "$$failed"
 
