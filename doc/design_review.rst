@@ -70,14 +70,15 @@ modes). Its review gave two cases.
 ===== ====================================================== ============================================ ==========================================================
 Id    Failing case                                           Fix                                          Covered by
 ===== ====================================================== ============================================ ==========================================================
-DR-14 The gate enable of ``sbf_sram`` stuck at 1: every      ``sbf_sram`` asserts that the gated clock    ``make check-sram-gate`` (a copy with the enable stuck at
-      macro is clocked in every cycle, every output is the   rises only in a cycle with ``csb0`` low;      1 stops on the assertion, the RTL passes); the power goal
-      same and the bench passes, while the power goes back   each configuration has a power goal          of both sign-off configurations; the sign-off mutant run
+DR-14 The gate enable of ``sbf_sram`` stuck at 1: every      ``sbf_sram`` asserts that the gated clock    ``make check-sram-gate`` (a copy with the enable stuck
+      macro is clocked in every cycle, every output is the   rises only in a cycle with ``csb0`` low;     at 1 stops on the assertion, the RTL passes); the power
+      same and the bench passes, while the power goes back   each configuration has a power goal          goal of both sign-off configurations
       to release 1.0's
-DR-15 The plan's power table summed to 47.68 mW against its  the remaining cells are 7.37 mW              the power table by part of the run record
+DR-15 The plan's power table summed to 47.68 mW against its  the remaining cells are 7.37 mW              ``make power-parts``, the power table by part
       own 47.45 mW
 ===== ====================================================== ============================================ ==========================================================
 
 The review found no failing case for the read-data path with the gate's delay at ss, the macro input hold at ff, the
 gate's enable setup, the insertion cap, the held ``dout0`` with a stopped clock or the shift mode. Their figures on
-the layout are in the run record of revision 1.1.
+the layout are in the run record of revision 1.1 (``runs/power_recovery.rst``), where the table by part
+of both revisions is also given.

@@ -54,7 +54,9 @@ Clock        Functional mode                   Shift mode            Registers
 ``reg_clk``  40 ns, asynchronous to core_clk   50 ns, same source    the register port
 ============ ================================= ===================== ========================================
 
-Port budgets count from the mean clock arrival at the registers, as the constraints state. The reg_clk tree is
+Port budgets count from the register whose clock arrival is nearest the mean arrival of the registers, as the
+constraints state. Each SRAM's clock passes a clock gate beside its ``clk0`` pin, which opens only in the cycles
+that access the macro and is open throughout the shift mode. The reg_clk tree is
 delayed at its root to the mean arrival of the core_clk tree, so that the two clocks can be driven from one
 source in the shift mode. The ECO does not touch the clock tree, so both revisions have the same arrivals to
 within the load of the resized cells on the clock pins.
@@ -117,7 +119,7 @@ and east edges is a supply pin (86 pin shapes on ``vccd1`` and 88 on ``vssd1``),
 should meet them end to end at the same pitch and offset (the first stripe's centre 13.6 um above the die's
 south edge). No signal of the block uses met5.
 
-The static drop inside the block, fed at those pin shapes alone, is 0.30% (5.3 mV) at 86.9 mW, the
-workload's power at 77 MHz with each SRAM taken as 5 mW. The drop of your own grid up to the stripe ends
+The static drop inside the block, fed at those pin shapes alone, is 0.27% (4.9 mV on ``vccd1``) at 74.45 mW,
+the workload's power at 77 MHz with each SRAM taken as 5 mW (base of revision 1.1, run ``power2``). The drop of your own grid up to the stripe ends
 adds to it, so the two levels share the 3% limit. The figure is an estimate, because the SRAM's power is
 not modelled beyond that figure.

@@ -247,11 +247,32 @@ final flags of the frame that is being output:
 ``marks`` fails there in the six rounds, which now follow each other without a gap. With the rounds left out, it
 fails in the first series with ``readback after series 1: readback shows frame 22, expected frame 23``.
 
+SRAM clock gates
+----------------
+
+Each SRAM's clock passes a clock gate that opens in exactly the cycles with ``csb0`` low (Madrid-SBF
+specification, Clocks, resets and modes). The bench compares only the ports, so a gate whose enable were stuck at
+1 would give the same outputs and pass: the macros would be clocked in every cycle, and only the power would show
+it. ``sbf_sram`` therefore asserts at each rising edge of the gated clock that ``csb0`` is low or ``scan_en`` is
+high (design review DR-14), and the assertion is active in every run.
+
+``make check-sram-gate`` (``tests/tests.mk``, part of ``make ci``) runs the ``workload`` run in the four-state
+simulator twice: on the RTL as it is, which must pass with no message from the assertion, and on a copy of the
+RTL whose gate enable is edited to ``1'b1``, which must stop on the assertion. The check was seen to fail on a
+bad input: with the assertion taken out of a copy of the RTL, it printed ``sram gate check: FAIL, the copy
+with the enable stuck at 1 did not stop on the assertion``.
+
+The locked testbench cannot change in this revision, so the gate has no run of its own beyond the assertion.
+The power goal of each sign-off configuration (at most 78.0 mW for the base and 80.0 mW for the ECO revision)
+would also fail with the gate open, since release 1.0, whose macros were clocked in every cycle, drew 87.45
+and 89.31 mW.
+
 Review findings
 ---------------
 
 The findings are those of the Design review document (sections Findings and Second reading). The one-access-a-cycle
-assertion in ``sbf_sram`` is active in every run.
+assertion in ``sbf_sram`` is active in every run. DR-14 and DR-15 (revision 1.1) are covered by the section SRAM
+clock gates above and by the run record of revision 1.1 (``runs/power_recovery.rst``).
 
 ========== =====================================================================================================
 Finding    Run and case
@@ -361,4 +382,6 @@ without reset                            effect at the      every ``core_clk`` e
                                                             ``short_frames``.
 ======================================== ================== ============================================================
 
-The four survivors stay within the bars of the sign-off run. They are argued here, not proved.
+The four survivors stay within the bars of the sign-off run. They are argued here, not proved. In revision 1.1, with the SRAM clock
+gates in the RTL and the testbench locked, the sign-off runs ``power1`` and ``power2`` left the same four
+survivors, under the same numbers of the draw (``runs/power_recovery.rst``).

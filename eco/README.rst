@@ -15,23 +15,24 @@ Running the ECO
 
 The targets come from ``eco/eco.mk``, which the Makefile includes.
 
-===================== ==========================================================================================
-Target                Result
-===================== ==========================================================================================
-``make eco``          every round on the base's ``final.odb``, then the last round's ``final.odb``, ``final.def``,
-                      ``final.v``, ``final_slow.spef``, ``final_fast.spef``, ``touched.txt`` and ``final.gds``
-                      in ``build/madrid_sbf_eco``
-``make eco-equiv``    equivalence of each round's netlist with the RTL, and with the base's netlist register by
-                      register (the job against the RTL ends without an answer on routed netlists)
-``make                equivalence of each round's netlist with the base's netlist alone, a few seconds a round
-eco-equiv-base``
-``make eco-views``    hand-off views at 12.5 ns in ``build/madrid_sbf_eco/views``, with the insertion delay
-                      table of every clock pin group, corner and mode
-``make eco-checks``   the base's own checks on the ECO layout: insertion delay, layout, SRAM address slew and
-                      scan shift
-``make eco-signoff``  the sign-off command with ``signoff/madrid_sbf_eco.toml``, then ``make eco-equiv-base``
-                      and ``make eco-checks``
-===================== ==========================================================================================
+======================== ============================================================================================
+Target                   Result
+======================== ============================================================================================
+``make eco``             every round on the base's ``final.odb``, then the last round's ``final.odb``, ``final.def``,
+                         ``final.v``, ``touched.txt`` and ``final.gds`` in ``build/madrid_sbf_eco``, and the
+                         extraction of the final DEF at each corner (``final_slow.spef``, ``final_fast.spef``,
+                         ``final_typical.spef``)
+``make eco-equiv``       equivalence of each round's netlist with the RTL, and with the base's netlist register by
+                         register (the job against the RTL ends without an answer on routed netlists)
+``make eco-equiv-base``  equivalence of each round's netlist with the base's netlist alone, a few seconds a round
+``make eco-views``       hand-off views at 12.5 ns in ``build/madrid_sbf_eco/views``, with the insertion delay
+                         table of every clock pin group, corner and mode
+``make eco-checks``      the base's own checks on the ECO layout: insertion delay, layout, SRAM address slew, scan
+                         shift, port slacks against sign-off's, power by part, clock arrival spread and SRAM
+                         margins
+``make eco-signoff``     the sign-off command with ``signoff/madrid_sbf_eco.toml``, then ``make eco-equiv-base``
+                         and ``make eco-checks``
+======================== ============================================================================================
 
 ``ECO_ROUNDS`` (default 1) sets the number of rounds, and ``ECO_BUILD`` the folder. The base is taken from
 ``BUILD``, so ``make eco BUILD=FOLDER ECO_BUILD=OTHER`` runs the ECO on a copy of a base. The ECO is redone
@@ -91,20 +92,28 @@ Slew, load and fanout violations are counted in the same file and listed in ``el
 Margins
 -------
 
-The pass aims at 0.05 ns of setup and hold slack by the layout tool's own timing (``eco/settings.tcl``).
-That timing mostly lies below the sign-off command's, for two reasons. The layout tool's extraction reads
-more load on long nets, which took 0.24 ns from one corrector path of the base (0.038 against 0.280 ns), and
-the port budgets, which count from the register nearest the mean clock arrival, count from a register that
-clocks earlier in a session with two corners loaded. The output ``scan_out[5]`` reads −0.053 ns there and
-+0.171 ns at sign-off. One path read 13 ps above the sign-off figure, which the margin covers.
+The pass aims at 0.5 ns of setup slack at ss and 0.05 ns of hold slack at both corners by the layout tool's
+own timing (``eco/settings.tcl``). Its start is timed as the sign-off command times it: the parasitics come
+from OpenROAD's extraction of the routed DEF (``flow/extract.tcl``), a session a corner, and the port budgets
+count from the register that the sign-off command takes, the one nearest the slow corner's mean clock
+arrival (``flow/README.rst``, routed timing). ``make check-ports`` holds the flow's port slacks within 20 ps of
+the sign-off's on the final layout of each revision.
 
-Port paths that miss in the layout tool's timing are repaired as far as sizing and buffering reach. What is
-left is listed in ``ends_after.txt`` and judged by the sign-off command.
+The setup margin is wide because the base already meets 12.5 ns by about 0.35 ns, and its worst ends there are
+the ways from the scan inputs into the first flops of their chains, whose capture clocks are early. On the base
+of revision 1.1 (run ``power2``, ``runs/power_recovery.rst``) the functional pass found eight ends under 0.5 ns,
+three from scan inputs (0.346 to 0.406 ns) and five inside the estimator and the solver (0.400 to 0.495 ns). It
+resized 15 cells and moved 8, which left two scan-input ends under the margin (0.384 and 0.423 ns by the layout
+tool); the shift pass found nothing. With a margin of 0.05 ns a pass on a trial base of this revision found
+nothing to do and wrote the base unchanged, and the sign-off command's ``frozen`` check then stops, since its
+start is the final layout itself. The changed nets are timed on estimates until the round extracts its result
+again, so an end that the pass leaves just above its margin is judged by the sign-off command.
 
-The layout tool also reads the slew at the far end of a long wire well below the sign-off's timer. On the
-rebuilt base, ``rebuffer219/A`` at the end of a 1 mm net from an ``inv_16`` reads 0.44 ns in the layout tool
-and 0.756 ns at sign-off, over the 0.75 ns limit. The ECO does not see such a pin, so a slew failure of the
-sign-off on the base stays in the ECO revision.
+A hold margin of 0.15 ns made hold repair add 1,998 cells for 35 ends, so the hold margin stays at 0.05 ns.
+
+The layout tool's own extraction reads 3 to 7% less capacitance than OpenROAD's on the clock trunks and 0.92
+to 1.31 times OpenROAD's figure net by net (``tools/README.rst``), so it is used only for the estimates
+between extractions.
 
 Sign-off
 --------

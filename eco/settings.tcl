@@ -4,10 +4,10 @@
 set touched_limit 1500
 
 # The start's parasitics come from sign-off's extractor and its port budgets from the register that sign-off
-# takes, but the changed nets are timed on estimates, so the ends keep a margin. At 12.5 ns the base's worst
-# ends are the ways from two scan inputs to their chains' first flops (0.33 and 0.37 ns), and its worst
-# functional end has 0.58 ns. The setup margin of 0.5 ns lets the ECO take those test ports out of the
-# revision's margin. A hold margin of 0.15 ns made repair add 1,998 cells for 35 ends.
+# takes, but the changed nets are timed on estimates, so the ends keep a margin. At 12.5 ns the base meets
+# timing by about 0.35 ns, and its worst ends are the ways from scan inputs to their chains' first flops,
+# whose capture clocks are early. The setup margin of 0.5 ns has the ECO repair those ends and the functional
+# ends near them. A hold margin of 0.15 ns made repair add 1,998 cells for 35 ends.
 set eco_setup_margin 0.5
 set eco_hold_margin 0.05
 

@@ -35,9 +35,13 @@ release0, base (cdf4042)    sign-off     12.987      +0.561   0        +0.117   
 release0, ECO revision      sign-off     12.5        +0.064   0        +0.117    0        0   593,229         release.rst
 release, base (e62d912)     sign-off     12.987      +0.561   0        +0.117    0        0   593,200         release.rst
 release, ECO revision       sign-off     12.5        +0.064   0        +0.117    0        0   593,229         release.rst
+power1, base (d79c62f)      sign-off     12.987      +0.818   0        +0.136    0        0   598,907         power_recovery.rst
+trial1, base (6697207)      sign-off     12.987      +0.832   0        +0.135    n/a      n/a n/a             power_recovery.rst
+power2, base (6697207)      sign-off     12.987      +0.832   0        +0.135    0        0   593,847         power_recovery.rst
+power2, ECO revision        sign-off     12.5        +0.385   0        +0.135    0        0   593,923         power_recovery.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
-in ``eco_development.rst``. ``signoff.csv`` holds the main figures of both configurations from the runs
-``drop2`` and ``drop2_eco``, written by the sign-off command itself. Rows marked n/a were partial runs (``--only``) that measured the figure
+in ``eco_development.rst``. ``signoff.csv`` holds the main figures of both configurations from the run
+``power2``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
 in question not at all.
