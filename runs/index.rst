@@ -39,6 +39,8 @@ power1, base (d79c62f)      sign-off     12.987      +0.818   0        +0.136   
 trial1, base (6697207)      sign-off     12.987      +0.832   0        +0.135    n/a      n/a n/a             power_recovery.rst
 power2, base (6697207)      sign-off     12.987      +0.832   0        +0.135    0        0   593,847         power_recovery.rst
 power2, ECO revision        sign-off     12.5        +0.385   0        +0.135    0        0   593,923         power_recovery.rst
+release11, base (ebdb579)   sign-off     12.987      +0.832   0        +0.135    0        0   593,847         release.rst
+release11, ECO revision     sign-off     12.5        +0.385   0        +0.135    0        0   593,923         release.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs

@@ -1,5 +1,108 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``ebdb579``. Run ``release11`` is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
+of that commit with an empty build folder, at 8 threads. It started at 22:24:09 UTC on 2026-12-24 and ended
+after 7,338 s (122.3 minutes), with make's exit status 0. It rebuilt the base from RTL to GDS with
+its hand-off views and pictures, ran the sign-off command on the base configuration and every own check, then
+built the ECO revision and its views, ran the sign-off command on the ECO configuration, proved the ECO round
+equal to the base's routed netlist, and ran the own checks on the ECO layout.
+
+Both runs of the sign-off command used ``--release``, and nothing was open (no pending list). Their figures equal those of
+``power2`` in ``signoff.csv``, and the final DEF of each revision has the same sha256 as the one that ``power2``
+judged (base ``20a66f2690e06187``, ECO ``39086816c3c45b43``, first 16 digits).
+
+========================================= ========================= =========================
+Figure                                    Base, 12.987 ns           ECO, 12.5 ns
+========================================= ========================= =========================
+verdict                                   SIGNOFF PASS, 30 checks   SIGNOFF PASS, 31 checks
+setup slack, ss                           +0.832 ns                 +0.385 ns
+hold slack                                +0.135 ns                 +0.135 ns
+power (estimate)                          74.45 mW                  75.80 mW
+touched instances                         n/a                       23 of 1,500
+own checks                                all pass                  all pass
+ECO equivalent to the base (own job)      n/a                       EQUIVALENT
+========================================= ========================= =========================
+
+The base's run:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 209 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  bench        16 of 16 items passed, 215 s
+    PASS  crossings    7 of 7 items passed, 306 s
+    PASS  placement    4 of 4 items passed, 350 s
+    PASS  antenna      1 of 1 items passed, 355 s
+    PASS  parasitics   3 of 3 items passed, 958 s
+    PASS  electrical   19 of 19 items passed, 958 s
+    PASS  corners      12 of 12 items passed, 960 s
+    PASS  slack        48 of 48 items passed, 960 s
+    PASS  macros       7 of 7 items passed, 967 s
+    PASS  power        4 of 4 items passed, 997 s
+    PASS  routing      6 of 6 items passed, 1087 s
+    PASS  coverage     3 of 3 items passed, 1113 s
+    PASS  exceptions   3 of 3 items passed, 1202 s
+    PASS  constrained  19 of 19 items passed, 1202 s
+    PASS  clocks       16 of 16 items passed, 1203 s
+    PASS  sdc          23 of 23 items passed, 1203 s
+    PASS  ir           2 of 2 items passed, 1288 s
+    PASS  gatesim      24 of 24 items passed, 1292 s
+    PASS  mutants      2 of 2 items passed, 1505 s
+    PASS  lvs          10 of 10 items passed, 1523 s
+    PASS  rtl          7 of 7 items passed, 1880 s
+    PASS  drc          3 of 3 items passed, 2706 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS madrid_sbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO revision's run:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  crossings    7 of 7 items passed, 229 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  antenna      1 of 1 items passed, 308 s
+    PASS  bench        16 of 16 items passed, 308 s
+    PASS  placement    4 of 4 items passed, 391 s
+    PASS  parasitics   3 of 3 items passed, 480 s
+    PASS  electrical   19 of 19 items passed, 481 s
+    PASS  slack        48 of 48 items passed, 485 s
+    PASS  corners      12 of 12 items passed, 486 s
+    PASS  grid         7 of 7 items passed, 627 s
+    PASS  coverage     3 of 3 items passed, 729 s
+    PASS  frozen       8 of 8 items passed, 747 s
+    PASS  macros       7 of 7 items passed, 750 s
+    PASS  exceptions   3 of 3 items passed, 768 s
+    PASS  constrained  19 of 19 items passed, 769 s
+    PASS  clocks       16 of 16 items passed, 769 s
+    PASS  sdc          23 of 23 items passed, 769 s
+    PASS  routing      6 of 6 items passed, 916 s
+    PASS  gatesim      24 of 24 items passed, 1149 s
+    PASS  power        4 of 4 items passed, 1180 s
+    PASS  ir           2 of 2 items passed, 1337 s
+    PASS  mutants      2 of 2 items passed, 1396 s
+    PASS  lvs          10 of 10 items passed, 1419 s
+    PASS  rtl          7 of 7 items passed, 1769 s
+    PASS  drc          3 of 3 items passed, 2619 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS madrid_sbf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``e62d912``. Run ``release`` is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
 that commit with an empty build folder, at 8 threads. It started at 14:05:35 UTC on 2026-12-24 and ended after
@@ -9,7 +112,7 @@ revision and its views, ran the sign-off command on the ECO configuration, prove
 base's routed netlist, and ran the own checks on the ECO layout. The make exit status was 0.
 
 Both runs of the sign-off command used ``--release``, and nothing was open (no pending list). Their figures
-equal those of ``drop2`` and ``drop2_eco`` in ``signoff.csv``, and the final DEF of each revision has the same
+equal those of ``drop2`` and ``drop2_eco`` in that commit's ``signoff.csv``, and the final DEF of each revision has the same
 sha256 as the one that those runs judged (base ``de0a452166d08466``, ECO ``80cf82c6a3f2d809``, first 16 digits).
 
 An earlier run of the same command on commit ``cdf4042`` (run ``release0``, 2,370 s) gave the same verdicts and
