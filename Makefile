@@ -379,5 +379,8 @@ ci-function:
 # timing ECO on the routed base
 include eco/eco.mk
 
+# metal-only change of function on the routed ECO revision
+include eco/metal.mk
+
 # reset runs from random start states
 include tests/tests.mk
