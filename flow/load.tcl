@@ -65,13 +65,28 @@ proc read_constraints {{mode func}} {
 }
 
 # Fail on endpoints that no constraint reaches.
+# An endpoint that the report lists but a set_max_delay bounds (the reset port into the core's copy of its
+# synchronizer) has a finite slack and counts as constrained. Any other line of the report that is not its
+# heading counts as an endpoint.
 proc check_constrained {} {
     with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
-    if {[regexp {[Uu]nconstrained endpoints} $text]} {
-        puts $text
-        error "flow: unconstrained endpoints"
+    set ends {}
+    set bounded 0
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+        set pin [sta::find_pin $line]
+        if {$pin ne "" && $pin ne "NULL"} {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && abs($slack) < 1e20} { incr bounded; continue }
+        }
+        lappend ends $line
     }
-    puts "flow: every endpoint is constrained"
+    if {[llength $ends]} {
+        puts $text
+        error "flow: [llength $ends] unconstrained endpoints"
+    }
+    puts "flow: every endpoint is constrained ($bounded by a maximum delay alone)"
 }
 
 # Close the strips between the macros and the core edge, and the channel's edge rows, to placement, and
