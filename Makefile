@@ -48,7 +48,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place timing cts groute route final gds views picture equiv check clean FORCE \
     signoff ci-flow own-checks check-insertion check-layout check-sram-slew check-scan check-control check-ports \
-    power-parts clock-spread sram-margins
+    power-parts clock-spread sram-margins check-spares
 all: gds picture
 
 $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
@@ -83,7 +83,7 @@ $(STAMPS)/synth: $(SRAM_LIB) FORCE
 $(STAMPS)/floorplan: $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
 	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb $(STAGE_RUN) $(BUILD)/synth.v flow/floorplan.tcl \
 	    flow/settings/floorplan.tcl scripts/address_drivers.tcl scripts/strip_ties.tcl scripts/scan_swap.tcl \
-	    scripts/check_macros.tcl scripts/supply_pins.tcl
+	    scripts/check_macros.tcl scripts/supply_pins.tcl scripts/spare_cells.tcl flow/settings/spares.tcl
 $(STAMPS)/place: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/3_place.odb $(STAGE_RUN) $(BUILD)/2_floorplan.odb flow/place.tcl flow/settings/floorplan.tcl \
 	    flow/settings/place.tcl scripts/scan_stitch.tcl
@@ -261,7 +261,7 @@ CHECK_NETLIST ?= $(BUILD)/final.v
 OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
 
 own-checks: check-insertion check-layout check-sram-slew check-scan check-control check-resets check-sram-gate \
-    check-ports power-parts clock-spread sram-margins
+    check-ports power-parts clock-spread sram-margins check-spares
 
 # (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
 # every corner and mode passed
@@ -348,6 +348,12 @@ clock-spread: $(VIEWS)/$(DESIGN).lef
 	    SPREAD_TABLE=$(PROJECT_DIR)/$(REPORTS)/clock_spread.txt $(call OPENROAD_RUN,$(THREADS),scripts/clock_spread.tcl) \
 	    > $(REPORTS)/clock_spread.log 2>&1; status=$$?; grep "clock spread" $(REPORTS)/clock_spread.log | tail -3; \
 	    grep -E "^(block|u_estimator) .* total" $(REPORTS)/clock_spread.txt; exit $$status
+
+# (j) every planned spare cell at its place, against the floorplan of the base
+SPARE_PLAN ?= $(BUILD)/2_floorplan.def
+check-spares: $(BUILD)/final.def
+	python3 scripts/check_spares.py --settings flow/settings/spares.tcl --plan $(SPARE_PLAN) $(BUILD)/final.def \
+	    > $(REPORTS)/check_spares.txt; status=$$?; tail -3 $(REPORTS)/check_spares.txt; exit $$status
 
 # whole sign-off of both revisions: the base layout, GDS, views and pictures, the sign-off command and the own
 # checks, then the ECO revision the same way

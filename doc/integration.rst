@@ -1,7 +1,7 @@
 Madrid-SBF integration
 ======================
 
-``madrid_sbf`` is a flat sky130hd block of 3,010.24 x 1,224.00 um with eight
+``madrid_sbf`` is a flat sky130hd block of 3,014.38 x 1,224.00 um with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in two rows and all logic in the channel between them. Its signals
 are routed on met1 to met4, and its supplies are brought out on met5. This guide gives what you need to place
 the block in a top level: its pins, its clocks, the views of each revision and how they are made, and its
@@ -36,7 +36,7 @@ Pins                                            Edge    Position
 ``in_sof``, ``in_sob``
 ``out_valid``, ``out_ready``, ``out_i``,        east    within the channel, 10 um clear of the macros
 ``out_q``, ``out_sof``, ``out_eof``
-``core_clk``, ``core_rst_n``, ``reg_clk``,      south   in the 100 um gap between macro columns 1 and 2
+``core_clk``, ``core_rst_n``, ``reg_clk``,      south   in the 104.14 um gap between macro columns 1 and 2
 ``reg_rst_n``, ``reg_*``, ``test_mode``,
 ``scan_en``, ``scan_in``, ``scan_out``
 =============================================== ======= ===============================================

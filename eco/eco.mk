@@ -78,7 +78,7 @@ $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_BUILD)/final.def flow/views.tcl flow/views_sdc
 # own checks of the ECO layout
 eco-checks: $(ECO_VIEWS)/$(DESIGN).lef
 	$(ECO_MAKE) -o $(ECO_VIEWS)/$(DESIGN).lef -k check-insertion check-layout check-sram-slew check-scan check-ports \
-	    power-parts clock-spread sram-margins SIGNOFF_OUT=build/signoff/eco
+	    power-parts clock-spread sram-margins check-spares SIGNOFF_OUT=build/signoff/eco SPARE_PLAN=$(BUILD)/2_floorplan.def
 
 # sign-off of the ECO revision, then the equivalence of each round with the base and the own checks
 eco-signoff: eco eco-views

@@ -119,6 +119,9 @@ source $::env(PROJECT_DIR)/scripts/strip_ties.tcl
 # scan flops
 source $::env(PROJECT_DIR)/scripts/scan_swap.tcl
 
+# spare cells
+source $::env(PROJECT_DIR)/scripts/spare_cells.tcl
+
 global_connect
 foreach net {vccd1 vssd1} {
     check_power_grid -net $net -floorplanning

@@ -201,7 +201,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         "chain $chain does not end on a synchronizer's first stage ([lindex $names end])"
 }
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match *__sdf* [[$inst getMaster] getName]]} { incr scan_flops } }
+foreach inst [$block getInsts] {
+    if {[string match *__sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+}
 rule [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chain lengths $lengths differ by one flop at most"
 rule [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops are on a chain"
 

@@ -17,7 +17,7 @@ proc insertion_groups {} {
             }
             continue
         }
-        if {![regexp {__s?df[a-z]+_\d} [$master getName]]} continue
+        if {![regexp {__s?df[a-z]+_\d} [$master getName]] || [string match spare_* [$inst getName]]} continue
         set group top
         foreach unit $units {
             if {[string match "$unit.*" [$inst getName]]} { set group $unit; break }

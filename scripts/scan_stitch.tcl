@@ -53,6 +53,7 @@ set core_flops {}
 set reg_flops {}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     switch [clock_root [$inst findITerm CLK]] {
         core_clk { lappend core_flops $inst }
         reg_clk { lappend reg_flops $inst }

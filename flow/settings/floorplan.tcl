@@ -1,12 +1,15 @@
 # Floorplan settings
 
-# Die. The macros fix the width: 4 x 683.1 um of SRAM, gaps of 60, 100 and 60 um and 20 um strips at both
-# core edges make a core 2,992.4 um wide (2,992.76 in whole sites). The channel sets the height for 45%
-# utilization, counted as cell area (logic, buffers, ties, taps) over the core area outside the macro
-# outlines. With the eight macros at 2,276,308 um2, a cell area A needs a core height of
-# (A / 0.45 + 2,276,308) / 2,992.76 um, and the channel is that height less 2 x 416.54 um of macro and
+# Die. The macros fix the width: 4 x 683.1 um of SRAM, gaps of 60, 104.14 and 60 um and 20 um strips at
+# both core edges make a core 2,996.54 um wide (2,996.90 in whole sites). The channel sets the height for 45%
+# utilization, counted as cell area (logic, buffers, ties, spares, taps) over the core area outside the
+# macro outlines. With the eight macros at 2,276,308 um2, a cell area A needs a core height of
+# (A / 0.45 + 2,276,308) / 2,996.90 um, and the channel is that height less 2 x 416.54 um of macro and
 # 2 x 20 um of strip. With the 0.75 ns slew limit the routed block holds about 613,000 um2 of cells and
 # taps, which asks for a core height of 1,215.8 um (447 rows) and a channel of 342.76 um.
+# The spare cells add 2,500 um2. The centre gap is nine sites (4.14 um) wider than in release 1.1 to make
+# room for them, which adds 5,030 um2 of free core and keeps the die at 3,689,601 um2, under its area goal;
+# one more row would not fit under it.
 # The router's gcells are 6.9 um from the die origin, and columns of SRAMs routed clean where each top edge
 # stood less than about 1.5 um above a gcell line (2.5 and 3.6 um overflowed). The core's origin snaps to
 # whole rows from the die origin. A core offset of two rows (5.44 um) puts the macro top edges 0.38 and
@@ -15,7 +18,7 @@ set macro_width 683.1
 set macro_height 416.54
 set edge_strip 20.0
 set address_gap 60.0
-set entry_gap 100.0
+set entry_gap 104.14
 set channel_height 342.76
 set core_space_x 8.74
 set core_space_bottom 5.44

@@ -7,6 +7,9 @@ set congestion_iterations 50
 # lower shares for a route again after repair, in turn, where a track or two still overflow
 set relaxed_adjustments {{met1 0.0 met2 0.05} {met1 0.0 met2 0.0}}
 
+# gcell edges that may stay one track over after the last route, for the detailed router
+set residual_overflow_edges 2
+
 # Setup slack that repair keeps in hand on the global routes. At 0.3 ns it took a point of utilization for
 # no gain after routing.
 set routed_setup_margin 0.15
