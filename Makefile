@@ -355,13 +355,14 @@ check-spares: $(BUILD)/final.def
 	python3 scripts/check_spares.py --settings flow/settings/spares.tcl --plan $(SPARE_PLAN) $(BUILD)/final.def \
 	    > $(REPORTS)/check_spares.txt; status=$$?; tail -3 $(REPORTS)/check_spares.txt; exit $$status
 
-# whole sign-off of both revisions: the base layout, GDS, views and pictures, the sign-off command and the own
-# checks, then the ECO revision the same way
+# whole sign-off of the three revisions: the base layout, GDS, views and pictures, the sign-off command and the
+# own checks, then the ECO revision and the metal revision the same way
 SIGNOFF_ARGS ?=
 signoff: gds views picture
 	signoff run signoff/madrid_sbf.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || failed=1; \
 	$(MAKE) -k own-checks || failed=1; \
 	$(MAKE) eco-signoff || failed=1; \
+	$(MAKE) metal-signoff || failed=1; \
 	test -z "$$failed"
 
 # quick flow for CI: through placement with its checks, equivalence of the placed netlist, the sign-off
@@ -372,8 +373,9 @@ ci-flow: place
 
 
 # continuous integration: the function checks of the sign-off command on the RTL and bench, side by side with
-# the quick flow. The function checks spend most of their time compiling the bench's models, so they get every
-# core that the flow leaves.
+# the quick flow, then the design and bench checks of the metal revision on its patched copy, which stop if a
+# patch does not apply. The function checks spend most of their time compiling the bench's models, so they get
+# every core that the flow leaves.
 CI_JOBS ?= $(shell expr $$(nproc) - $(THREADS) / 2)
 .PHONY: ci ci-function
 ci:
@@ -381,6 +383,7 @@ ci:
 ci-function:
 	signoff run signoff/madrid_sbf.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) check-resets check-sram-gate
+	$(MAKE) metal-bench THREADS=$(CI_JOBS)
 
 # timing ECO on the routed base
 include eco/eco.mk
