@@ -157,7 +157,16 @@ Bit   Name                 Set when
 4     gain guard           a pair's magnitude sum of either band was zero
 5     gain saturation      a gain ratio came out as 65,535, or a chained gain was clipped to 65,535
 6     output saturation    an output component was clipped to the 16-bit range
+7     input stall          metal revision only: a rising edge of ``core_clk`` saw ``in_valid`` high and
+                           ``in_ready`` low, after ``in_ready`` had first been high since the last core reset
 ===== ==================== ================================================================================
+
+Bit 7 exists only in the metal revision of release 1.2, which adds it with metal alone. In the base and ECO
+revisions it reads 0 and a write to it has no effect. In the metal revision it shows that the block held back a
+bin that the front end offered, which happens only between frames while the range transform holds ``out_ready``
+low. After a core reset ``in_ready`` is low during the reset and for three cycles after its release, and those
+cycles never set the bit, so a front end may hold ``in_valid`` high through a reset. A register port reset
+keeps the bit.
 
 Offset readback. When a frame is complete and all three of its pairs are solved, the nine pair results and the frame's
 count are copied, in one core cycle, into a live set. A read of 0x10 copies the live set into a shadow set and returns

@@ -247,8 +247,8 @@ input pins are at the west end of the channel, the estimator and solver in the m
 sequencer and the output pins at the east end. The read-data registers sit at the channel edge under their macro's
 data pins.
 
-The die is sized for 45% utilization: standard-cell area (logic, buffers, clock tree and taps) over the core area
-outside the macros. With about 613,000 um2 of routed cells and taps this gives a die of 3,010.24 x 1,224.00 um and a
+The die is sized for 45% utilization: standard-cell area (logic, buffers, clock tree, spare cells and taps) over the core area
+outside the macros. With about 613,000 um2 of routed cells and taps this gives a die of 3,014.38 x 1,224.00 um and a
 channel of 342.76 um. Signals route on met1 to met4. The power grid has met1 rails, met4 stripes over the logic and
 met5 stripes over the whole die, joined to each macro's ring. The met5 stripes run to the west and east die edges, and
 their ends there are the block's supply pins, where the top joins the grid.
@@ -286,3 +286,50 @@ every flop and macro clock pin, at every corner, in both revisions.
 
 The SRAMs have a typical Liberty view only, so every SRAM figure at the slow and fast corners is an estimate, with a
 10% derate on the macros.
+
+Revision 1.2: spare cells and a metal-only change
+-------------------------------------------------
+
+Release 1.2 has three revisions. The base carries spare cells in its layout and keeps the function of release 1.1.
+The ECO revision takes it to 12.5 ns as release 1.1 did. The metal revision then adds status bit 7 (input stall) to
+the routed ECO revision with metal alone, as a change made after tapeout would be: no cell is added, removed,
+resized or moved, and the power grid on met4 and met5 stays as it is.
+
+=========== ========================== ========= ======================================================
+Revision    Configuration              Period    Start
+=========== ========================== ========= ======================================================
+base 1.2    ``madrid_sbf.toml``        12.987 ns RTL of release 1.1, with the spare cells placed
+ECO 1.2     ``madrid_sbf_eco.toml``    12.5 ns   base 1.2 routed, timing ECO
+metal 1.2   ``madrid_sbf_metal.toml``  12.5 ns   ECO 1.2 routed, status bit 7 by metal alone
+=========== ========================== ========= ======================================================
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are 18 groups of one mix, 2,500 um2 in all. A group holds two scan flops with reset (``sdfrtp_1``), a
+``mux2_1``, a ``buf_8`` (which drives 1 mm of met4 at ss within the slew limit), two each of ``nand2_1``, ``nor2_1``
+and ``inv_2``, an ``a21oi_1``, an ``o21ai_1``, an ``xor2_1``, two ``diode_2`` for antennas that metal alone could
+not mend, and a ``conb_1`` that ties every input: resets high, all else low. Outputs are open. Fourteen groups
+stand in two lines of seven along the channel, where the logic lies evenly, and four stand beside the clusters of
+control and configuration registers (the register file's status, hop order, threshold and count registers, the
+register port's handshake flops, the writer's and solver's frame state, and the output's valid flag), at the places
+that these took in release 1.1. The groups are placed and fixed in the floorplan, before global placement, so that
+a spare flop used later joins its neighbours' clock leaf with a short wire. Spare flops are clocked by nothing, are
+on no scan chain and draw no clock power. Repair, tie handling and the scan stitcher leave every cell named
+``spare_*`` alone.
+
+The spares count in the utilization. To keep it at 45% the centre gap is nine sites (4.14 um) wider than in release
+1.1, which adds 5,030 um2 of free core and makes the die 3,014.38 x 1,224.00 um (3,689,601 um2).
+
+Status bit 7
+~~~~~~~~~~~~
+
+Bit 7 of the status register (0x02) is set by a rising edge of ``core_clk`` at which ``in_valid`` is 1 and
+``in_ready`` is 0, while the core is out of reset, except the first cycle after the core's internal reset is
+released. It is sticky and cleared by writing 1, and an event in the cycle of the clearing write wins, as for bits 0
+to 6. ``in_ready`` resets to 0 and first rises one cycle after the internal reset is released, so a started flop that
+is set one cycle after the reset qualifies the event, and a front end that holds ``in_valid`` high through a reset
+does not set the bit. The bit is one more flop on the status register's gated clock, whose enable also takes the
+stall event and the clearing write of bit 7. The read multiplexer returns it at 0x02 bit 7. The change is
+``eco/metal_rtl.patch`` against the RTL of the base, and the metal revision's layout carries it out on spares (see
+the ECO guide, section Metal-only change).

@@ -267,6 +267,51 @@ The power goal of each sign-off configuration (at most 78.0 mW for the base and 
 would also fail with the gate open, since release 1.0, whose macros were clocked in every cycle, drew 87.45
 and 89.31 mW.
 
+Status bit 7 in the metal revision
+----------------------------------
+
+The metal revision of release 1.2 adds status bit 7, input stall (Madrid-SBF specification, section Revision 1.2).
+The testbench and model of the base stay locked, so the bit's checks are a patch, ``eco/metal_bench.patch``, which
+``make metal-source`` applies after the RTL patch to a copy in ``build/madrid_sbf_metal/src``. ``make metal-bench``
+runs the sign-off command's design and bench checks on that copy, and CI runs it too. The bench patch was
+written from the specification, separately from the RTL patch.
+
+In every run the bench logs a stall at each rising edge of ``core_clk`` at which the core is out of reset,
+``in_valid`` is 1, ``in_ready`` is 0 and ``in_ready`` has been high since the last core reset. Back-to-back stall
+edges make one event that stands for each edge it spans. The status check takes bit 7 like bits 0 to 6, with the
+same 300 ns windows around the clearing write and the read, and bits 15 to 8 must read 0. The new cases are in
+two runs, so the bench keeps its twelve runs:
+
+================ ======================================================================================================
+Run              Case
+================ ======================================================================================================
+``backpressure`` ``out_ready`` held low until ``in_ready`` falls under ``in_valid``: bit 7 reads 1
+``backpressure`` a write of 0x0080 while the stall goes on, every edge through the write a stall: bit 7 still reads 1
+``backpressure`` a core reset while a frame's first bin is offered, ``in_valid`` held high through the reset and the
+                 rise of ``in_ready``: bit 7 reads 0, and the frame is then output
+``backpressure`` a register port reset keeps bit 7
+``backpressure`` with bits 0 and 1 also set and ``in_valid`` low, a write of 0x0080 alone clears bit 7 and leaves the
+                 others (0x0083 to 0x0003)
+``workload``     the workload never stalls: bit 7 reads 0 at the end
+================ ======================================================================================================
+
+The bench on the patched copy took 11.0 s of simulation against the 40 s budget (base 11.0 s). On the patched copy
+the sign-off run of design, bench, coverage and mutants passed: coverage 99.57% of lines and 98.43% of branches, 29
+of 30 mutants and 17 of 20 in control logic caught, the same four survivors as the base. One mutant fell in the
+change (``started`` stuck at 1), and the ``core_reset`` run caught it.
+
+Each new case was seen to fail on a broken copy of the patched RTL, run with the patched bench (these copies were
+run with the simulator directly, outside the sign-off command): bit 7 never set (the first case), a write of 1
+not clearing it (the lone clear), no started flop (the reset case), the bit set only at a stall's first edge (the
+write during a stall), the bit not reset by a core reset (the reset case), a register port reset that clears it,
+a write of 0x0080 that clears every bit (the lone clear), ``in_valid`` ignored and ``in_ready`` inverted.
+
+One weakness stays. A copy in which the clearing write beats a stall in the same cycle, for bit 7 alone, passed
+every run: while the stall goes on, the next edge sets the bit again before any read can see the one cycle in
+which it was clear, and the bench cannot place a single stall edge on the cycle in which the write lands, which
+lies inside the block. The same holds for bits 0 to 6. The sign-off command's ``rtl`` and ``equiv`` checks compare
+the metal netlist with the patched RTL, whose event wins.
+
 Review findings
 ---------------
 
