@@ -8,7 +8,7 @@ METAL_PATCHES := eco/metal_rtl.patch eco/metal_bench.patch
 METAL_FILES := eco/metal.tcl eco/metal_settings.tcl flow/load.tcl flow/settings/design.tcl flow/settings/floorplan.tcl \
     flow/settings/groute.tcl flow/settings/route.tcl
 
-.PHONY: metal metal-source metal-synth metal-bench metal-views metal-checks metal-signoff status-leaf
+.PHONY: metal metal-source metal-synth metal-bench metal-views metal-checks metal-signoff status-leaf spare-picture
 
 # Copy the RTL, model and testbench and apply the change. A patch that does not apply exactly stops here.
 metal-source: $(METAL_SRC)/applied
@@ -81,11 +81,18 @@ status-leaf: $(METAL_BUILD)/final.def
 	done; done
 	cat $(STATUS_LEAF)
 
+# the spare cells of the metal layout, the used ones apart, with a close view of the register file's groups
+SPARE_PICTURE := $(METAL_BUILD)/reports/spares.png
+spare-picture: $(SPARE_PICTURE)
+$(SPARE_PICTURE): $(METAL_BUILD)/final.def scripts/spare_picture.py
+	klayout -zz -r scripts/spare_picture.py -rd def=$(METAL_BUILD)/final.def \
+	    -rd lef=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF) -rd out=$@ -rd zoom=1780,480,2000,700
+
 # own checks of the metal layout, the scan shift through every chain among them
 metal-checks: $(METAL_VIEWS)/$(DESIGN).lef
 	$(METAL_MAKE) -o $(METAL_VIEWS)/$(DESIGN).lef -k check-insertion check-layout check-sram-slew check-scan check-ports \
 	    power-parts clock-spread sram-margins check-spares SIGNOFF_OUT=build/signoff/metal SPARE_PLAN=$(BUILD)/2_floorplan.def
-	$(MAKE) status-leaf
+	$(MAKE) status-leaf spare-picture
 
 # sign-off of the metal revision, then its own checks
 metal-signoff: metal-synth metal metal-views
