@@ -8,7 +8,8 @@ touched over all rounds, counted against the base layout. Each round must be pro
 off with the limits of the base, the 3.5 ns clock insertion limit included.
 
 The ECO reads only the base's outputs, so the base's RTL, constraints and flow stay unchanged and ``make``
-still rebuilds the base. No RTL or test change has been needed, so this folder holds no patch.
+still rebuilds the base. The timing ECO needs no RTL or test change. The patches in this folder belong to the
+metal-only change of revision 1.2, described in the last section.
 
 Running the ECO
 ---------------
@@ -134,3 +135,68 @@ goal                  ``cells_added + cells_removed + cells_resized + cells_move
 
 The sign-off command counts a cell that is resized and moved under both figures, and ``touched.txt`` counts
 it the same way. Fill is not counted.
+
+Metal-only change
+-----------------
+
+Revision 1.2 adds status bit 7 (input stall) to the routed ECO revision with metal alone, as a change after
+tapeout would be made (Madrid-SBF specification, section Revision 1.2). No cell is added, removed, resized or
+moved, the power grid stays, and only the nets that the change alters are routed again on met1 to met4.
+
+================================= ===================================================================================
+Target                            Result
+================================= ===================================================================================
+``make metal-source``             a copy of ``rtl``, ``model`` and ``tb`` in ``build/madrid_sbf_metal/src`` with
+                                  ``metal_rtl.patch`` and ``metal_bench.patch`` applied; a patch that does not
+                                  apply exactly stops it
+``make metal-bench``              the sign-off command's design and bench checks on that copy (part of ``make ci``)
+``make metal-synth``              the patched RTL synthesized anew (``build/madrid_sbf_metal/synth.v``), the
+                                  reference of the revision's equivalence check
+``make metal``                    ``eco/metal.tcl`` on the ECO revision's ``final.odb``, then ``final.odb``,
+                                  ``final.def``, ``final.v``, ``rerouted.txt``, the parasitics of each corner, the
+                                  routed timing at 12.5 ns and ``final.gds`` in ``build/madrid_sbf_metal``
+``make metal-views``              hand-off views at 12.5 ns, with the insertion delay table
+``make metal-checks``             the base's own checks on the metal layout (scan shift through every chain among
+                                  them), the status leaf report and the spare picture
+``make metal-signoff``            ``signoff/madrid_sbf_metal.toml``, then ``make metal-checks``
+================================= ===================================================================================
+
+``eco/metal.tcl`` maps the change onto spares named in ``eco/metal_settings.tcl``. It finds each signal that it
+needs by query: ``in_ready`` and the read data at their flops, the core reset at a status flop, the status gate's
+enable at the gate, and the decoder's write and address nets by their names in the synthesized netlist, checked
+against the function of their driver. ``in_valid`` and ``held_wdata[7]`` are taken from the copy, behind buffers and
+pairs of inverters, with a load nearest to the spare, so that no net gains a long wire. A first trial took
+``in_valid`` from the first net of its buffer tree, 1.5 mm from the spare, and broke the slew limit there (2.8 ns).
+
+=============================== ================================================ ======================================
+Spare                           Function                                         Beside
+=============================== ================================================ ======================================
+``spare_control_inverter_0``    ``in_valid`` inverted                            the writer's ``in_ready`` flop
+``spare_control_nor_0``         ``in_valid`` and not ``in_ready``
+``spare_regfile_flop_0``        started flop, set one cycle after the core reset the status register, on the free-running
+                                                                                 leaf ``core_clk_leaf_42``
+``spare_regfile_nand_0``        stall, inverted (qualified by the started flop)
+``spare_regfile_nand_1``        clear of bit 7, inverted (write to 0x02 with data bit 7)
+``spare_grid_e1_s_nand_0``      bit 7 kept, inverted                             35 um east of the register file group
+``spare_regfile_oai``           next value of bit 7 (A2 stays tied low)
+``spare_regfile_flop_1``        bit 7, on the status gate's leaf
+``spare_grid_e1_s_nand_1``      stall or clear of bit 7
+``spare_regfile_mux``           the status gate's enable, forced open by the
+                                stall or the clear of bit 7
+``spare_grid_e1_s_mux``         read data bit 7: bit 7 at address 0x02
+=============================== ================================================ ======================================
+
+The new flops' resets take the core reset, their scan inputs stay tied low, and they join no scan chain: a chain
+that took them would change its length and the tester's patterns after tapeout, so the two flops are left out of
+the scan test, and every chain shifts as before (``make metal-checks``). The status gate's enable and the read data
+of bit 7 are cut from their old drivers and remade from the mux outputs. Every net that gains or loses a pin loses
+its wires and is routed again with every cell locked, since the router moves unlocked neighbours. The script
+stops on a router or antenna violation, and on any cell added, removed, resized or moved.
+
+The metal revision's sign-off configuration, ``signoff/madrid_sbf_metal.toml``, includes the base's limits and the
+ECO revision's entries. Its bench, ``rtl`` and ``equiv`` checks judge the patched copy (``eco/metal_design.json``
+names its files), and ``files.synth`` is the patched RTL synthesized anew. ``[frozen]`` starts from the ECO
+revision's ``final.def`` and keeps the base layers (every cell and fill in its place), the ports, pins, pin order
+and outline, with met5 and via4 unchanged. Its goals are a period of at most 12.5 ns, power of at most 80.0 mW,
+no cell added, removed, resized or moved, and the count of rerouted nets, which is recorded.
+
