@@ -10,7 +10,7 @@ supplies.
 Revisions
 ---------
 
-The block is delivered in two revisions with the same outline, pins, macros, power grid and clock tree.
+The block is delivered in three revisions with the same outline, pins, macros, power grid and clock tree.
 
 =========== ============ ====================================================================================
 Revision    core_clk     Made by
@@ -18,10 +18,13 @@ Revision    core_clk     Made by
 base        12.987 ns    the flow from RTL to GDS (``make gds views``), views in ``build/madrid_sbf/views``
 ECO         12.5 ns      the timing ECO on the base's routed database (``make eco eco-views``), views in
                          ``build/madrid_sbf_eco/views``
+metal       12.5 ns      status bit 7 by metal alone on the ECO revision's routed database (``make metal
+                         metal-views``), views in ``build/madrid_sbf_metal/views``
 =========== ============ ====================================================================================
 
-The ECO resizes, adds and moves standard cells only, so the pins, the abstract's outline and the supply pins
-are the same in both. Take every view of one revision from that revision's folder, because the netlists,
+The ECO resizes, adds and moves standard cells only, and the metal revision changes only wires on met1 to met4
+and the connections of spare cells, so the pins, the abstract's outline and the supply pins are the same in all
+three. The metal revision's function differs in status bit 7, which reads 0 in the other two. Take every view of one revision from that revision's folder, because the netlists,
 parasitics, timing models and insertion delays differ.
 
 Pins
@@ -50,7 +53,7 @@ Clocks
 ============ ================================= ===================== ========================================
 Clock        Functional mode                   Shift mode            Registers
 ============ ================================= ===================== ========================================
-``core_clk`` 12.987 ns (base), 12.5 ns (ECO)   50 ns                 all but the register port
+``core_clk`` 12.987 ns (base), 12.5 ns (others) 50 ns                 all but the register port
 ``reg_clk``  40 ns, asynchronous to core_clk   50 ns, same source    the register port
 ============ ================================= ===================== ========================================
 
@@ -58,8 +61,10 @@ Port budgets count from the register whose clock arrival is nearest the mean arr
 constraints state. Each SRAM's clock passes a clock gate beside its ``clk0`` pin, which opens only in the cycles
 that access the macro and is open throughout the shift mode. The reg_clk tree is
 delayed at its root to the mean arrival of the core_clk tree, so that the two clocks can be driven from one
-source in the shift mode. The ECO does not touch the clock tree, so both revisions have the same arrivals to
-within the load of the resized cells on the clock pins.
+source in the shift mode. The ECO does not touch the clock tree, so the revisions have the same arrivals to
+within the load of the resized cells on the clock pins. The metal revision adds one flop to the status
+register's gated leaf, whose latest arrival at ss moves from 2.229 to 2.250 ns, and one to a free-running leaf
+beside it.
 
 The insertion delay of each group of clock pins is written with the views to ``views/insertion_delay.txt`` of
 each revision, for every corner and mode. The groups are the flops of each
@@ -71,8 +76,9 @@ balance the top's tree against the block.
 Views
 -----
 
-``make views`` writes the base's hand-off views to ``build/madrid_sbf/views`` from the final database, and
-``make eco-views`` the ECO revision's to ``build/madrid_sbf_eco/views``. Each folder holds the following, and
+``make views`` writes the base's hand-off views to ``build/madrid_sbf/views`` from the final database,
+``make eco-views`` the ECO revision's to ``build/madrid_sbf_eco/views`` and ``make metal-views`` the metal
+revision's to ``build/madrid_sbf_metal/views``. Each folder holds the following, and
 the GDS is ``final.gds`` one folder up.
 
 =========================== =================================================================================
