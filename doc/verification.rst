@@ -274,7 +274,8 @@ The metal revision of release 1.2 adds status bit 7, input stall (Madrid-SBF spe
 The testbench and model of the base stay locked, so the bit's checks are a patch, ``eco/metal_bench.patch``, which
 ``make metal-source`` applies after the RTL patch to a copy in ``build/madrid_sbf_metal/src``. ``make metal-bench``
 runs the sign-off command's design and bench checks on that copy, and CI runs it too. The bench patch was
-written from the specification, separately from the RTL patch.
+written from the specification, separately from the RTL patch. A patch must apply exactly (no fuzz): a copy of
+the RTL patch with one context line changed stopped ``make metal-source`` with ``1 out of 4 hunks FAILED``.
 
 In every run the bench logs a stall at each rising edge of ``core_clk`` at which the core is out of reset,
 ``in_valid`` is 1, ``in_ready`` is 0 and ``in_ready`` has been high since the last core reset. Back-to-back stall
