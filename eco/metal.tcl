@@ -98,10 +98,10 @@ proc nearest_leaf {inst driver_pattern} {
     return [lrange $best 1 2]
 }
 
-# Move a pin to another net. Every net that gains or loses a pin is routed again.
+# Move a pin to another net. Every net that gains or loses a pin is routed again. The spares and their tie
+# nets are dont_touch, which the database enforces on every connection, so the mark is lifted for the edit
+# and set again after it.
 set rerouted [dict create]
-# The spares and their tie nets are dont_touch, which the database enforces on every connection, so the
-# mark is lifted for the edit and set again after it.
 proc rewire {name pin net} {
     set inst [find_instance $name]
     set iterm [$inst findITerm $pin]

@@ -41,6 +41,9 @@ power2, base (6697207)      sign-off     12.987      +0.832   0        +0.135   
 power2, ECO revision        sign-off     12.5        +0.385   0        +0.135    0        0   593,923         power_recovery.rst
 release11, base (ebdb579)   sign-off     12.987      +0.832   0        +0.135    0        0   593,847         release.rst
 release11, ECO revision     sign-off     12.5        +0.385   0        +0.135    0        0   593,923         release.rst
+spares in the 1.1 outline   placed       12.5        n/a      n/a      n/a       n/a      n/a 567,279         revision12.rst
+trial12, base 1.2 (49ee858) sign-off     12.987      +0.582   0        +0.128    n/a      n/a n/a             revision12.rst
+metal trial, metal 1.2      sign-off     12.5        +0.258   0        +0.128    n/a      n/a n/a             revision12.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
