@@ -282,7 +282,7 @@ crossings between the clocks                     12.5 ns maximum delay
 ================================================ ===========================
 
 Port budgets count from the mean clock arrival at the registers. The clock insertion delay must be at most 3.5 ns at
-every flop and macro clock pin, at every corner, in both revisions.
+every flop and macro clock pin, at every corner, in every revision.
 
 The SRAMs have a typical Liberty view only, so every SRAM figure at the slow and fast corners is an estimate, with a
 10% derate on the macros.

@@ -44,9 +44,12 @@ release11, ECO revision     sign-off     12.5        +0.385   0        +0.135   
 spares in the 1.1 outline   placed       12.5        n/a      n/a      n/a       n/a      n/a 567,279         revision12.rst
 trial12, base 1.2 (49ee858) sign-off     12.987      +0.582   0        +0.128    n/a      n/a n/a             revision12.rst
 metal trial, metal 1.2      sign-off     12.5        +0.258   0        +0.128    n/a      n/a n/a             revision12.rst
+rec12, base 1.2 (6c8c5c4)   sign-off     12.987      +0.582   0        +0.128    0        0   593,982         revision12.rst
+rec12, ECO 1.2 (2 touched)  sign-off     12.5        +0.258   0        +0.128    0        0   593,995         revision12.rst
+rec12, metal 1.2            sign-off     12.5        +0.258   0        +0.128    0        0   593,995         revision12.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
-in ``eco_development.rst``. ``signoff.csv`` holds the main figures of both configurations from the run
-``power2``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
+in ``eco_development.rst``. ``signoff.csv`` holds the main figures of the three configurations from the run
+``rec12``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst`` and revision 1.2's in ``revision12.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
 in question not at all.

@@ -43,6 +43,12 @@ Groups          Corners         Why there
 ``output``      2,844 716       the output's valid flag
 =============== =============== ================================================================================
 
+.. image:: spares.png
+   :width: 700
+
+The picture (``make spare-picture``, from the metal revision's final DEF) shows the spares in blue and the 11 that
+the metal change uses in red; ``spares_zoom.png`` shows the register file's groups and the control group.
+
 The cluster positions are those of release 1.1's layout, moved 4.14 um east where they lie east of the centre gap.
 In base 1.2 the status gate stands 23 um from the register file group's second flop, and the ``in_ready`` flop
 about 60 um from the control group.
@@ -125,8 +131,55 @@ ff      27.0 to 32.2 fF    69 to 79 ps        0.819 to 0.827 ns       +0.224 to 
 ======= ================== ================== ======================= ==================================
 
 The new sink added 5.4 fF at tt, within the 20 fF budget of design review DR-17, and the clock-pin slew stays
-under the 150 ps bar.
+under the 150 ps bar. The new flop's clock arrives with the status flops', within the 3.5 ns cap.
 
 Trial of the metal revision, ``signoff run --only frozen,structure,equiv,rtl,crossings,gatesim,slack,clocks,...``
 on the same layout: ``frozen`` passed with no cell changed, ``equiv`` passed against the patched RTL synthesized
 anew (41,410 cells), and ``gatesim``, ``structure``, ``crossings`` and the timing checks passed.
+
+The sign-off command's ``frozen`` check counts 80 nets rerouted against the ECO revision's DEF, the 25 that the
+script took apart and 55 whose wires the detailed router moved to make room, all on met1 to met4.
+
+Record run
+----------
+
+``rec12`` is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit ``6c8c5c4`` beside the project,
+with an empty build folder and 8 threads. It took 171 minutes and ended with make's exit code 0: the three
+configurations gave SIGNOFF PASS (base 29 checks, ECO 30, metal 30), and every own check passed on each revision.
+It wrote ``runs/signoff.csv``. The final DEF checksums (first 16 hex digits of SHA-256) are base
+``c6955cd77f201b5a``, ECO ``99efaf8ea479a3a7`` and metal ``9b43b32a389ca3fd``, the same as the working builds
+of the trials, so the trial figures above are also this run's.
+
+::
+
+    SIGNOFF PASS madrid_sbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS madrid_sbf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS madrid_sbf_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... power_mw=75.347 period_ns=12.5 setup_slack_ns=0.25808 hold_slack_ns=0.1282 ... touched_instances=0
+            note: nets_rerouted = 80, with no bound
+
+================================ ============== ============== ============== ============== ==============
+Figure                           Base 1.1       Base 1.2       ECO 1.1        ECO 1.2        Metal 1.2
+================================ ============== ============== ============== ============== ==============
+setup at ss                      +0.832 ns      +0.582 ns      +0.385 ns      +0.258 ns      +0.258 ns
+hold, worst of modes and corners +0.135 ns      +0.128 ns      +0.135 ns      +0.128 ns      +0.128 ns
+power (estimate)                 74.45 mW       74.04 mW       75.80 mW       75.37 mW       75.35 mW
+clock-pin slew at tt             134 ps         135 ps         134 ps         135 ps         135 ps
+core_clk port skew at ss         0.190 ns       0.331 ns       0.194 ns       0.331 ns       0.329 ns
+clock arrival spread at ss       0.549 ns       0.597 ns       0.549 ns       0.596 ns       0.595 ns
+latest clock arrival at ss (own) 2.53 ns        2.56 ns        2.53 ns        2.56 ns        2.56 ns
+macro input hold at ff (own)     +0.320 ns      +0.296 ns      n/a            +0.296 ns      +0.296 ns
+instances touched                n/a            n/a            23             2              0
+synthesized cells                41,069         41,069         41,069         41,069         41,402 (patched)
+================================ ============== ============== ============== ============== ==============
+
+Release 1.1's figures are those of its record run ``power2`` (``power_recovery.rst``). The base's setup margin
+fell by 0.25 ns and the port skew rose by 0.14 ns with the new placement: the worst base end is now a scan hop into
+``u_estimator.g_lag_product[1].u_lag.im_im_high[3]`` (its ``SCD`` pin, timed in the functional mode), in the lag
+products where the global route kept its one overflowed edge. The timing ECO at 12.5 ns then had little to do (2
+cells resized) and left +0.258 ns. Both stay within their bars, and no target of release 1.1 is missed.
+
+Not run: the release run with ``--release`` on the three configurations, which marks a release; it is the next
+step. The antenna diodes of the spare groups were not needed, since the metal change routed without an antenna
+violation, so their use by metal alone is not shown.
+
