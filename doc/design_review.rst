@@ -89,26 +89,27 @@ Revision 1.2: spare cells and a metal-only change
 The plan of revision 1.2 places spare cells in the base layout and then adds status bit 7 (input stall) with metal
 alone on the routed 80 MHz revision (see the specification, section Revision 1.2). Its review gave five cases.
 
-===== ======== ====================================================== ============================================ ==========================================================
-Id    Severity Failing case                                           Fix                                          Covered by
-===== ======== ====================================================== ============================================ ==========================================================
-DR-16 serious  The stitcher takes every ``sdf*`` cell into a chain,   the stitcher and the placed and final        the placed check on base 1.2 (9,575 of 9,575 scan flops
-               and the placed check counts every ``sdf*`` cell, so    layout checks leave cells named ``spare_*``  on a chain); seen to fail with a spare left in the count
-               spare flops kept off the chains fail the check on      out by name
-               every landing
-DR-17 serious  A spare flop 150 um from the status gate adds about    a spare group beside each cluster of control the sign-off ``clocks`` check and hold at ff on the metal
-               47 fF to a leaf that reaches the 150 ps slew bar near  and configuration registers, the register    revision; the leaf's load and slew in ``runs/metal_eco.rst``
-               47 fF, and a trunk tap clocks it 0.6 to 0.9 ns early   file's among them; about 20 fF for the sink
-DR-18 serious  1% of the cells in groups is 3,640 to 4,760 um2 and    18 groups, 2,500 um2, with the centre gap    ``make check-layout`` on base 1.2; the die goal at
-               takes utilization over 45.5%; one more row breaks the  nine sites wider (die 3,689,601 um2)         sign-off
-               die goal
-DR-19 serious  Only the stall event in the status gate's enable: a    the enable also takes the clearing write of  the bench's ``registers`` run on the patched copy (0x0080
-               write of 0x0080 alone leaves the gate shut and bit 7   bit 7                                        alone clears bit 7)
-               set
-DR-20 minor    ``in_ready`` is low in the first cycle after the core  a started flop, set one cycle after the       the bench's ``core_reset`` run on the patched copy
-               reset, so a front end that holds ``in_valid`` high     reset, qualifies the stall                   (``in_valid`` held high through a reset reads bit 7 as 0)
-               through a reset sets bit 7
-===== ======== ====================================================== ============================================ ==========================================================
+===== ======== =============================================== ============================================ ===============================================
+Id    Severity Failing case                                    Fix                                          Covered by
+===== ======== =============================================== ============================================ ===============================================
+DR-16 serious  The stitcher takes every ``sdf*`` cell into a   the stitcher and the placed and final layout the placed check on base 1.2 (9,575 of 9,575
+               chain, and the placed check counts every        checks leave cells named ``spare_*`` out by  scan flops on a chain); seen to fail with a
+               ``sdf*`` cell, so spare flops kept off the      name                                         spare left in the count
+               chains fail the check on every landing
+DR-17 serious  A spare flop 150 um from the status gate adds   a spare group beside each cluster of control the sign-off ``clocks`` check and hold at ff on
+               about 47 fF to a leaf that reaches the 150 ps   and configuration registers, the register    the metal revision; the leaf's load and slew
+               slew bar near 47 fF, and a trunk tap clocks it  file's among them; about 20 fF for the sink  in the run record of revision 1.2 (``make
+               0.6 to 0.9 ns early                                                                          status-leaf``)
+DR-18 serious  1% of the cells in groups is 3,640 to 4,760     18 groups, 2,500 um2, with the centre gap    ``make check-layout`` on base 1.2 (45.1%); the
+               um2 and takes utilization over 45.5%; one more  nine sites wider (die 3,689,601 um2)         die goal at sign-off
+               row breaks the die goal
+DR-19 serious  Only the stall event in the status gate's       the enable also takes the clearing write of  the bench's ``backpressure`` run on the
+               enable: a write of 0x0080 alone leaves the gate bit 7                                        patched copy (0x0080 alone clears bit 7 and
+               shut and bit 7 set                                                                           keeps bits 0 and 1)
+DR-20 minor    ``in_ready`` is low in the first cycle after    a started flop, set one cycle after the      the bench's ``backpressure`` run on the
+               the core reset, so a front end that holds       reset, qualifies the stall                   patched copy (``in_valid`` held high through a
+               ``in_valid`` high through a reset sets bit 7                                                 core reset reads bit 7 as 0)
+===== ======== =============================================== ============================================ ===============================================
 
 The review found no failing case for setup at ss from ``in_valid`` to the status register, hold at ff on that path,
 the insertion cap on the status leaf, data slew on the loaded leaf, power, shift with ``scan_en`` high, the clock

@@ -50,12 +50,12 @@ loads are those of ``constraints/interface.sdc``.
 Clocks
 ------
 
-============ ================================= ===================== ========================================
-Clock        Functional mode                   Shift mode            Registers
-============ ================================= ===================== ========================================
-``core_clk`` 12.987 ns (base), 12.5 ns (others) 50 ns                 all but the register port
-``reg_clk``  40 ns, asynchronous to core_clk   50 ns, same source    the register port
-============ ================================= ===================== ========================================
+============ ====================================== ================== =========================
+Clock        Functional mode                        Shift mode         Registers
+============ ====================================== ================== =========================
+``core_clk`` 12.987 ns (base), 12.5 ns (ECO, metal) 50 ns              all but the register port
+``reg_clk``  40 ns, asynchronous to core_clk        50 ns, same source the register port
+============ ====================================== ================== =========================
 
 Port budgets count from the register whose clock arrival is nearest the mean arrival of the registers, as the
 constraints state. Each SRAM's clock passes a clock gate beside its ``clk0`` pin, which opens only in the cycles

@@ -318,7 +318,8 @@ Review findings
 
 The findings are those of the Design review document (sections Findings and Second reading). The one-access-a-cycle
 assertion in ``sbf_sram`` is active in every run. DR-14 and DR-15 (revision 1.1) are covered by the section SRAM
-clock gates above and by the run record of revision 1.1 (``runs/power_recovery.rst``).
+clock gates above and by the run record of revision 1.1 (``runs/power_recovery.rst``). DR-19 and DR-20 (revision
+1.2) are covered by the section Status bit 7 in the metal revision above.
 
 ========== =====================================================================================================
 Finding    Run and case

@@ -168,23 +168,25 @@ against the function of their driver. ``in_valid`` and ``held_wdata[7]`` are tak
 pairs of inverters, with a load nearest to the spare, so that no net gains a long wire. A first trial took
 ``in_valid`` from the first net of its buffer tree, 1.5 mm from the spare, and broke the slew limit there (2.8 ns).
 
-=============================== ================================================ ======================================
-Spare                           Function                                         Beside
-=============================== ================================================ ======================================
-``spare_control_inverter_0``    ``in_valid`` inverted                            the writer's ``in_ready`` flop
-``spare_control_nor_0``         ``in_valid`` and not ``in_ready``
-``spare_regfile_flop_0``        started flop, set one cycle after the core reset the status register, on the free-running
-                                                                                 leaf ``core_clk_leaf_42``
-``spare_regfile_nand_0``        stall, inverted (qualified by the started flop)
-``spare_regfile_nand_1``        clear of bit 7, inverted (write to 0x02 with data bit 7)
-``spare_grid_e1_s_nand_0``      bit 7 kept, inverted                             35 um east of the register file group
-``spare_regfile_oai``           next value of bit 7 (A2 stays tied low)
-``spare_regfile_flop_1``        bit 7, on the status gate's leaf
-``spare_grid_e1_s_nand_1``      stall or clear of bit 7
-``spare_regfile_mux``           the status gate's enable, forced open by the
-                                stall or the clear of bit 7
-``spare_grid_e1_s_mux``         read data bit 7: bit 7 at address 0x02
-=============================== ================================================ ======================================
+============================ =============================================== =====================================
+Spare                        Function                                        Beside
+============================ =============================================== =====================================
+``spare_control_inverter_0`` ``in_valid`` inverted                           the writer's ``in_ready`` flop
+``spare_control_nor_0``      ``in_valid`` and not ``in_ready``
+``spare_regfile_flop_0``     started flop, set one cycle after the core      the status register
+                             reset, on the free-running leaf
+                             ``core_clk_leaf_42``
+``spare_regfile_nand_0``     stall, inverted (qualified by the started flop)
+``spare_regfile_nand_1``     clear of bit 7, inverted (a write to 0x02 with
+                             data bit 7)
+``spare_regfile_oai``        next value of bit 7 (A2 stays tied low)
+``spare_regfile_flop_1``     bit 7, on the status gate's leaf
+``spare_regfile_mux``        the status gate's enable, forced open by the
+                             stall or the clear of bit 7
+``spare_grid_e1_s_nand_0``   bit 7 kept, inverted                            35 um east of the register file group
+``spare_grid_e1_s_nand_1``   stall or clear of bit 7
+``spare_grid_e1_s_mux``      read data bit 7: bit 7 at address 0x02
+============================ =============================================== =====================================
 
 The new flops' resets take the core reset, their scan inputs stay tied low, and they join no scan chain: a chain
 that took them would change its length and the tester's patterns after tapeout, so the two flops are left out of
