@@ -8,8 +8,8 @@ signed-off base. Two copies were used:
 Copy           Source                                               Constraints of the ECO runs
 ============== ==================================================== ======================================
 ``base``       ``build/madrid_sbf`` as found when the work began    an export of commit ``f449782`` with
-               (``final.odb`` of 01:13), built with a 1.5 ns data    the ECO files added, data slew limit
-               slew limit                                           1.5 ns
+               (``final.odb`` of 01:13), built with a 1.5 ns        the ECO files added, data slew limit
+               data slew limit                                      1.5 ns
 ``base2``      ``build/madrid_sbf`` rebuilt at commit ``29de898``   the working tree, data slew limit
                (``final.odb`` of 04:44)                             0.75 ns
 ============== ==================================================== ======================================
