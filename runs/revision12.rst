@@ -179,6 +179,9 @@ fell by 0.25 ns and the port skew rose by 0.14 ns with the new placement: the wo
 products where the global route kept its one overflowed edge. The timing ECO at 12.5 ns then had little to do (2
 cells resized) and left +0.258 ns. Both stay within their bars, and no target of release 1.1 is missed.
 
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 558 s on commit ``09a8abf`` and in 441 s on
+commit ``4fc1c0c``, with the metal revision's design and bench checks on the patched copy.
+
 Not run: the release run with ``--release`` on the three configurations, which marks a release; it is the next
 step. The antenna diodes of the spare groups were not needed, since the metal change routed without an antenna
 violation, so their use by metal alone is not shown.
