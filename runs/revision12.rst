@@ -180,7 +180,7 @@ products where the global route kept its one overflowed edge. The timing ECO at 
 cells resized) and left +0.258 ns. Both stay within their bars, and no target of release 1.1 is missed.
 
 CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 558 s on commit ``09a8abf`` and in 441 s on
-commit ``4fc1c0c``, with the metal revision's design and bench checks on the patched copy.
+commit ``363cf18``, with the metal revision's design and bench checks on the patched copy.
 
 Not run: the release run with ``--release`` on the three configurations, which marks a release; it is the next
 step. The antenna diodes of the spare groups were not needed, since the metal change routed without an antenna
