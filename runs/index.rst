@@ -47,6 +47,9 @@ metal trial, metal 1.2      sign-off     12.5        +0.258   0        +0.128   
 rec12, base 1.2 (6c8c5c4)   sign-off     12.987      +0.582   0        +0.128    0        0   593,982         revision12.rst
 rec12, ECO 1.2 (2 touched)  sign-off     12.5        +0.258   0        +0.128    0        0   593,995         revision12.rst
 rec12, metal 1.2            sign-off     12.5        +0.258   0        +0.128    0        0   593,995         revision12.rst
+rel12, base 1.2 (bb24fad)   sign-off     12.987      +0.582   0        +0.128    0        0   593,982         release.rst
+rel12, ECO 1.2              sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
+rel12, metal 1.2            sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs

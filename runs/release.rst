@@ -1,6 +1,147 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``bb24fad``. Run ``rel12`` is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+that commit with an empty build folder, at8 threads. It started at 05:44:52 UTC on 2026-12-25 and ended after
+8,717 s (145.3 minutes), with make's exit status 0. It rebuilt the base from RTL to GDS with its hand-off
+views and pictures, ran the sign-off command on the base configuration and every own check, then built the ECO
+revision and its views, signed it off, proved it equal to the base's routed netlist and ran the own checks on it.
+Last it applied the metal patch to a copy of the RTL, model and testbench, synthesized the patched RTL, made the
+metal change on the ECO revision's routed database, wrote its views, signed it off and ran the own checks on it.
+
+The three runs of the sign-off command used ``--release``, and nothing was open (no pending list). Their figures
+equal those of ``rec12`` in ``signoff.csv``, and the final DEF of each revision has the same sha256 as the one
+that ``rec12`` judged (base ``c6955cd77f201b5a``, ECO ``99efaf8ea479a3a7``, metal ``9b43b32a389ca3fd``, first 16
+digits).
+
+========================================= ========================= ========================= =========================
+Figure                                    Base, 12.987 ns           ECO, 12.5 ns              Metal, 12.5 ns
+========================================= ========================= ========================= =========================
+verdict                                   SIGNOFF PASS, 30 checks   SIGNOFF PASS, 31 checks   SIGNOFF PASS, 31 checks
+setup slack, ss                           +0.582 ns                 +0.258 ns                 +0.258 ns
+hold slack                                +0.128 ns                 +0.128 ns                 +0.128 ns
+power (estimate)                          74.04 mW                  75.37 mW                  75.35 mW
+instances touched                         n/a                       2 of 1,500                0
+nets routed again                         n/a                       n/a                       80
+spare cells at their places (own)         288                       288                       288, 11 used
+own checks                                all pass                  all pass                  all pass
+ECO equivalent to the base (own job)      n/a                       EQUIVALENT                n/a
+========================================= ========================= ========================= =========================
+
+The base's run:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  placement    4 of 4 items passed, 183 s
+    PASS  equiv        6 of 6 items passed, 197 s
+    PASS  antenna      1 of 1 items passed, 234 s
+    PASS  crossings    7 of 7 items passed, 260 s
+    PASS  grid         7 of 7 items passed, 507 s
+    PASS  coverage     3 of 3 items passed, 568 s
+    PASS  routing      6 of 6 items passed, 670 s
+    PASS  bench        16 of 16 items passed, 671 s
+    PASS  power        4 of 4 items passed, 741 s
+    PASS  macros       7 of 7 items passed, 765 s
+    PASS  parasitics   3 of 3 items passed, 848 s
+    PASS  electrical   19 of 19 items passed, 848 s
+    PASS  corners      12 of 12 items passed, 849 s
+    PASS  slack        48 of 48 items passed, 849 s
+    PASS  ir           2 of 2 items passed, 878 s
+    PASS  gatesim      24 of 24 items passed, 973 s
+    PASS  exceptions   3 of 3 items passed, 1025 s
+    PASS  constrained  19 of 19 items passed, 1025 s
+    PASS  clocks       16 of 16 items passed, 1026 s
+    PASS  sdc          23 of 23 items passed, 1026 s
+    PASS  mutants      2 of 2 items passed, 1121 s
+    PASS  lvs          10 of 10 items passed, 1211 s
+    PASS  rtl          7 of 7 items passed, 1382 s
+    PASS  drc          3 of 3 items passed, 1980 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS madrid_sbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO revision's run:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  antenna      1 of 1 items passed, 232 s
+    PASS  placement    4 of 4 items passed, 243 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  bench        16 of 16 items passed, 385 s
+    PASS  grid         7 of 7 items passed, 406 s
+    PASS  frozen       8 of 8 items passed, 424 s
+    PASS  parasitics   3 of 3 items passed, 483 s
+    PASS  electrical   19 of 19 items passed, 483 s
+    PASS  crossings    7 of 7 items passed, 485 s
+    PASS  slack        48 of 48 items passed, 487 s
+    PASS  corners      12 of 12 items passed, 488 s
+    PASS  coverage     3 of 3 items passed, 673 s
+    PASS  routing      6 of 6 items passed, 692 s
+    PASS  macros       7 of 7 items passed, 722 s
+    PASS  exceptions   3 of 3 items passed, 768 s
+    PASS  constrained  19 of 19 items passed, 768 s
+    PASS  clocks       16 of 16 items passed, 768 s
+    PASS  sdc          23 of 23 items passed, 768 s
+    PASS  gatesim      24 of 24 items passed, 1106 s
+    PASS  power        4 of 4 items passed, 1144 s
+    PASS  ir           2 of 2 items passed, 1215 s
+    PASS  mutants      2 of 2 items passed, 1274 s
+    PASS  lvs          10 of 10 items passed, 1301 s
+    PASS  rtl          7 of 7 items passed, 1616 s
+    PASS  drc          3 of 3 items passed, 2164 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS madrid_sbf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The metal revision's run:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 47 s
+    PASS  bench        16 of 16 items passed, 266 s
+    PASS  placement    4 of 4 items passed, 287 s
+    PASS  crossings    7 of 7 items passed, 288 s
+    PASS  frozen       7 of 7 items passed, 460 s
+    PASS  grid         7 of 7 items passed, 466 s
+    PASS  equiv        6 of 6 items passed, 538 s
+    PASS  antenna      1 of 1 items passed, 557 s
+    PASS  coverage     3 of 3 items passed, 617 s
+    PASS  parasitics   3 of 3 items passed, 699 s
+    PASS  electrical   19 of 19 items passed, 699 s
+    PASS  corners      12 of 12 items passed, 701 s
+    PASS  slack        48 of 48 items passed, 701 s
+    PASS  routing      6 of 6 items passed, 849 s
+    PASS  macros       7 of 7 items passed, 971 s
+    PASS  power        4 of 4 items passed, 1027 s
+    PASS  gatesim      24 of 24 items passed, 1033 s
+    PASS  constrained  19 of 19 items passed, 1046 s
+    PASS  exceptions   3 of 3 items passed, 1046 s
+    PASS  clocks       16 of 16 items passed, 1046 s
+    PASS  sdc          23 of 23 items passed, 1047 s
+    PASS  ir           2 of 2 items passed, 1104 s
+    PASS  lvs          10 of 10 items passed, 1179 s
+    PASS  mutants      2 of 2 items passed, 1208 s
+    PASS  rtl          7 of 7 items passed, 1611 s
+    PASS  drc          3 of 3 items passed, 2208 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS madrid_sbf_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+
 Release 1.1
 -----------
 

@@ -182,7 +182,10 @@ cells resized) and left +0.258 ns. Both stay within their bars, and no target of
 CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 558 s on commit ``09a8abf`` and in 441 s on
 commit ``363cf18``, with the metal revision's design and bench checks on the patched copy.
 
-Not run: the release run with ``--release`` on the three configurations, which marks a release; it is the next
-step. The antenna diodes of the spare groups were not needed, since the metal change routed without an antenna
+The release run ``rel12`` of commit ``bb24fad``, whose changes after ``6c8c5c4`` are documents, pictures, a
+script comment and the spare picture's make rule, gave the same final layouts and figures with ``--release``
+(``release.rst``, section Release 1.2).
+
+The antenna diodes of the spare groups were not needed, since the metal change routed without an antenna
 violation, so their use by metal alone is not shown.
 
