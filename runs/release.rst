@@ -15,7 +15,8 @@ metal change on the ECO revision's routed database, wrote its views, signed it o
 The three runs of the sign-off command used ``--release``, and nothing was open (no pending list). Their figures
 equal those of ``rec12`` in ``signoff.csv``, and the final DEF of each revision has the same sha256 as the one
 that ``rec12`` judged (base ``c6955cd77f201b5a``, ECO ``99efaf8ea479a3a7``, metal ``9b43b32a389ca3fd``, first 16
-digits).
+digits). CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed in 443 s on commit ``2eb9017``, which
+adds this record to the release.
 
 ========================================= ========================= ========================= =========================
 Figure                                    Base, 12.987 ns           ECO, 12.5 ns              Metal, 12.5 ns
