@@ -393,3 +393,6 @@ include eco/metal.mk
 
 # reset runs from random start states
 include tests/tests.mk
+
+# the 100 MHz grade
+include g100/g100.mk

@@ -1,0 +1,38 @@
+# The 100 MHz grade: RTL of its own for 10.0 ns, with the function of metal 1.2
+
+G100_BUILD ?= build/$(DESIGN)_g100
+G100_SRC := $(G100_BUILD)/src
+G100_STAMPS := $(G100_BUILD)/stamps
+G100_PERIOD := 10.0
+G100_DESIGN := g100/design.json
+# The grade's RTL files, in the order of its design file
+G100_RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; \
+    print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(G100_DESIGN)))
+G100_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["defines"]))' $(G100_DESIGN))
+
+.PHONY: g100 g100-source g100-bench g100-function
+
+# Copy the RTL, model and testbench of release 1.2 and apply the bit 7 change, as for the metal revision: the
+# grade's top and register file are the patched ones. A patch that does not apply exactly stops here.
+g100-source: $(G100_SRC)/applied
+$(G100_STAMPS)/source: FORCE
+	@scripts/stamp.sh $@ $(G100_SRC)/applied $(METAL_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+$(G100_SRC)/applied: $(G100_STAMPS)/source
+	rm -rf $(G100_SRC)
+	mkdir -p $(G100_SRC)
+	cp -r rtl model tb $(G100_SRC)/
+	for patch in $(METAL_PATCHES); do \
+	    echo "g100: applying $$patch"; \
+	    patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(G100_SRC) < $$patch || exit 1; \
+	done
+	cd $(G100_SRC) && sha256sum rtl/*.sv model/*.sv tb/*.sv > applied
+	@scripts/stamp.sh --made $(G100_STAMPS)/source $@
+
+# the sign-off command's design and bench checks of the grade
+g100-bench: $(G100_SRC)/applied
+	signoff run signoff/madrid_sbf_g100.toml -j $(THREADS) --only design,bench --out build/signoff/g100_bench
+
+# and its coverage and mutants
+g100-function: $(G100_SRC)/applied
+	signoff run signoff/madrid_sbf_g100.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/g100_function

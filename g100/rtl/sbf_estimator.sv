@@ -1,0 +1,710 @@
+// Overlap estimator
+module sbf_estimator #(
+  parameter int LAG_COUNT = 3
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               est_valid,
+  input  logic [1:0]         est_pair,
+  input  logic [5:0]         est_index,
+  input  logic               est_upper,
+  input  logic               est_bank,
+  input  logic [1:0]         est_tag,
+  input  logic [15:0]        est_threshold,
+  input  logic [31:0]        est_data,
+  input  logic               drop_valid,
+  input  logic               drop_bank,
+  input  logic [1:0]         drop_tag,
+  input  logic [31:0]        partner_data,
+  input  logic [2:0]         snap_take,
+  input  logic [1:0]         snap_select,
+  output logic [2:0]         snap_valid,
+  output logic               snap_bank,
+  output logic [1:0]         snap_tag,
+  output logic signed [39:0] snap_x_re,
+  output logic signed [39:0] snap_x_im,
+  output logic [6:0]         snap_nx,
+  output logic [39:0]        snap_w,
+  output logic [47:0]        snap_wj,
+  output logic [23:0]        snap_ma,
+  output logic [23:0]        snap_mb,
+  output logic [2:0][39:0]   snap_lag_re,
+  output logic [2:0][39:0]   snap_lag_im,
+  output logic [2:0][6:0]    snap_lag_n
+);
+
+  // Spacings 1, 4 and 16, so the history holds the largest kept spacing.
+  localparam int HISTORY_DEPTH = 1 << (2 * (LAG_COUNT - 1));
+  // The drop reaches the sums in the same cycle as a bin sent with it.
+  localparam int DROP_DELAY = 10;
+
+  typedef struct packed {
+    logic [1:0]  pair;
+    logic [5:0]  index;
+    logic        upper;
+    logic        bank;
+    logic [1:0]  tag;
+    logic [15:0] threshold;
+  } bin_info_t;
+
+  typedef struct packed {
+    logic [1:0]  pair;
+    logic [5:0]  index;
+    logic        bank;
+    logic [1:0]  tag;
+    logic [15:0] threshold;
+  } stage_info_t;
+
+  typedef struct packed {
+    logic [1:0] pair;
+    logic [5:0] index;
+    logic       bank;
+    logic [1:0] tag;
+  } term_info_t;
+
+  localparam int ALIGN_WIDTH = $bits(bin_info_t) + 32;
+
+  function automatic logic [15:0] magnitude_abs(input logic [15:0] value);
+    magnitude_abs = value[15] ? 16'(-value) : value;
+  endfunction
+
+  function automatic logic [15:0] magnitude(input logic [15:0] larger, input logic [15:0] smaller);
+    logic [12:0] eighth;
+    logic [15:0] candidate;
+    eighth = 13'(larger[15:3]) + 13'(larger[2:0] != 3'd0);
+    candidate = larger - 16'(eighth) + (smaller >> 1);
+    magnitude = ((smaller >> 1) >= 16'(eighth)) ? candidate : larger;
+  endfunction
+
+  // Align with the partner word
+
+  bin_info_t                      est_info;
+  logic [2:0]                     align_valid;
+  logic [2:0]                     align_clk;
+  logic [ALIGN_WIDTH-1:0]         align_word0;
+  logic [ALIGN_WIDTH-1:0]         align_word1;
+  logic [ALIGN_WIDTH-1:0]         align_word2;
+
+  assign est_info = '{pair: est_pair, index: est_index, upper: est_upper, bank: est_bank,
+                      tag: est_tag, threshold: est_threshold};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_valid <= '0;
+    end else begin
+      align_valid <= {align_valid[1:0], est_valid};
+    end
+  end
+
+  sbf_clock_gate u_align_gate0 (
+    .clk         (clk),
+    .enable      (est_valid),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk[0])
+  );
+
+  sbf_clock_gate u_align_gate1 (
+    .clk         (clk),
+    .enable      (align_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk[1])
+  );
+
+  sbf_clock_gate u_align_gate2 (
+    .clk         (clk),
+    .enable      (align_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk[2])
+  );
+
+  always_ff @(posedge align_clk[0]) begin
+    align_word0 <= {est_info, est_data};
+  end
+
+  always_ff @(posedge align_clk[1]) begin
+    align_word1 <= align_word0;
+  end
+
+  always_ff @(posedge align_clk[2]) begin
+    align_word2 <= align_word1;
+  end
+
+  // Select A and B
+
+  bin_info_t   align_info;
+  logic [31:0] align_data;
+  logic        word_valid;
+  logic        word_clk;
+  stage_info_t word_info;
+  logic [31:0] word_a;
+  logic [31:0] word_b;
+
+  assign {align_info, align_data} = align_word2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= align_valid[2];
+    end
+  end
+
+  sbf_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (align_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_info <= '{pair: align_info.pair, index: align_info.index, bank: align_info.bank,
+                   tag: align_info.tag, threshold: align_info.threshold};
+    word_a <= align_info.upper ? partner_data : align_data;
+    word_b <= align_info.upper ? align_data : partner_data;
+  end
+
+  // Sort the magnitude components
+
+  logic        split_valid;
+  logic        split_clk;
+  stage_info_t split_info;
+  logic [15:0] split_large_a;
+  logic [15:0] split_small_a;
+  logic [15:0] split_large_b;
+  logic [15:0] split_small_b;
+  logic [15:0] abs_a_i;
+  logic [15:0] abs_a_q;
+  logic [15:0] abs_b_i;
+  logic [15:0] abs_b_q;
+
+  assign abs_a_i = magnitude_abs(word_a[31:16]);
+  assign abs_a_q = magnitude_abs(word_a[15:0]);
+  assign abs_b_i = magnitude_abs(word_b[31:16]);
+  assign abs_b_q = magnitude_abs(word_b[15:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= word_valid;
+    end
+  end
+
+  sbf_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    split_info <= word_info;
+    split_large_a <= (abs_a_i >= abs_a_q) ? abs_a_i : abs_a_q;
+    split_small_a <= (abs_a_i >= abs_a_q) ? abs_a_q : abs_a_i;
+    split_large_b <= (abs_b_i >= abs_b_q) ? abs_b_i : abs_b_q;
+    split_small_b <= (abs_b_i >= abs_b_q) ? abs_b_q : abs_b_i;
+  end
+
+  // Form C and the magnitudes
+
+  logic               cross_valid;
+  logic               cross_clk;
+  stage_info_t        cross_info;
+  logic [15:0]        cross_mag_a;
+  logic [15:0]        cross_mag_b;
+  logic signed [32:0] cross_re;
+  logic signed [32:0] cross_im;
+
+  sbf_estimator_cmul u_cross (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .partial_load (word_valid),
+    .product_load (split_valid),
+    .a_re         (word_a[31:16]),
+    .a_im         (word_a[15:0]),
+    .b_re         (word_b[31:16]),
+    .b_im         (word_b[15:0]),
+    .product_re   (cross_re),
+    .product_im   (cross_im)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_valid <= 1'b0;
+    end else begin
+      cross_valid <= split_valid;
+    end
+  end
+
+  sbf_clock_gate u_cross_gate (
+    .clk         (clk),
+    .enable      (split_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
+    cross_info <= split_info;
+    cross_mag_a <= magnitude(split_large_a, split_small_a);
+    cross_mag_b <= magnitude(split_large_b, split_small_b);
+  end
+
+  // Gate and reduce the lag term
+
+  logic [31:15]       cross_spread;
+  logic [4:0]         lag_shift;
+  logic signed [15:0] lag_shifted_re;
+  logic signed [15:0] lag_shifted_im;
+  logic               term_valid;
+  logic               term_clk;
+  term_info_t         term_info;
+  logic               term_gate;
+  logic               term_lag_valid;
+  logic signed [15:0] term_n_re;
+  logic signed [15:0] term_n_im;
+  logic signed [32:0] term_c_re;
+  logic signed [32:0] term_c_im;
+  logic [15:0]        term_mag_a;
+  logic [15:0]        term_mag_b;
+  logic [23:0]        term_weight_low;
+  logic [23:0]        term_weight_high;
+
+  // find the shift to 16 bits
+  always_comb begin
+    for (int bit_index = 15; bit_index <= 31; bit_index++) begin
+      cross_spread[bit_index] = (cross_re[bit_index] ^ cross_re[32]) | (cross_im[bit_index] ^ cross_im[32]);
+    end
+    lag_shift = '0;
+    for (int bit_index = 15; bit_index <= 31; bit_index++) begin
+      if (cross_spread[bit_index]) begin
+        lag_shift = 5'(bit_index - 14);
+      end
+    end
+  end
+
+  assign lag_shifted_re = 16'(cross_re >>> lag_shift);
+  assign lag_shifted_im = 16'(cross_im >>> lag_shift);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= cross_valid;
+    end
+  end
+
+  sbf_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (cross_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_info <= '{pair: cross_info.pair, index: cross_info.index, bank: cross_info.bank, tag: cross_info.tag};
+    term_gate <= (cross_mag_a >= cross_info.threshold) && (cross_mag_b >= cross_info.threshold);
+    term_lag_valid <= (cross_mag_a >= cross_info.threshold) && (cross_mag_b >= cross_info.threshold)
+                      && ((cross_re != '0) || (cross_im != '0));
+    term_n_re <= lag_shifted_re;
+    term_n_im <= lag_shifted_im;
+    term_c_re <= cross_re;
+    term_c_im <= cross_im;
+    term_mag_a <= cross_mag_a;
+    term_mag_b <= cross_mag_b;
+    term_weight_low <= 24'(cross_mag_a) * 24'(cross_mag_b[7:0]);
+    term_weight_high <= 24'(cross_mag_a) * 24'(cross_mag_b[15:8]);
+  end
+
+  // Keep the lag history
+
+  logic                            history_clk;
+  logic [HISTORY_DEPTH-1:0][31:0]  history_n;
+  logic [HISTORY_DEPTH-1:0]        history_valid;
+  logic                            term_first;
+
+  assign term_first = term_info.index == 6'd0;
+
+  sbf_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history_n[0] <= {term_n_re, term_n_im};
+    for (int entry = 1; entry < HISTORY_DEPTH; entry++) begin
+      history_n[entry] <= history_n[entry-1];
+    end
+  end
+
+  // Clear the older flags on the first bin of a pair, so no lag reaches into another pair.
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else begin
+      history_valid[0] <= term_lag_valid;
+      for (int entry = 1; entry < HISTORY_DEPTH; entry++) begin
+        history_valid[entry] <= history_valid[entry-1] && !term_first;
+      end
+    end
+  end
+
+  // Multiply the lag terms
+
+  logic                     product_valid;
+  logic                     product_clk;
+  term_info_t               product_info;
+  logic                     product_gate;
+  logic [LAG_COUNT-1:0]     product_pair_valid;
+  logic signed [32:0]       product_c_re;
+  logic signed [32:0]       product_c_im;
+  logic [15:0]              product_mag_a;
+  logic [15:0]              product_mag_b;
+  logic [31:0]              product_weight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= term_valid;
+    end
+  end
+
+  sbf_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_info <= term_info;
+    product_gate <= term_gate;
+    for (int lag = 0; lag < LAG_COUNT; lag++) begin
+      product_pair_valid[lag] <= term_lag_valid && history_valid[(1 << (2 * lag)) - 1] && !term_first;
+    end
+    product_c_re <= term_c_re;
+    product_c_im <= term_c_im;
+    product_mag_a <= term_mag_a;
+    product_mag_b <= term_mag_b;
+    product_weight <= (32'(term_weight_high) << 8) + 32'(term_weight_low);
+  end
+
+  // Collect the addends
+
+  logic                           addend_valid;
+  logic                           addend_clk;
+  term_info_t                     addend_info;
+  logic                           addend_gate;
+  logic [LAG_COUNT-1:0]           addend_pair_valid;
+  logic signed [32:0]             addend_c_re;
+  logic signed [32:0]             addend_c_im;
+  logic [15:0]                    addend_mag_a;
+  logic [15:0]                    addend_mag_b;
+  logic [31:0]                    addend_weight;
+  logic [34:0]                    addend_index_low;
+  logic [34:0]                    addend_index_high;
+  logic [LAG_COUNT-1:0][32:0]     addend_lag_re;
+  logic [LAG_COUNT-1:0][32:0]     addend_lag_im;
+
+  for (genvar lag = 0; lag < LAG_COUNT; lag++) begin : g_lag_product
+    logic signed [32:0] lag_re;
+    logic signed [32:0] lag_im;
+    logic [31:0]        older;
+
+    assign older = history_n[(1 << (2 * lag)) - 1];
+
+    sbf_estimator_cmul u_lag (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .partial_load (term_valid),
+      .product_load (product_valid),
+      .a_re         (term_n_re),
+      .a_im         (term_n_im),
+      .b_re         (older[31:16]),
+      .b_im         (older[15:0]),
+      .product_re   (lag_re),
+      .product_im   (lag_im)
+    );
+
+    assign addend_lag_re[lag] = lag_re;
+    assign addend_lag_im[lag] = lag_im;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addend_valid <= 1'b0;
+    end else begin
+      addend_valid <= product_valid;
+    end
+  end
+
+  sbf_clock_gate u_addend_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (addend_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    addend_info <= product_info;
+    addend_gate <= product_gate;
+    addend_pair_valid <= product_pair_valid;
+    addend_c_re <= product_c_re;
+    addend_c_im <= product_c_im;
+    addend_mag_a <= product_mag_a;
+    addend_mag_b <= product_mag_b;
+    addend_weight <= product_weight;
+    addend_index_low <= 35'(product_weight) * 35'(product_info.index[2:0]);
+    addend_index_high <= 35'(product_weight) * 35'(product_info.index[5:3]);
+  end
+
+  // Delay the drop. A drop names its frame by bank and tag: the frames of one bank follow each other, so the
+  // tag tells a bank's frame from the one before it, and the bank keeps a drop of the other bank's frames
+  // (each dropped after a few transfers, so that the tag wraps) away from a complete frame that is still
+  // being summed or solved.
+
+  logic [DROP_DELAY-1:0]      drop_pipe_valid;
+  logic [DROP_DELAY-1:0][2:0] drop_pipe_tag;
+  logic                       sum_drop;
+  logic                       snapshot_drop;
+  logic [2:0]                 sum_drop_tag;
+  logic [2:0]                 snapshot_drop_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pipe_valid <= '0;
+    end else begin
+      drop_pipe_valid <= {drop_pipe_valid[DROP_DELAY-2:0], drop_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_pipe_tag <= {drop_pipe_tag[DROP_DELAY-2:0], {drop_bank, drop_tag}};
+  end
+
+  assign sum_drop = drop_pipe_valid[DROP_DELAY-2];
+  assign sum_drop_tag = drop_pipe_tag[DROP_DELAY-2];
+  assign snapshot_drop = drop_pipe_valid[DROP_DELAY-1];
+  assign snapshot_drop_tag = drop_pipe_tag[DROP_DELAY-1];
+
+  // Sum the pair
+
+  logic                        addend_first;
+  logic                        addend_last;
+  logic                        sum_load;
+  logic                        sum_clk;
+  logic                        pair_clk;
+  logic                        sum_live;
+  logic [1:0]                  sum_pair;
+  logic                        sum_bank;
+  logic [1:0]                  sum_tag;
+  logic signed [39:0]          sum_x_re;
+  logic signed [39:0]          sum_x_im;
+  logic [6:0]                  sum_nx;
+  logic [39:0]                 sum_w;
+  logic [47:0]                 sum_wj;
+  logic [23:0]                 sum_ma;
+  logic [23:0]                 sum_mb;
+  wire  [LAG_COUNT-1:0][39:0]  sum_lag_re;
+  wire  [LAG_COUNT-1:0][39:0]  sum_lag_im;
+  wire  [LAG_COUNT-1:0][6:0]   sum_lag_n;
+  logic                        live_after_bin;
+  logic [1:0]                  tag_after_bin;
+  logic                        bank_after_bin;
+  logic                        sum_complete;
+
+  assign addend_first = addend_info.index == 6'd0;
+  assign addend_last = addend_info.index == 6'd63;
+  assign sum_load = addend_valid && (addend_first || addend_gate);
+
+  sbf_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  // Load instead of add on the first bin, so a new pair can follow in the next cycle.
+  always_ff @(posedge sum_clk) begin
+    sum_x_re <= (addend_first ? 40'sd0 : sum_x_re) + (addend_gate ? 40'(addend_c_re) : 40'sd0);
+    sum_x_im <= (addend_first ? 40'sd0 : sum_x_im) + (addend_gate ? 40'(addend_c_im) : 40'sd0);
+    sum_nx <= (addend_first ? 7'd0 : sum_nx) + 7'(addend_gate);
+    sum_w <= (addend_first ? 40'd0 : sum_w) + (addend_gate ? 40'(addend_weight) : 40'd0);
+    sum_wj <= (addend_first ? 48'd0 : sum_wj)
+              + (addend_gate ? 48'(addend_index_low) + (48'(addend_index_high) << 3) : 48'd0);
+    sum_ma <= (addend_first ? 24'd0 : sum_ma) + (addend_gate ? 24'(addend_mag_a) : 24'd0);
+    sum_mb <= (addend_first ? 24'd0 : sum_mb) + (addend_gate ? 24'(addend_mag_b) : 24'd0);
+  end
+
+  sbf_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (addend_valid && addend_first),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    sum_pair <= addend_info.pair;
+    sum_bank <= addend_info.bank;
+  end
+
+  for (genvar lag = 0; lag < LAG_COUNT; lag++) begin : g_lag_sum
+    logic        load;
+    logic        gated_clk;
+    logic [39:0] lag_re;
+    logic [39:0] lag_im;
+    logic [6:0]  lag_n;
+
+    assign load = addend_valid && (addend_first || addend_pair_valid[lag]);
+    assign sum_lag_re[lag] = lag_re;
+    assign sum_lag_im[lag] = lag_im;
+    assign sum_lag_n[lag] = lag_n;
+
+    sbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      lag_re <= (addend_first ? 40'd0 : lag_re)
+                + (addend_pair_valid[lag] ? 40'($signed(addend_lag_re[lag])) : 40'd0);
+      lag_im <= (addend_first ? 40'd0 : lag_im)
+                + (addend_pair_valid[lag] ? 40'($signed(addend_lag_im[lag])) : 40'd0);
+      lag_n <= (addend_first ? 7'd0 : lag_n) + 7'(addend_pair_valid[lag]);
+    end
+  end
+
+  // A bin and a drop in the same cycle act in that order.
+  assign live_after_bin = (addend_valid && addend_first) || sum_live;
+  assign tag_after_bin = (addend_valid && addend_first) ? addend_info.tag : sum_tag;
+  assign bank_after_bin = (addend_valid && addend_first) ? addend_info.bank : sum_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_live <= 1'b0;
+      sum_tag <= '0;
+      sum_complete <= 1'b0;
+    end else begin
+      sum_live <= live_after_bin && !(sum_drop && (sum_drop_tag == {bank_after_bin, tag_after_bin}));
+      sum_tag <= tag_after_bin;
+      sum_complete <= addend_valid && addend_last && live_after_bin;
+    end
+  end
+
+  // Hold the snapshots
+
+  logic [2:0]                      snapshot_valid;
+  wire  [2:0]                      snapshot_bank;
+  wire  [2:0][1:0]                 snapshot_tag;
+  wire  [2:0][39:0]                snapshot_x_re;
+  wire  [2:0][39:0]                snapshot_x_im;
+  wire  [2:0][6:0]                 snapshot_nx;
+  wire  [2:0][39:0]                snapshot_w;
+  wire  [2:0][47:0]                snapshot_wj;
+  wire  [2:0][23:0]                snapshot_ma;
+  wire  [2:0][23:0]                snapshot_mb;
+  wire  [2:0][LAG_COUNT-1:0][39:0] snapshot_lag_re;
+  wire  [2:0][LAG_COUNT-1:0][39:0] snapshot_lag_im;
+  wire  [2:0][LAG_COUNT-1:0][6:0]  snapshot_lag_n;
+
+  for (genvar pair = 0; pair < 3; pair++) begin : g_snapshot
+    logic                       copy;
+    logic                       gated_clk;
+    logic [1:0]                 tag_after_copy;
+    logic                       bank_after_copy;
+    logic                       held_bank;
+    logic [1:0]                 held_tag;
+    logic [39:0]                held_x_re;
+    logic [39:0]                held_x_im;
+    logic [6:0]                 held_nx;
+    logic [39:0]                held_w;
+    logic [47:0]                held_wj;
+    logic [23:0]                held_ma;
+    logic [23:0]                held_mb;
+    logic [LAG_COUNT-1:0][39:0] held_lag_re;
+    logic [LAG_COUNT-1:0][39:0] held_lag_im;
+    logic [LAG_COUNT-1:0][6:0]  held_lag_n;
+
+    assign copy = sum_complete && (sum_pair == 2'(pair));
+    assign tag_after_copy = copy ? sum_tag : held_tag;
+    assign bank_after_copy = copy ? sum_bank : held_bank;
+
+    sbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (copy),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held_bank <= sum_bank;
+      held_tag <= sum_tag;
+      held_x_re <= sum_x_re;
+      held_x_im <= sum_x_im;
+      held_nx <= sum_nx;
+      held_w <= sum_w;
+      held_wj <= sum_wj;
+      held_ma <= sum_ma;
+      held_mb <= sum_mb;
+      held_lag_re <= sum_lag_re;
+      held_lag_im <= sum_lag_im;
+      held_lag_n <= sum_lag_n;
+    end
+
+    // A copy wins over a take. The drop comes after the bins it travels behind.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        snapshot_valid[pair] <= 1'b0;
+      end else begin
+        snapshot_valid[pair] <= (copy || (snapshot_valid[pair] && !snap_take[pair]))
+                                && !(snapshot_drop && (snapshot_drop_tag == {bank_after_copy, tag_after_copy}));
+      end
+    end
+
+    assign snapshot_bank[pair] = held_bank;
+    assign snapshot_tag[pair] = held_tag;
+    assign snapshot_x_re[pair] = held_x_re;
+    assign snapshot_x_im[pair] = held_x_im;
+    assign snapshot_nx[pair] = held_nx;
+    assign snapshot_w[pair] = held_w;
+    assign snapshot_wj[pair] = held_wj;
+    assign snapshot_ma[pair] = held_ma;
+    assign snapshot_mb[pair] = held_mb;
+    assign snapshot_lag_re[pair] = held_lag_re;
+    assign snapshot_lag_im[pair] = held_lag_im;
+    assign snapshot_lag_n[pair] = held_lag_n;
+  end
+
+  // Read a snapshot
+
+  logic [1:0] read_pair;
+
+  assign read_pair = (snap_select == 2'd3) ? 2'd2 : snap_select;
+  assign snap_valid = snapshot_valid;
+  assign snap_bank = snapshot_bank[read_pair];
+  assign snap_tag = snapshot_tag[read_pair];
+  assign snap_x_re = snapshot_x_re[read_pair];
+  assign snap_x_im = snapshot_x_im[read_pair];
+  assign snap_nx = snapshot_nx[read_pair];
+  assign snap_w = snapshot_w[read_pair];
+  assign snap_wj = snapshot_wj[read_pair];
+  assign snap_ma = snapshot_ma[read_pair];
+  assign snap_mb = snapshot_mb[read_pair];
+
+  always_comb begin
+    snap_lag_re = '0;
+    snap_lag_im = '0;
+    snap_lag_n = '0;
+    for (int lag = 0; lag < LAG_COUNT; lag++) begin
+      snap_lag_re[lag] = snapshot_lag_re[read_pair][lag];
+      snap_lag_im[lag] = snapshot_lag_im[read_pair][lag];
+      snap_lag_n[lag] = snapshot_lag_n[read_pair][lag];
+    end
+  end
+
+endmodule
