@@ -24,10 +24,16 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 set_keep_hierarchy -all -across -min_size 0
 set_flatten_separator .
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# defines of a grade's design file
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) { lappend defines -define $name }
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design $top
 
-read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
+# The constraints source the signoff helper and, for a grade, the shared interface constraints.
+read_sdc -read_dir /opt/signoff -read_dir $::env(PROJECT_DIR)/constraints $::env(FUNC_SDC)
 
 synthesize -stages $out/stages
 
