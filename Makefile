@@ -27,7 +27,13 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 
 RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+RTL_DEFINES ?=
+# A grade reads its own constraints folder, whose files source the shared interface constraints, and its own
+# settings folder, whose files each settings file of the flow reads last.
+SDC_DIR ?= constraints
+GRADE_SETTINGS ?=
+CONSTRAINTS := $(wildcard constraints/*.sdc) $(if $(filter-out constraints,$(SDC_DIR)),$(wildcard $(SDC_DIR)/*.sdc))
+GRADE_SETTINGS_FILES := $(if $(GRADE_SETTINGS),$(wildcard $(GRADE_SETTINGS)/*.tcl))
 # and2_0 next to an o21ai_0 or a fill cell broke npc.2 in the first routed GDS, with and without a free site
 # between them, so it is not used.
 DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfrtn* \
@@ -38,10 +44,14 @@ LEFS := $(TECH_LEF),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF)
 
 export PDK_ROOT
 export DESIGN THREADS CORE_PERIOD PROJECT_DIR PLATFORM_DIR SLOW_LIB FAST_LIB TYPICAL_LIB SRAM_LIB SRAM_LEF TECH_LEF RTL_FILES DONT_USE
+export RTL_DEFINES SDC_DIR
+ifneq ($(GRADE_SETTINGS),)
+export GRADE_SETTINGS := $(PROJECT_DIR)/$(GRADE_SETTINGS)
+endif
 export FLOW_DIR := $(PROJECT_DIR)/flow
 export BUILD_DIR := $(PROJECT_DIR)/$(BUILD)
 export SYNTH_DIR := $(PROJECT_DIR)/$(BUILD)/synth
-export FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC := $(PROJECT_DIR)/$(SDC_DIR)/func.sdc
 export SYNTH_NETLIST := $(PROJECT_DIR)/$(BUILD)/synth.v
 
 include tools/tools.mk
@@ -71,13 +81,14 @@ $(SRAM_LEF): $(STAMPS)/sram_lef | $(dir $(SRAM_LIB))
 # stamps: a stage is redone only when the content of its inputs changes, or when its outputs were not made by
 # its own recipe from those inputs (each recipe records the stamp that it was made from)
 STAGE_RUN := THREADS=$(THREADS) REPAIR_PERIOD=$(REPAIR_PERIOD) flow/load.tcl flow/settings/design.tcl $(CONSTRAINTS) \
-    $(SRAM_LIB) $(SRAM_LEF) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB)
+    $(SRAM_LIB) $(SRAM_LEF) $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(GRADE_SETTINGS_FILES)
 $(STAMPS)/sram_lib: FORCE
 	@scripts/stamp.sh $@ $(SRAM_LIB) "EDIT=$(SRAM_LIB_EDIT)" $(SRAM_LIB_KIT)
 $(STAMPS)/sram_lef: FORCE
 	@scripts/stamp.sh $@ $(SRAM_LEF) "EDIT=$(SRAM_LEF_EDIT)" $(SRAM_LEF_KIT)
 $(STAMPS)/synth: $(SRAM_LIB) FORCE
 	@scripts/stamp.sh $@ $(BUILD)/synth.v THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) "DONT_USE=$(DONT_USE)" tools/synth.tcl \
+	    $(if $(RTL_DEFINES),"RTL_DEFINES=$(RTL_DEFINES)") \
 	    $(TECH_LEF) \
 	    $(RTL_FILES) $(CONSTRAINTS) $(SLOW_LIB) $(SRAM_LIB)
 $(STAMPS)/floorplan: $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
@@ -131,7 +142,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 timing: $(REPORTS)/timing_placed.txt
 $(REPORTS)/timing_placed.txt: $(STAMPS)/timing | $(REPORTS)
 	rm -f $@
-	for period in 12.987 12.5; do \
+	for period in $(sort $(CORE_PERIOD) $(REPAIR_PERIOD)); do \
 	    CORE_PERIOD=$$period $(call LAYOUT_RUN,flow/timing.tcl,$(BUILD)/timing_$$period.log) > /dev/null || \
 	        { tail -20 $(BUILD)/timing_$$period.log; exit 1; }; \
 	done
@@ -170,7 +181,7 @@ $(BUILD)/final.def: $(STAMPS)/final | $(REPORTS)
 	$(call LAYOUT_RUN,flow/final.tcl,$(BUILD)/final.log) > /dev/null || \
 	    { grep -iE "error|flow:" $(BUILD)/final.log | tail -20; exit 1; }
 	$(MAKE) extract
-	for period in $(CORE_PERIOD) $(REPAIR_PERIOD); do \
+	for period in $(sort $(CORE_PERIOD) $(REPAIR_PERIOD)); do \
 	    CORE_PERIOD=$$period $(call LAYOUT_RUN,flow/routed_timing.tcl,$(BUILD)/final_$$period.log) > /dev/null || \
 	        { grep -iE "error|flow:" $(BUILD)/final_$$period.log | tail -20; exit 1; }; \
 	    grep -E "flow:|insertion:" $(BUILD)/final_$$period.log; \
@@ -190,13 +201,15 @@ extract:
 # netlist and the constraints by mode
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
+# the models' copy of the functional constraints, at the same depth below the interface constraints
+MODEL_SDC := $(VIEWS)/model_sdc$(patsubst constraints%,%,$(SDC_DIR))
 views: $(VIEWS)/$(DESIGN).lef $(INSERTION_TABLE)
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def flow/views.tcl flow/views_sdc.tcl flow/settings/views.tcl $(CONSTRAINTS)
-	mkdir -p $(VIEWS)/model_sdc
-	cp constraints/func.sdc $(VIEWS)/model_sdc/func.sdc
+	mkdir -p $(MODEL_SDC)
+	cp $(SDC_DIR)/func.sdc $(MODEL_SDC)/func.sdc
 	grep -v set_driving_cell constraints/interface.sdc > $(VIEWS)/model_sdc/interface.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(PROJECT_DIR)/$(VIEWS)/model_sdc/func.sdc \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(PROJECT_DIR)/$(MODEL_SDC)/func.sdc \
 	        $(call LAYOUT_RUN,flow/views.tcl,$(VIEWS)/views_$$corner.log) > /dev/null || \
 	        { grep -iE "error|views:" $(VIEWS)/views_$$corner.log | tail -20; exit 1; }; \
 	    grep "views:" $(VIEWS)/views_$$corner.log; \
@@ -215,8 +228,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 
 # floorplan and scan targets of the placed design
 # The placed design is held to 45% less the growth from placement to routing, which was 4.0 to 5.0 points.
-PLACED_UTILIZATION := 40.5
-PLACED_UTILIZATION_POINTS := 1.0
+PLACED_UTILIZATION ?= 40.5
+PLACED_UTILIZATION_POINTS ?= 1.0
 check: $(BUILD)/3_place.def
 	CHECK_UTILIZATION_TARGET=$(PLACED_UTILIZATION) CHECK_UTILIZATION_POINTS=$(PLACED_UTILIZATION_POINTS) \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl

@@ -54,9 +54,10 @@ if {[llength $corners] > 1} {
 # Read the constraints of a mode, the functional ones by default. A warning while they are read (an object that matches nothing) stops
 # the stage, since sign-off treats it as an error.
 proc read_constraints {{mode func}} {
-    puts "flow: reading constraints/$mode.sdc at $::CORE_PERIOD ns"
+    set folder [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+    puts "flow: reading $folder/$mode.sdc at $::CORE_PERIOD ns"
     utl::teeStringBegin
-    read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+    read_sdc $::env(PROJECT_DIR)/$folder/$mode.sdc
     set text [utl::teeStringEnd]
     # A second read after the clock tree replaces the reset ports' delays of the first, with a warning
     # (STA-9738) that a single read never gives.

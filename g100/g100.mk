@@ -36,3 +36,23 @@ g100-bench: $(G100_SRC)/applied
 g100-function: $(G100_SRC)/applied
 	signoff run signoff/madrid_sbf_g100.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/g100_function
+
+# The base's own targets build the grade in its folder, with the grade's period, RTL, define, constraints and
+# settings. The nested make's ECO, metal and grade folders are moved aside, or its rules would name the same
+# files as these.
+G100_REPAIR_PERIOD := 10.0
+G100_PLACED_UTILIZATION := 40.9
+G100_MAKE = $(MAKE) BUILD=$(G100_BUILD) ECO_BUILD=$(G100_BUILD)/nested_eco METAL_BUILD=$(G100_BUILD)/nested_metal \
+    G100_BUILD=$(G100_BUILD)/nested_g100 CORE_PERIOD=$(G100_PERIOD) REPAIR_PERIOD=$(G100_REPAIR_PERIOD) \
+    SDC_DIR=constraints/g100 GRADE_SETTINGS=g100/settings RTL_DEFINES="$(G100_DEFINES)" RTL_FILES="$(G100_RTL_FILES)" \
+    PLACED_UTILIZATION=$(G100_PLACED_UTILIZATION) SIGNOFF_OUT=build/signoff/g100
+
+.PHONY: g100-synth g100-place g100-route
+g100-synth: $(G100_SRC)/applied
+	$(G100_MAKE) synth
+g100-place: $(G100_SRC)/applied
+	$(G100_MAKE) place
+g100-route: $(G100_SRC)/applied
+	$(G100_MAKE) route
+g100: $(G100_SRC)/applied
+	$(G100_MAKE) gds views picture

@@ -17,7 +17,7 @@ read_liberty $sram_lib
 read_def $::env(BUILD_DIR)/final.def
 read_spef $::env(BUILD_DIR)/views/${design}_$corner.spef
 set ::clock_tree_built 1
-read_sdc $project/constraints/$mode.sdc
+read_sdc $project/[expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/$mode.sdc
 set_propagated_clock [all_clocks]
 
 source $project/scripts/clock_insertion.tcl

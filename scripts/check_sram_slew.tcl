@@ -14,7 +14,7 @@ read_liberty $sram_lib
 read_def $::env(BUILD_DIR)/final.def
 read_spef $::env(BUILD_DIR)/views/${design}_slow.spef
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc $project/[expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 
 set over {}

@@ -31,7 +31,7 @@ read_spef $spef_file
 # Read the constraints, then the SPEF again as sign-off does. The port budgets ask for arrivals while the
 # SDC is read, and the timer keeps the nets' reduced models from then on.
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc $project/[expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 read_spef $spef_file
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -5,7 +5,8 @@ source $project/flow/settings/design.tcl
 set corner $::env(PATH_CORNER)
 set def_file $::env(PATH_DEF)
 set spef_file $::env(PATH_SPEF)
-set sdc_file [expr {[info exists ::env(PATH_SDC)] ? $::env(PATH_SDC) : "$project/constraints/func.sdc"}]
+set sdc_folder [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sdc_file [expr {[info exists ::env(PATH_SDC)] ? $::env(PATH_SDC) : "$project/$sdc_folder/func.sdc"}]
 set port_name $::env(PATH_PORT)
 set report $::env(PATH_REPORT)
 puts "port path: $port_name, $corner corner, $def_file with $spef_file and $sdc_file"

@@ -15,7 +15,7 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sra
 read_db $run/layout/final.odb
 read_spef $run/parasitics/$corner.spef
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_sdc $::env(PROJECT_DIR)/[expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]/func.sdc
 set_propagated_clock [all_clocks]
 
 # one line per endpoint

@@ -53,3 +53,8 @@ set hold_margin 0.15
 
 # The shift mode's hold margin. It applies to every scan hop: 0.3 ns took 8,900 delay cells.
 set shift_hold_margin 0.15
+
+# A grade's own values of this stage replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+    source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

@@ -24,3 +24,8 @@ set MIN_CLOCK_ROUTING_LAYER met3
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*
     sky130_fd_sc_hd__sdfrtn* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__and2_0}
+
+# A grade's own values of this stage replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+    source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

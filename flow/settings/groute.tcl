@@ -27,3 +27,8 @@ set max_wire_length 1000
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set sram_gate_area 0.06
+
+# A grade's own values of this stage replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+    source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

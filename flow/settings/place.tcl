@@ -28,3 +28,8 @@ set chain_count 8
 set strip_width 20.0
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 set scan_out_buffer sky130_fd_sc_hd__buf_2
+
+# A grade's own values of this stage replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+    source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

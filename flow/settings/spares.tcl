@@ -28,3 +28,8 @@ set spare_groups {
     control   1874 660
     output    2844 716
 }
+
+# A grade's own values of this stage replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+    source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}

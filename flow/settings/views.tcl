@@ -10,3 +10,8 @@ set extraction_rules [dict create \
 # the kit's typical resistance of each contact and via in ohms a cut (its resistor and capacitor corner
 # models)
 set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# A grade's own values of this stage replace those above.
+if {[info exists ::env(GRADE_SETTINGS)] && [file exists $::env(GRADE_SETTINGS)/[file tail [info script]]]} {
+    source $::env(GRADE_SETTINGS)/[file tail [info script]]
+}
