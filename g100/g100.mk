@@ -56,3 +56,13 @@ g100-route: $(G100_SRC)/applied
 	$(G100_MAKE) route
 g100: $(G100_SRC)/applied
 	$(G100_MAKE) gds views picture
+
+# placed timing by class of path
+.PHONY: g100-classes
+g100-classes: $(G100_SRC)/applied
+	$(G100_MAKE) place
+	CLASS_REPORT=$(PROJECT_DIR)/$(G100_BUILD)/reports/placed_classes.txt CORE_PERIOD=$(G100_PERIOD) SDC_DIR=constraints/g100 \
+	    GRADE_SETTINGS=g100/settings BUILD_DIR=$(PROJECT_DIR)/$(G100_BUILD) \
+	    $(call LAYOUT_RUN,scripts/placed_classes.tcl,$(G100_BUILD)/placed_classes.log) > /dev/null || \
+	    { tail -20 $(G100_BUILD)/placed_classes.log; exit 1; }
+	cat $(G100_BUILD)/reports/placed_classes.txt
