@@ -325,8 +325,8 @@ check-scan: $(BUILD)/final.def $(SRAM_MODEL) scripts/scan_shift_tb.sv
 # (f) four-state control check of the RTL
 CONTROL_SEED ?= 1
 check-control: $(SRAM_MODEL)
-	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(PROJECT_DIR)/$(SRAM_MODEL) \
-	    $(PROJECT_DIR)/tests/sbf_control_x_tb.sv > $(SIM_DIR)/control.f
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) \
+	    $(PROJECT_DIR)/$(SRAM_MODEL) $(PROJECT_DIR)/tests/sbf_control_x_tb.sv > $(SIM_DIR)/control.f
 	$(call SIM_RUN,$(SIM_DIR)/control.f,sbf_control_x_tb,$(CONTROL_SEED)) | tee $(SIM_DIR)/control.log
 	@if grep -q "ERROR\|FAIL" $(SIM_DIR)/control.log; then echo "control check: errors in the log"; exit 1; fi
 	grep -q "control check: PASS" $(SIM_DIR)/control.log
@@ -365,29 +365,32 @@ clock-spread: $(VIEWS)/$(DESIGN).lef
 # (j) every planned spare cell at its place, against the floorplan of the base
 SPARE_PLAN ?= $(BUILD)/2_floorplan.def
 check-spares: $(BUILD)/final.def
-	python3 scripts/check_spares.py --settings flow/settings/spares.tcl --plan $(SPARE_PLAN) $(BUILD)/final.def \
+	python3 scripts/check_spares.py --settings flow/settings/spares.tcl $(addprefix --settings ,$(filter %/spares.tcl,$(GRADE_SETTINGS_FILES))) \
+	    --plan $(SPARE_PLAN) $(BUILD)/final.def \
 	    > $(REPORTS)/check_spares.txt; status=$$?; tail -3 $(REPORTS)/check_spares.txt; exit $$status
 
-# whole sign-off of the three revisions: the base layout, GDS, views and pictures, the sign-off command and the
-# own checks, then the ECO revision and the metal revision the same way
+# whole sign-off of the four revisions: the base layout, GDS, views and pictures, the sign-off command and the
+# own checks, then the ECO revision, the metal revision and the 100 MHz grade the same way
 SIGNOFF_ARGS ?=
 signoff: gds views picture
 	signoff run signoff/madrid_sbf.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full || failed=1; \
 	$(MAKE) -k own-checks || failed=1; \
 	$(MAKE) eco-signoff || failed=1; \
 	$(MAKE) metal-signoff || failed=1; \
+	$(MAKE) g100-signoff || failed=1; \
 	test -z "$$failed"
 
 # quick flow for CI: through placement with its checks, equivalence of the placed netlist, the sign-off
-# command's early checks of the placed DEF and the floorplan check
+# command's early checks of the placed DEF and the floorplan check, then the grade's placement and early checks
 ci-flow: place
 	$(MAKE) equiv EQUIV_NETLIST=placed
 	signoff run signoff/madrid_sbf.toml --early $(BUILD)/3_place.def --out build/signoff/early
+	$(MAKE) g100-early
 
 
 # continuous integration: the function checks of the sign-off command on the RTL and bench, side by side with
-# the quick flow, then the design and bench checks of the metal revision on its patched copy, which stop if a
-# patch does not apply. The function checks spend most of their time compiling the bench's models, so they get
+# the quick flow and the grade's quick flow, then the design and bench checks of the metal revision and of the
+# grade on their patched copies, which stop if a patch does not apply. The function checks spend most of their time compiling the bench's models, so they get
 # every core that the flow leaves.
 CI_JOBS ?= $(shell expr $$(nproc) - $(THREADS) / 2)
 .PHONY: ci ci-function
@@ -397,6 +400,7 @@ ci-function:
 	signoff run signoff/madrid_sbf.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) check-resets check-sram-gate
 	$(MAKE) metal-bench THREADS=$(CI_JOBS)
+	$(MAKE) g100-bench THREADS=$(CI_JOBS)
 
 # timing ECO on the routed base
 include eco/eco.mk

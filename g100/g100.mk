@@ -66,3 +66,28 @@ g100-classes: $(G100_SRC)/applied
 	    $(call LAYOUT_RUN,scripts/placed_classes.tcl,$(G100_BUILD)/placed_classes.log) > /dev/null || \
 	    { tail -20 $(G100_BUILD)/placed_classes.log; exit 1; }
 	cat $(G100_BUILD)/reports/placed_classes.txt
+
+# own checks of the grade's final layout: insertion delay, utilization and pins, SRAM slew, scan shift, the
+# four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins and the
+# spare cells
+.PHONY: g100-checks g100-signoff
+g100-checks: $(G100_SRC)/applied
+	$(G100_MAKE) -k check-insertion check-layout check-sram-slew check-scan check-control check-ports power-parts \
+	    clock-spread sram-margins check-spares
+
+# sign-off of the grade, then its own checks
+g100-signoff: g100
+	signoff run signoff/madrid_sbf_g100.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/g100 || failed=1; \
+	$(MAKE) g100-checks || failed=1; \
+	test -z "$$failed"
+
+# quick flow of the grade for CI: through placement with its checks, and the sign-off command's early checks
+.PHONY: g100-early
+g100-early: $(G100_SRC)/applied
+	$(G100_MAKE) place
+	signoff run signoff/madrid_sbf_g100.toml --early $(G100_BUILD)/3_place.def --out build/signoff/g100_early
+
+# any base target on the grade's folder: make g100-make TARGETS="check-layout picture"
+.PHONY: g100-make
+g100-make: $(G100_SRC)/applied
+	$(G100_MAKE) $(TARGETS)

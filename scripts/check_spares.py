@@ -9,9 +9,12 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|COVER)\s+\(\
 
 
 def planned_count(settings):
-    text = open(settings).read()
-    rows = re.search(r"set spare_rows \{(.*?)\n\}", text, re.S)
-    groups = re.search(r"set spare_groups \{(.*?)\n\}", text, re.S)
+    # a later settings file (a grade's) replaces the tables that it sets
+    rows = groups = None
+    for path in settings:
+        text = open(path).read()
+        rows = re.search(r"set spare_rows \{(.*?)\n\}", text, re.S) or rows
+        groups = re.search(r"set spare_groups \{(.*?)\n\}", text, re.S) or groups
     if not rows or not groups:
         sys.exit(f"spare check: FAIL no spare_rows or spare_groups in {settings}")
     per_group = 0
@@ -50,7 +53,7 @@ def spares(def_file):
 
 def main():
     parser = argparse.ArgumentParser(description="every planned spare cell at its place")
-    parser.add_argument("--settings", required=True, help="the spare settings, for the planned count")
+    parser.add_argument("--settings", required=True, action="append", help="the spare settings, for the planned count")
     parser.add_argument("--plan", required=True, help="DEF in which the spares were placed")
     parser.add_argument("layouts", nargs="+", help="final DEF of each revision")
     args = parser.parse_args()
