@@ -1,5 +1,7 @@
 // Bin corrector
-module sbf_corrector (
+module sbf_corrector
+  import sbf_grade_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -39,7 +41,6 @@ module sbf_corrector (
   logic        held_clk;
   logic        entry_valid;
   logic        entry_bypass;
-  logic [8:0]  entry_bin;
   logic [2:0]  entry_side;
   logic [15:0] held_phase;
   logic [23:0] held_slope;
@@ -81,7 +82,6 @@ module sbf_corrector (
 
   always_ff @(posedge entry_clk) begin
     entry_bypass <= (band == 2'd0);
-    entry_bin <= bin;
     entry_side[SIDE_FIRST] <= band_start;
     entry_side[SIDE_SOF] <= in_sof;
     entry_side[SIDE_EOF] <= in_eof;
@@ -93,13 +93,17 @@ module sbf_corrector (
     held_gain <= gain;
   end
 
-  // form theta - 128, split at bin bit 5
+  // accumulate theta - 128 over the band
+  // The band's first bin (64) loads phi 2^8 - 128 + 64 sigma, and each later bin adds sigma, because the sequencer
+  // reads a band's bins in order without a gap. Band 0 starts at bin 0 with a wrong ramp, which its bypass discards.
   logic        ramp_clk;
   logic        ramp_valid;
   logic        ramp_bypass;
   logic [2:0]  ramp_side;
-  logic [23:0] ramp_low;
-  logic [18:0] ramp_high;
+  logic [23:0] ramp_start;
+  logic [23:0] ramp_theta;
+
+  assign ramp_start = {held_phase, 8'd0} + {held_slope[17:0], 6'd0} - 24'd128;
 
   sbf_clock_gate u_ramp_gate (
     .clk         (clk),
@@ -119,28 +123,36 @@ module sbf_corrector (
   always_ff @(posedge ramp_clk) begin
     ramp_bypass <= entry_bypass;
     ramp_side <= entry_side;
-    ramp_low <= {held_phase, 8'd0} - 24'd128 + held_slope * {19'd0, entry_bin[4:0]};
-    ramp_high <= held_slope[18:0] * {15'd0, entry_bin[8:5]};
+    ramp_theta <= entry_side[SIDE_FIRST] ? ramp_start : ramp_theta + held_slope;
   end
 
-  // find z = -theta16 and the half turn
-  // Bits 7 to 0 of the sum only carry into the angle.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0]        ramp_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // check the first bins that the ramp relies on
+  always_ff @(posedge clk) begin
+    assert (!band_start || bin == 9'd0 || bin == 9'd64)
+      else $error("sbf_corrector: band starts at bin %0d", bin);
+  end
+
+  // find z = -theta16, the half turn and step 0
   logic [15:0]        raw_angle;
   logic               half_turn;
+  logic signed [15:0] turned_z;
+  logic               first_positive;
   logic               angle_clk;
   logic               angle_valid;
   logic               angle_bypass;
   logic               angle_negate;
+  logic               angle_x_add_q;
+  logic               angle_x_subtract_q;
+  logic               angle_y_add_i;
+  logic               angle_y_subtract_i;
   logic signed [15:0] angle_z;
   logic [2:0]         angle_side;
 
-  // The sum is theta - 128, so its complement is 127 - theta and bits 23 to 8 give -theta16 directly.
-  assign ramp_sum = ramp_low + {ramp_high, 5'd0};
-  assign raw_angle = ~ramp_sum[23:8];
+  // The ramp is theta - 128, so its complement is 127 - theta and bits 23 to 8 give -theta16 directly.
+  assign raw_angle = ~ramp_theta[23:8];
   assign half_turn = !ramp_bypass && (raw_angle[15] != raw_angle[14]);
+  assign turned_z = {raw_angle[15] ^ half_turn, raw_angle[14:0]};
+  assign first_positive = !turned_z[15];
 
   sbf_clock_gate u_angle_gate (
     .clk         (clk),
@@ -157,10 +169,16 @@ module sbf_corrector (
     end
   end
 
+  // Negation n = -1 on a half turn and direction d = +1 for z >= 0 give x = n (I - d Q), y = n (Q + d I).
+  // Bypass clears both cross terms. angle_z already takes step 0.
   always_ff @(posedge angle_clk) begin
     angle_bypass <= ramp_bypass;
     angle_negate <= half_turn;
-    angle_z <= {raw_angle[15] ^ half_turn, raw_angle[14:0]};
+    angle_x_add_q <= !ramp_bypass && (half_turn == first_positive);
+    angle_x_subtract_q <= !ramp_bypass && (half_turn != first_positive);
+    angle_y_add_i <= !ramp_bypass && (half_turn != first_positive);
+    angle_y_subtract_i <= !ramp_bypass && (half_turn == first_positive);
+    angle_z <= first_positive ? turned_z - ANGLE[0] : turned_z + ANGLE[0];
     angle_side <= ramp_side;
   end
 
@@ -168,39 +186,29 @@ module sbf_corrector (
   // The pre-rotation and step 0 take one adder each, as a signed sum of I and Q.
   logic signed [17:0] data_i;
   logic signed [17:0] data_q;
-  logic               first_positive;
-  logic               x_minus_i;
-  logic               x_minus_q;
-  logic               y_minus_q;
-  logic               y_minus_i;
+  logic signed [17:0] x_i_term;
   logic signed [17:0] x_q_term;
+  logic signed [17:0] y_q_term;
   logic signed [17:0] y_i_term;
   logic signed [17:0] first_x;
   logic signed [17:0] first_y;
-  logic signed [15:0] first_z;
 
   assign data_i = {{2{in_data[31]}}, in_data[31:16]};
   assign data_q = {{2{in_data[15]}}, in_data[15:0]};
-  assign first_positive = !angle_z[15];
-
-  // Negation n = -1 on a half turn and direction d = +1 for z >= 0 give x = n (I - d Q), y = n (Q + d I).
-  assign x_minus_i = angle_negate;
-  assign x_minus_q = !angle_bypass && (angle_negate != first_positive);
-  assign y_minus_q = angle_negate;
-  assign y_minus_i = !angle_bypass && (angle_negate == first_positive);
-  assign x_q_term = angle_bypass ? '0 : data_q;
-  assign y_i_term = angle_bypass ? '0 : data_i;
+  assign x_i_term = angle_negate ? ~data_i : data_i;
+  assign x_q_term = ({18{angle_x_add_q}} & data_q) | ({18{angle_x_subtract_q}} & ~data_q);
+  assign y_q_term = angle_negate ? ~data_q : data_q;
+  assign y_i_term = ({18{angle_y_add_i}} & data_i) | ({18{angle_y_subtract_i}} & ~data_i);
 
   // Negate as complement plus one, with both carries in the same sum
-  assign first_x = (x_minus_i ? ~data_i : data_i) + (x_minus_q ? ~x_q_term : x_q_term)
-                 + 18'(x_minus_i) + 18'(x_minus_q);
-  assign first_y = (y_minus_q ? ~data_q : data_q) + (y_minus_i ? ~y_i_term : y_i_term)
-                 + 18'(y_minus_q) + 18'(y_minus_i);
-  assign first_z = first_positive ? angle_z - ANGLE[0] : angle_z + ANGLE[0];
+  assign first_x = x_i_term + x_q_term + 18'(angle_negate) + 18'(angle_x_subtract_q);
+  assign first_y = y_q_term + y_i_term + 18'(angle_negate) + 18'(angle_y_subtract_i);
 
   // run the remaining steps
   logic               step_valid [15];
   logic               step_bypass [15];
+  logic               step_lower [15];
+  logic               step_raise [15];
   logic signed [21:0] step_x [15];
   logic signed [21:0] step_y [15];
   logic signed [15:0] step_z [15];
@@ -224,9 +232,11 @@ module sbf_corrector (
 
   always_ff @(posedge first_clk) begin
     step_bypass[0] <= angle_bypass;
+    step_lower[0] <= !angle_bypass && !angle_z[15];
+    step_raise[0] <= !angle_bypass && angle_z[15];
     step_x[0] <= {first_x, 4'd0};
     step_y[0] <= {first_y, 4'd0};
-    step_z[0] <= first_z;
+    step_z[0] <= angle_z;
     step_side[0] <= angle_side;
   end
 
@@ -241,12 +251,16 @@ module sbf_corrector (
       .scan_en    (scan_en),
       .in_valid   (step_valid[k-1]),
       .in_bypass  (step_bypass[k-1]),
+      .in_lower   (step_lower[k-1]),
+      .in_raise   (step_raise[k-1]),
       .in_x       (step_x[k-1]),
       .in_y       (step_y[k-1]),
       .in_z       (step_z[k-1]),
       .in_side    (step_side[k-1]),
       .out_valid  (step_valid[k]),
       .out_bypass (step_bypass[k]),
+      .out_lower  (step_lower[k]),
+      .out_raise  (step_raise[k]),
       .out_x      (step_x[k]),
       .out_y      (step_y[k]),
       .out_z      (step_z[k]),
@@ -254,12 +268,19 @@ module sbf_corrector (
     );
   end
 
-  // compute M = (G 39797 + 2^15) >> 16 in two stages
+  // compute M = (G 39797 + 2^15) >> 16 over three stages
+  // The band's first bin carries the enables down the pipeline, and M is needed only when that bin reaches the
+  // scale multiply, so these stages cost no cycle on the bin path. 39797 is 9b75 in hex, one product a digit.
   logic        product_clk;
+  logic        partial_clk;
   logic        next_multiplier_clk;
   logic        multiplier_clk;
-  logic [22:0] gain_product_low;
-  logic [23:0] gain_product_high;
+  logic [18:0] gain_product_5;
+  logic [18:0] gain_product_7;
+  logic [19:0] gain_product_b;
+  logic [19:0] gain_product_9;
+  logic [22:0] gain_partial_low;
+  logic [23:0] gain_partial_high;
   // Bits 15 to 0 of the sum only carry into M.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] gain_sum;
@@ -275,15 +296,29 @@ module sbf_corrector (
   );
 
   always_ff @(posedge product_clk) begin
-    gain_product_low <= {7'd0, held_gain} * 23'h75;
-    gain_product_high <= {8'd0, held_gain} * 24'h9b;
+    gain_product_5 <= {3'd0, held_gain} * 19'h5;
+    gain_product_7 <= {3'd0, held_gain} * 19'h7;
+    gain_product_b <= {4'd0, held_gain} * 20'hb;
+    gain_product_9 <= {4'd0, held_gain} * 20'h9;
   end
 
-  assign gain_sum = {9'd0, gain_product_low} + {gain_product_high, 8'd0} + 32'd32768;
+  sbf_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (ramp_valid && ramp_side[SIDE_FIRST]),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    gain_partial_low <= {4'd0, gain_product_5} + {gain_product_7, 4'd0};
+    gain_partial_high <= {4'd0, gain_product_b} + {gain_product_9, 4'd0};
+  end
+
+  assign gain_sum = {9'd0, gain_partial_low} + {gain_partial_high, 8'd0} + 32'd32768;
 
   sbf_clock_gate u_next_multiplier_gate (
     .clk         (clk),
-    .enable      (ramp_valid && ramp_side[SIDE_FIRST]),
+    .enable      (angle_valid && angle_side[SIDE_FIRST]),
     .test_enable (scan_en),
     .gated_clk   (next_multiplier_clk)
   );
@@ -343,24 +378,57 @@ module sbf_corrector (
     scale_y_high <= 31'(step_y[14] * multiplier_high);
   end
 
-  // sum the halves, round at bit 18 and saturate
+  // sum the halves and round at bit 18
   // Bits 17 to 0 of the products only carry into the result.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [39:0] product_x;
   logic signed [39:0] product_y;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic               clip_valid;
+  logic [1:0]         clip_side;
   logic signed [21:0] rounded_x;
   logic signed [21:0] rounded_y;
-  logic               clip_x;
-  logic               clip_y;
-  logic [15:0]        result_x;
-  logic [15:0]        result_y;
-  logic               round_clk;
 
   assign product_x = (40'(scale_x_high) <<< 8) + 40'(scale_x_low) + 40'sd131072;
   assign product_y = (40'(scale_y_high) <<< 8) + 40'(scale_y_low) + 40'sd131072;
-  assign rounded_x = product_x[39:18];
-  assign rounded_y = product_y[39:18];
+
+  if (SCALE_STAGES == 3) begin : gen_sum_stage
+    logic sum_clk;
+
+    sbf_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (scale_valid),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        clip_valid <= 1'b0;
+      end else begin
+        clip_valid <= scale_valid;
+      end
+    end
+
+    always_ff @(posedge sum_clk) begin
+      clip_side <= scale_side;
+      rounded_x <= product_x[39:18];
+      rounded_y <= product_y[39:18];
+    end
+  end else begin : gen_sum_round
+    assign clip_valid = scale_valid;
+    assign clip_side = scale_side;
+    assign rounded_x = product_x[39:18];
+    assign rounded_y = product_y[39:18];
+  end
+
+  // saturate
+  logic        clip_x;
+  logic        clip_y;
+  logic [15:0] result_x;
+  logic [15:0] result_y;
+  logic        round_clk;
+
   assign clip_x = (rounded_x > 22'sd32767) || (rounded_x < -22'sd32768);
   assign clip_y = (rounded_y > 22'sd32767) || (rounded_y < -22'sd32768);
   assign result_x = clip_x ? {rounded_x[21], {15{!rounded_x[21]}}} : rounded_x[15:0];
@@ -368,7 +436,7 @@ module sbf_corrector (
 
   sbf_clock_gate u_round_gate (
     .clk         (clk),
-    .enable      (scale_valid),
+    .enable      (clip_valid),
     .test_enable (scan_en),
     .gated_clk   (round_clk)
   );
@@ -378,15 +446,15 @@ module sbf_corrector (
       out_valid <= 1'b0;
       saturated <= 1'b0;
     end else begin
-      out_valid <= scale_valid;
-      saturated <= scale_valid && (clip_x || clip_y);
+      out_valid <= clip_valid;
+      saturated <= clip_valid && (clip_x || clip_y);
     end
   end
 
   always_ff @(posedge round_clk) begin
     out_data <= {result_x, result_y};
-    out_sof <= scale_side[SIDE_SOF];
-    out_eof <= scale_side[SIDE_EOF];
+    out_sof <= clip_side[SIDE_SOF];
+    out_eof <= clip_side[SIDE_EOF];
   end
 
 endmodule

@@ -9,19 +9,24 @@ module sbf_corrector_step #(
   input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic                  in_bypass,
+  input  logic                  in_lower,
+  input  logic                  in_raise,
   input  logic signed [21:0]    in_x,
   input  logic signed [21:0]    in_y,
   input  logic signed [15:0]    in_z,
   input  logic [SIDE_WIDTH-1:0] in_side,
   output logic                  out_valid,
   output logic                  out_bypass,
+  output logic                  out_lower,
+  output logic                  out_raise,
   output logic signed [21:0]    out_x,
   output logic signed [21:0]    out_y,
   output logic signed [15:0]    out_z,
   output logic [SIDE_WIDTH-1:0] out_side
 );
 
-  logic               positive;
+  // The previous step registers the direction as two flags, lower for z >= 0 and raise for z < 0, both low in
+  // bypass. Each adder then sees flops through one gate instead of the bypass and sign decode.
   logic signed [21:0] x_shifted;
   logic signed [21:0] y_shifted;
   logic signed [21:0] x_term;
@@ -31,17 +36,15 @@ module sbf_corrector_step #(
   logic signed [15:0] next_z;
   logic               stage_clk;
 
-  // Zero both terms in bypass, so that band 0 leaves the step unchanged.
-  assign positive = !in_z[15];
   assign x_shifted = in_x >>> SHIFT;
   assign y_shifted = in_y >>> SHIFT;
-  assign x_term = in_bypass ? '0 : x_shifted;
-  assign y_term = in_bypass ? '0 : y_shifted;
+  assign x_term = ({22{in_lower}} & x_shifted) | ({22{in_raise}} & ~x_shifted);
+  assign y_term = ({22{in_lower}} & ~y_shifted) | ({22{in_raise}} & y_shifted);
 
   // rotate toward zero angle
-  assign next_x = in_x + (positive ? ~y_term : y_term) + 22'(positive);
-  assign next_y = in_y + (positive ? x_term : ~x_term) + 22'(!positive);
-  assign next_z = positive ? in_z - ANGLE : in_z + ANGLE;
+  assign next_x = in_x + y_term + 22'(in_lower);
+  assign next_y = in_y + x_term + 22'(in_raise);
+  assign next_z = in_z[15] ? in_z + ANGLE : in_z - ANGLE;
 
   // register the step
   sbf_clock_gate u_gate (
@@ -59,8 +62,11 @@ module sbf_corrector_step #(
     end
   end
 
+  // decide the next step's direction
   always_ff @(posedge stage_clk) begin
     out_bypass <= in_bypass;
+    out_lower <= !in_bypass && !next_z[15];
+    out_raise <= !in_bypass && next_z[15];
     out_x <= next_x;
     out_y <= next_y;
     out_z <= next_z;

@@ -17,6 +17,7 @@ package sbf_grade_pkg;
 
   // corrector and output
   localparam int SCALE_STAGES = GRADE_100 ? 3 : 2;
+  localparam int CORRECTOR_CYCLES = 18 + SCALE_STAGES;
   localparam bit OUT_READY_REGISTERED = GRADE_100;
 
 endpackage

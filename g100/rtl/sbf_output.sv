@@ -1,5 +1,7 @@
 // Output sequencer
-module sbf_output (
+module sbf_output
+  import sbf_grade_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -23,11 +25,12 @@ module sbf_output (
   output logic        flag_out_sat
 );
 
-  // Credits cover the read request, the corrector and the output register (22 cycles from the issue decision
-  // to the output transfer), plus one for the registered count.
-  localparam int          FIFO_DEPTH = 22;
-  localparam int          CAPACITY   = FIFO_DEPTH + 1;
-  localparam logic [4:0]  LAST_ENTRY = 5'(FIFO_DEPTH - 1);
+  // A credit is held from the issue to its return, plus one cycle for the registered count. With out_ready
+  // registered, it returns as the bin enters the output stage, whose two words the credits do not cover, so the
+  // queue takes every credit. Otherwise it returns at the output transfer and the output register holds one.
+  localparam int         CAPACITY   = CORRECTOR_CYCLES + (OUT_READY_REGISTERED ? 2 : 3);
+  localparam int         FIFO_DEPTH = OUT_READY_REGISTERED ? CAPACITY : CAPACITY - 1;
+  localparam logic [4:0] LAST_ENTRY = 5'(FIFO_DEPTH - 1);
 
   // queue the full banks
   logic [1:0] full;
@@ -64,12 +67,11 @@ module sbf_output (
   assign issue = (draining || begin_drain) && credit && (!band_first || correction_ready);
   assign last_read = (band == 2'd3) && (bin == 9'd511);
 
-  logic       out_take;
+  logic       credit_return;
   logic [1:0] full_next;
   logic       draining_next;
   logic       drain_bank_next;
 
-  assign out_take = out_valid && out_ready;
   assign full_next = begin_drain ? (waiting & ~2'(1 << start_bank)) : waiting;
   assign draining_next = (draining || begin_drain) && !(issue && last_read);
   assign drain_bank_next = begin_drain ? start_bank : drain_bank;
@@ -83,7 +85,7 @@ module sbf_output (
     end else begin
       full <= full_next;
       draining <= draining_next;
-      outstanding <= outstanding + 5'(issue) - 5'(out_take);
+      outstanding <= outstanding + 5'(issue) - 5'(credit_return);
       bank_busy <= full_next | (draining_next ? 2'(1 << drain_bank_next) : 2'b00);
     end
   end
@@ -164,20 +166,25 @@ module sbf_output (
   );
 
   // queue the corrected bins
+  logic [33:0] corrected_word;
   logic [33:0] entry [FIFO_DEPTH];
   logic [4:0]  write_index;
   logic [4:0]  read_index;
   logic [4:0]  fill;
   logic        queue_empty;
-  logic        load;
+  logic        offer_valid;
+  logic [33:0] offer;
+  logic        take;
   logic        from_queue;
   logic        direct;
   logic        push;
 
+  assign corrected_word = {corrected_sof, corrected_eof, corrected_data};
   assign queue_empty = (fill == 5'd0);
-  assign load = !out_valid || out_ready;
-  assign from_queue = load && !queue_empty;
-  assign direct = load && queue_empty && corrected_valid;
+  assign offer_valid = !queue_empty || corrected_valid;
+  assign offer = queue_empty ? corrected_word : entry[read_index];
+  assign from_queue = take && !queue_empty;
+  assign direct = take && queue_empty;
   assign push = corrected_valid && !direct;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,7 +242,7 @@ module sbf_output (
     logic [33:0] word;
 
     always_ff @(posedge entry_clk) begin
-      word <= {corrected_sof, corrected_eof, corrected_data};
+      word <= corrected_word;
     end
 
     assign entry[k] = word;
@@ -248,22 +255,64 @@ module sbf_output (
   end
 
   // drive the output port from flops
+  logic        out_valid_next;
+  logic        out_enable;
   logic [33:0] next_out;
-  logic        out_clk;
 
-  assign next_out = from_queue ? entry[read_index] : {corrected_sof, corrected_eof, corrected_data};
+  if (OUT_READY_REGISTERED) begin : gen_skid
+    // The output register and one skid entry take the queue's word whenever the skid entry is empty, so out_ready
+    // reaches only these two registers and never the queue or the credits.
+    logic        load;
+    logic        skid_valid;
+    logic        skid_clk;
+    logic [33:0] skid_word;
+
+    assign load = !out_valid || out_ready;
+    assign take = offer_valid && !skid_valid;
+    assign credit_return = take;
+    assign out_valid_next = skid_valid || take || !load;
+    assign out_enable = load && (skid_valid || take);
+    assign next_out = skid_valid ? skid_word : offer;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_valid <= 1'b0;
+      end else begin
+        skid_valid <= !load && (skid_valid || take);
+      end
+    end
+
+    sbf_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (take && !load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_word <= offer;
+    end
+  end else begin : gen_direct_ready
+    assign take = offer_valid && (!out_valid || out_ready);
+    assign credit_return = out_valid && out_ready;
+    assign out_valid_next = take || (out_valid && !out_ready);
+    assign out_enable = take;
+    assign next_out = offer;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= from_queue || direct || (out_valid && !out_ready);
+      out_valid <= out_valid_next;
     end
   end
 
+  logic out_clk;
+
   sbf_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (from_queue || direct),
+    .enable      (out_enable),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
