@@ -34,10 +34,23 @@ module sbf_estimator #(
   output logic [2:0][6:0]    snap_lag_n
 );
 
+  localparam int PRODUCT_STAGES = sbf_grade_pkg::EST_PRODUCT_STAGES;
   // Spacings 1, 4 and 16, so the history holds the largest kept spacing.
   localparam int HISTORY_DEPTH = 1 << (2 * (LAG_COUNT - 1));
   // The drop reaches the sums in the same cycle as a bin sent with it.
-  localparam int DROP_DELAY = 10;
+  localparam int DROP_DELAY = 10 + sbf_grade_pkg::EST_ADDED_STAGES;
+  // The magnitude product is split by slices of B's magnitude, one slice more for each product stage.
+  localparam int WEIGHT_PARTS = 2 * (PRODUCT_STAGES - 1);
+  localparam int WEIGHT_SLICE = 16 / WEIGHT_PARTS;
+  localparam int WEIGHT_PART_WIDTH = 16 + WEIGHT_SLICE;
+  // Each sum group clears from its own copy of the first-bin flag.
+  localparam int FIRST_X_RE = 0;
+  localparam int FIRST_X_IM = 1;
+  localparam int FIRST_MAGNITUDE = 2;
+  localparam int FIRST_W = 3;
+  localparam int FIRST_WJ = 4;
+  localparam int FIRST_LAG = 5;
+  localparam int FIRST_COPIES = FIRST_LAG + 2 * LAG_COUNT;
 
   typedef struct packed {
     logic [1:0]  pair;
@@ -69,12 +82,16 @@ module sbf_estimator #(
     magnitude_abs = value[15] ? 16'(-value) : value;
   endfunction
 
-  function automatic logic [15:0] magnitude(input logic [15:0] larger, input logic [15:0] smaller);
-    logic [12:0] eighth;
-    logic [15:0] candidate;
-    eighth = 13'(larger[15:3]) + 13'(larger[2:0] != 3'd0);
-    candidate = larger - 16'(eighth) + (smaller >> 1);
-    magnitude = ((smaller >> 1) >= 16'(eighth)) ? candidate : larger;
+  function automatic logic [15:0] magnitude_eighth(input logic [15:0] larger);
+    magnitude_eighth = 16'(13'(larger[15:3]) + 13'(larger[2:0] != 3'd0));
+  endfunction
+
+  function automatic logic [15:0] magnitude_candidate(input logic [15:0] larger, input logic [15:0] smaller);
+    magnitude_candidate = larger - magnitude_eighth(larger) + (smaller >> 1);
+  endfunction
+
+  function automatic logic magnitude_pick(input logic [15:0] larger, input logic [15:0] smaller);
+    magnitude_pick = (smaller >> 1) >= magnitude_eighth(larger);
   endfunction
 
   // Align with the partner word
@@ -206,6 +223,65 @@ module sbf_estimator #(
     split_small_b <= (abs_b_i >= abs_b_q) ? abs_b_q : abs_b_i;
   end
 
+  // Blend the magnitude components
+
+  logic                      magnitude_valid;
+  stage_info_t               magnitude_info;
+  logic [15:0]               magnitude_a;
+  logic [15:0]               magnitude_b;
+  logic [PRODUCT_STAGES-1:0] cross_load;
+
+  if (PRODUCT_STAGES == 3) begin : g_blend
+    logic        blend_valid;
+    logic        blend_clk;
+    stage_info_t blend_info;
+    logic [15:0] blend_large_a;
+    logic [15:0] blend_large_b;
+    logic [15:0] blend_candidate_a;
+    logic [15:0] blend_candidate_b;
+    logic        blend_pick_a;
+    logic        blend_pick_b;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        blend_valid <= 1'b0;
+      end else begin
+        blend_valid <= split_valid;
+      end
+    end
+
+    sbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (split_valid),
+      .test_enable (scan_en),
+      .gated_clk   (blend_clk)
+    );
+
+    always_ff @(posedge blend_clk) begin
+      blend_info <= split_info;
+      blend_large_a <= split_large_a;
+      blend_large_b <= split_large_b;
+      blend_candidate_a <= magnitude_candidate(split_large_a, split_small_a);
+      blend_candidate_b <= magnitude_candidate(split_large_b, split_small_b);
+      blend_pick_a <= magnitude_pick(split_large_a, split_small_a);
+      blend_pick_b <= magnitude_pick(split_large_b, split_small_b);
+    end
+
+    assign magnitude_valid = blend_valid;
+    assign magnitude_info = blend_info;
+    assign magnitude_a = blend_pick_a ? blend_candidate_a : blend_large_a;
+    assign magnitude_b = blend_pick_b ? blend_candidate_b : blend_large_b;
+    assign cross_load = {blend_valid, split_valid, word_valid};
+  end else begin : g_direct
+    assign magnitude_valid = split_valid;
+    assign magnitude_info = split_info;
+    assign magnitude_a = magnitude_pick(split_large_a, split_small_a)
+                         ? magnitude_candidate(split_large_a, split_small_a) : split_large_a;
+    assign magnitude_b = magnitude_pick(split_large_b, split_small_b)
+                         ? magnitude_candidate(split_large_b, split_small_b) : split_large_b;
+    assign cross_load = {split_valid, word_valid};
+  end
+
   // Form C and the magnitudes
 
   logic               cross_valid;
@@ -219,8 +295,8 @@ module sbf_estimator #(
   sbf_estimator_cmul u_cross (
     .clk          (clk),
     .scan_en      (scan_en),
-    .partial_load (word_valid),
-    .product_load (split_valid),
+    .load         (cross_load),
+    .product_keep (1'b1),
     .a_re         (word_a[31:16]),
     .a_im         (word_a[15:0]),
     .b_re         (word_b[31:16]),
@@ -233,21 +309,21 @@ module sbf_estimator #(
     if (!rst_n) begin
       cross_valid <= 1'b0;
     end else begin
-      cross_valid <= split_valid;
+      cross_valid <= magnitude_valid;
     end
   end
 
   sbf_clock_gate u_cross_gate (
     .clk         (clk),
-    .enable      (split_valid),
+    .enable      (magnitude_valid),
     .test_enable (scan_en),
     .gated_clk   (cross_clk)
   );
 
   always_ff @(posedge cross_clk) begin
-    cross_info <= split_info;
-    cross_mag_a <= magnitude(split_large_a, split_small_a);
-    cross_mag_b <= magnitude(split_large_b, split_small_b);
+    cross_info <= magnitude_info;
+    cross_mag_a <= magnitude_a;
+    cross_mag_b <= magnitude_b;
   end
 
   // Gate and reduce the lag term
@@ -267,8 +343,7 @@ module sbf_estimator #(
   logic signed [32:0] term_c_im;
   logic [15:0]        term_mag_a;
   logic [15:0]        term_mag_b;
-  logic [23:0]        term_weight_low;
-  logic [23:0]        term_weight_high;
+  logic [WEIGHT_PARTS-1:0][WEIGHT_PART_WIDTH-1:0] term_weight;
 
   // find the shift to 16 bits
   always_comb begin
@@ -312,8 +387,10 @@ module sbf_estimator #(
     term_c_im <= cross_im;
     term_mag_a <= cross_mag_a;
     term_mag_b <= cross_mag_b;
-    term_weight_low <= 24'(cross_mag_a) * 24'(cross_mag_b[7:0]);
-    term_weight_high <= 24'(cross_mag_a) * 24'(cross_mag_b[15:8]);
+    for (int part = 0; part < WEIGHT_PARTS; part++) begin
+      term_weight[part] <= WEIGHT_PART_WIDTH'(cross_mag_a)
+                           * WEIGHT_PART_WIDTH'(cross_mag_b[part*WEIGHT_SLICE +: WEIGHT_SLICE]);
+    end
   end
 
   // Keep the lag history
@@ -363,6 +440,14 @@ module sbf_estimator #(
   logic [15:0]              product_mag_a;
   logic [15:0]              product_mag_b;
   logic [31:0]              product_weight;
+  logic [31:0]              weight_total;
+
+  always_comb begin
+    weight_total = '0;
+    for (int part = 0; part < WEIGHT_PARTS; part++) begin
+      weight_total = weight_total + (32'(term_weight[part]) << (part * WEIGHT_SLICE));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,25 +474,28 @@ module sbf_estimator #(
     product_c_im <= term_c_im;
     product_mag_a <= term_mag_a;
     product_mag_b <= term_mag_b;
-    product_weight <= (32'(term_weight_high) << 8) + 32'(term_weight_low);
+    product_weight <= weight_total;
   end
 
-  // Collect the addends
+  // Multiply by the index
 
-  logic                           addend_valid;
-  logic                           addend_clk;
-  term_info_t                     addend_info;
-  logic                           addend_gate;
-  logic [LAG_COUNT-1:0]           addend_pair_valid;
-  logic signed [32:0]             addend_c_re;
-  logic signed [32:0]             addend_c_im;
-  logic [15:0]                    addend_mag_a;
-  logic [15:0]                    addend_mag_b;
-  logic [31:0]                    addend_weight;
-  logic [34:0]                    addend_index_low;
-  logic [34:0]                    addend_index_high;
-  logic [LAG_COUNT-1:0][32:0]     addend_lag_re;
-  logic [LAG_COUNT-1:0][32:0]     addend_lag_im;
+  logic                       index_valid;
+  logic                       index_clk;
+  term_info_t                 index_info;
+  logic                       index_first;
+  logic                       index_gate;
+  logic [LAG_COUNT-1:0]       index_pair_valid;
+  logic signed [32:0]         index_c_re;
+  logic signed [32:0]         index_c_im;
+  logic [15:0]                index_mag_a;
+  logic [15:0]                index_mag_b;
+  logic [31:0]                index_weight;
+  logic [34:0]                index_low;
+  logic [34:0]                index_high;
+  logic [LAG_COUNT-1:0]       lag_keep;
+  logic [LAG_COUNT-1:0][32:0] addend_lag_re;
+  logic [LAG_COUNT-1:0][32:0] addend_lag_im;
+  logic [PRODUCT_STAGES-1:0]  lag_load;
 
   for (genvar lag = 0; lag < LAG_COUNT; lag++) begin : g_lag_product
     logic signed [32:0] lag_re;
@@ -419,8 +507,8 @@ module sbf_estimator #(
     sbf_estimator_cmul u_lag (
       .clk          (clk),
       .scan_en      (scan_en),
-      .partial_load (term_valid),
-      .product_load (product_valid),
+      .load         (lag_load),
+      .product_keep (lag_keep[lag]),
       .a_re         (term_n_re),
       .a_im         (term_n_im),
       .b_re         (older[31:16]),
@@ -435,30 +523,110 @@ module sbf_estimator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      addend_valid <= 1'b0;
+      index_valid <= 1'b0;
     end else begin
-      addend_valid <= product_valid;
+      index_valid <= product_valid;
     end
   end
 
-  sbf_clock_gate u_addend_gate (
+  sbf_clock_gate u_index_gate (
     .clk         (clk),
     .enable      (product_valid),
     .test_enable (scan_en),
-    .gated_clk   (addend_clk)
+    .gated_clk   (index_clk)
   );
 
-  always_ff @(posedge addend_clk) begin
-    addend_info <= product_info;
-    addend_gate <= product_gate;
-    addend_pair_valid <= product_pair_valid;
-    addend_c_re <= product_c_re;
-    addend_c_im <= product_c_im;
-    addend_mag_a <= product_mag_a;
-    addend_mag_b <= product_mag_b;
-    addend_weight <= product_weight;
-    addend_index_low <= 35'(product_weight) * 35'(product_info.index[2:0]);
-    addend_index_high <= 35'(product_weight) * 35'(product_info.index[5:3]);
+  always_ff @(posedge index_clk) begin
+    index_info <= product_info;
+    index_gate <= product_gate;
+    index_pair_valid <= product_pair_valid;
+    index_c_re <= product_c_re;
+    index_c_im <= product_c_im;
+    index_mag_a <= product_mag_a;
+    index_mag_b <= product_mag_b;
+    index_weight <= product_weight;
+    index_low <= 35'(product_weight) * 35'(product_info.index[2:0]);
+    index_high <= 35'(product_weight) * 35'(product_info.index[5:3]);
+  end
+
+  assign index_first = index_info.index == 6'd0;
+
+  // Collect the addends
+
+  logic                    addend_valid;
+  term_info_t              addend_info;
+  logic [FIRST_COPIES-1:0] addend_first;
+  logic                    addend_start;
+  logic                    addend_gate;
+  logic [LAG_COUNT-1:0]    addend_pair_valid;
+  logic signed [32:0]      addend_c_re;
+  logic signed [32:0]      addend_c_im;
+  logic [15:0]             addend_mag_a;
+  logic [15:0]             addend_mag_b;
+  logic [31:0]             addend_weight;
+  logic [37:0]             addend_wj;
+  logic                    sum_load;
+  logic [LAG_COUNT-1:0]    sum_lag_load;
+
+  if (PRODUCT_STAGES == 3) begin : g_addend
+    logic addend_clk;
+
+    // Register the clears, the gate enables and the gated terms, so that each sum is a mux and one adder.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addend_valid <= 1'b0;
+        addend_start <= 1'b0;
+        sum_load <= 1'b0;
+        sum_lag_load <= '0;
+      end else begin
+        addend_valid <= index_valid;
+        addend_start <= index_valid && index_first;
+        sum_load <= index_valid && (index_first || index_gate);
+        for (int lag = 0; lag < LAG_COUNT; lag++) begin
+          sum_lag_load[lag] <= index_valid && (index_first || index_pair_valid[lag]);
+        end
+      end
+    end
+
+    sbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (index_valid),
+      .test_enable (scan_en),
+      .gated_clk   (addend_clk)
+    );
+
+    always_ff @(posedge addend_clk) begin
+      addend_info <= index_info;
+      addend_first <= {FIRST_COPIES{index_first}};
+      addend_gate <= index_gate;
+      addend_pair_valid <= index_pair_valid;
+      addend_c_re <= index_gate ? index_c_re : '0;
+      addend_c_im <= index_gate ? index_c_im : '0;
+      addend_mag_a <= index_gate ? index_mag_a : '0;
+      addend_mag_b <= index_gate ? index_mag_b : '0;
+      addend_weight <= index_gate ? index_weight : '0;
+      addend_wj <= index_gate ? 38'(index_low) + (38'(index_high) << 3) : '0;
+    end
+
+    assign lag_load = {index_valid, product_valid, term_valid};
+    assign lag_keep = index_pair_valid;
+  end else begin : g_index_addend
+    assign addend_valid = index_valid;
+    assign addend_info = index_info;
+    assign addend_first = {FIRST_COPIES{index_first}};
+    assign addend_start = index_valid && index_first;
+    assign sum_load = index_valid && (index_first || index_gate);
+    assign sum_lag_load = {LAG_COUNT{index_valid}} & ({LAG_COUNT{index_first}} | index_pair_valid);
+    assign addend_gate = index_gate;
+    assign addend_pair_valid = index_pair_valid;
+    assign addend_c_re = index_gate ? index_c_re : '0;
+    assign addend_c_im = index_gate ? index_c_im : '0;
+    assign addend_mag_a = index_gate ? index_mag_a : '0;
+    assign addend_mag_b = index_gate ? index_mag_b : '0;
+    assign addend_weight = index_gate ? index_weight : '0;
+    assign addend_wj = index_gate ? 38'(index_low) + (38'(index_high) << 3) : '0;
+    assign lag_load = {product_valid, term_valid};
+    assign lag_keep = product_pair_valid;
   end
 
   // Delay the drop. A drop names its frame by bank and tag: the frames of one bank follow each other, so the
@@ -492,9 +660,7 @@ module sbf_estimator #(
 
   // Sum the pair
 
-  logic                        addend_first;
   logic                        addend_last;
-  logic                        sum_load;
   logic                        sum_clk;
   logic                        pair_clk;
   logic                        sum_live;
@@ -516,9 +682,7 @@ module sbf_estimator #(
   logic                        bank_after_bin;
   logic                        sum_complete;
 
-  assign addend_first = addend_info.index == 6'd0;
   assign addend_last = addend_info.index == 6'd63;
-  assign sum_load = addend_valid && (addend_first || addend_gate);
 
   sbf_clock_gate u_sum_gate (
     .clk         (clk),
@@ -529,19 +693,18 @@ module sbf_estimator #(
 
   // Load instead of add on the first bin, so a new pair can follow in the next cycle.
   always_ff @(posedge sum_clk) begin
-    sum_x_re <= (addend_first ? 40'sd0 : sum_x_re) + (addend_gate ? 40'(addend_c_re) : 40'sd0);
-    sum_x_im <= (addend_first ? 40'sd0 : sum_x_im) + (addend_gate ? 40'(addend_c_im) : 40'sd0);
-    sum_nx <= (addend_first ? 7'd0 : sum_nx) + 7'(addend_gate);
-    sum_w <= (addend_first ? 40'd0 : sum_w) + (addend_gate ? 40'(addend_weight) : 40'd0);
-    sum_wj <= (addend_first ? 48'd0 : sum_wj)
-              + (addend_gate ? 48'(addend_index_low) + (48'(addend_index_high) << 3) : 48'd0);
-    sum_ma <= (addend_first ? 24'd0 : sum_ma) + (addend_gate ? 24'(addend_mag_a) : 24'd0);
-    sum_mb <= (addend_first ? 24'd0 : sum_mb) + (addend_gate ? 24'(addend_mag_b) : 24'd0);
+    sum_x_re <= (addend_first[FIRST_X_RE] ? 40'sd0 : sum_x_re) + 40'(addend_c_re);
+    sum_x_im <= (addend_first[FIRST_X_IM] ? 40'sd0 : sum_x_im) + 40'(addend_c_im);
+    sum_nx <= (addend_first[FIRST_MAGNITUDE] ? 7'd0 : sum_nx) + 7'(addend_gate);
+    sum_w <= (addend_first[FIRST_W] ? 40'd0 : sum_w) + 40'(addend_weight);
+    sum_wj <= (addend_first[FIRST_WJ] ? 48'd0 : sum_wj) + 48'(addend_wj);
+    sum_ma <= (addend_first[FIRST_MAGNITUDE] ? 24'd0 : sum_ma) + 24'(addend_mag_a);
+    sum_mb <= (addend_first[FIRST_MAGNITUDE] ? 24'd0 : sum_mb) + 24'(addend_mag_b);
   end
 
   sbf_clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (addend_valid && addend_first),
+    .enable      (addend_start),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
@@ -551,38 +714,39 @@ module sbf_estimator #(
     sum_bank <= addend_info.bank;
   end
 
+  // Take the lag products as they are, since each product is zero unless its pair is lag-valid.
   for (genvar lag = 0; lag < LAG_COUNT; lag++) begin : g_lag_sum
-    logic        load;
     logic        gated_clk;
+    logic        first_re;
+    logic        first_im;
     logic [39:0] lag_re;
     logic [39:0] lag_im;
     logic [6:0]  lag_n;
 
-    assign load = addend_valid && (addend_first || addend_pair_valid[lag]);
+    assign first_re = addend_first[FIRST_LAG + 2 * lag];
+    assign first_im = addend_first[FIRST_LAG + 2 * lag + 1];
     assign sum_lag_re[lag] = lag_re;
     assign sum_lag_im[lag] = lag_im;
     assign sum_lag_n[lag] = lag_n;
 
     sbf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (sum_lag_load[lag]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      lag_re <= (addend_first ? 40'd0 : lag_re)
-                + (addend_pair_valid[lag] ? 40'($signed(addend_lag_re[lag])) : 40'd0);
-      lag_im <= (addend_first ? 40'd0 : lag_im)
-                + (addend_pair_valid[lag] ? 40'($signed(addend_lag_im[lag])) : 40'd0);
-      lag_n <= (addend_first ? 7'd0 : lag_n) + 7'(addend_pair_valid[lag]);
+      lag_re <= (first_re ? 40'd0 : lag_re) + 40'($signed(addend_lag_re[lag]));
+      lag_im <= (first_im ? 40'd0 : lag_im) + 40'($signed(addend_lag_im[lag]));
+      lag_n <= (first_re ? 7'd0 : lag_n) + 7'(addend_pair_valid[lag]);
     end
   end
 
   // A bin and a drop in the same cycle act in that order.
-  assign live_after_bin = (addend_valid && addend_first) || sum_live;
-  assign tag_after_bin = (addend_valid && addend_first) ? addend_info.tag : sum_tag;
-  assign bank_after_bin = (addend_valid && addend_first) ? addend_info.bank : sum_bank;
+  assign live_after_bin = addend_start || sum_live;
+  assign tag_after_bin = addend_start ? addend_info.tag : sum_tag;
+  assign bank_after_bin = addend_start ? addend_info.bank : sum_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

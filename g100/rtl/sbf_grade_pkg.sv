@@ -10,10 +10,12 @@ package sbf_grade_pkg;
 
   // estimator
   localparam int EST_PRODUCT_STAGES = GRADE_100 ? 3 : 2;
-  localparam int EST_ADDED_STAGES = 0;
+  // A third product stage adds a cycle at the cross-spectrum and another at the lag products.
+  localparam int EST_ADDED_STAGES = 2 * (EST_PRODUCT_STAGES - 2);
 
   // solver
   localparam int STEP_CYCLES = GRADE_100 ? 2 : 1;
+  localparam bit SOLVER_SPLIT_STATES = GRADE_100;
 
   // corrector and output
   localparam int SCALE_STAGES = GRADE_100 ? 3 : 2;
