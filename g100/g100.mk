@@ -60,7 +60,7 @@ g100: $(G100_SRC)/applied
 # placed timing by class of path
 .PHONY: g100-classes
 g100-classes: $(G100_SRC)/applied
-	$(G100_MAKE) place
+	$(G100_MAKE) $(G100_BUILD)/3_place.odb timing
 	CLASS_REPORT=$(PROJECT_DIR)/$(G100_BUILD)/reports/placed_classes.txt CORE_PERIOD=$(G100_PERIOD) SDC_DIR=constraints/g100 \
 	    GRADE_SETTINGS=g100/settings BUILD_DIR=$(PROJECT_DIR)/$(G100_BUILD) \
 	    $(call LAYOUT_RUN,scripts/placed_classes.tcl,$(G100_BUILD)/placed_classes.log) > /dev/null || \

@@ -248,8 +248,10 @@ module sbf_output
     assign entry[k] = word;
   end
 
-  // check the credits
+  // check the credits, and the bin order that the corrector's phase ramp relies on
   always_ff @(posedge clk) begin
+    assert (!issue || band_first || bin == dr_addr + 9'd1)
+      else $error("sbf_output: read of bin %0d follows bin %0d in its band", bin, dr_addr);
     assert (!(push && !from_queue && (fill == 5'(FIFO_DEPTH))))
       else $error("sbf_output: output queue overflow");
   end
