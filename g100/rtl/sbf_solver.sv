@@ -45,7 +45,7 @@ module sbf_solver #(
 
   // Hold frame events back until a drop has cleared the snapshot flags of its frame in the
   // estimator, so that a snapshot of a dropped frame taken before then is abandoned here.
-  localparam int EVENT_DELAY = 11;
+  localparam int EVENT_DELAY = 11 + sbf_grade_pkg::EST_ADDED_STAGES;
   localparam logic [15:0] UNITY_GAIN = 16'd16384;
 
   typedef enum logic [4:0] {
@@ -58,6 +58,7 @@ module sbf_solver #(
     STATE_ANGLE_WAIT,
     STATE_LAG_SELECT,
     STATE_SLOPE_DIFFERENCE,
+    STATE_SLOPE_SHIFT,
     STATE_SLOPE_ADD,
     STATE_DIVIDE_WAIT,
     STATE_MULTIPLY,
@@ -255,14 +256,42 @@ module sbf_solver #(
   logic signed [23:0] normal_x;
   logic signed [23:0] normal_y;
 
-  always_comb begin
-    source_x = work_x_re;
-    source_y = work_x_im;
-    if (!source_cross) begin
-      for (int lag = 0; lag < LAG_COUNT; lag++) begin
-        if (lag_index == 2'(lag)) begin
-          source_x = work_lag_re[lag];
-          source_y = work_lag_im[lag];
+  if (sbf_grade_pkg::SOLVER_SPLIT_STATES) begin : g_source_held
+    logic signed [39:0] select_x;
+    logic signed [39:0] select_y;
+
+    // Hold the sum to be normalized from the state before the angle, so that the shifts
+    // start from registers.
+    always_comb begin
+      select_x = work_x_re;
+      select_y = work_x_im;
+      if (state != STATE_PREPARE) begin
+        for (int lag = 0; lag < LAG_COUNT; lag++) begin
+          if (lag_index == 2'(lag)) begin
+            select_x = work_lag_re[lag];
+            select_y = work_lag_im[lag];
+          end
+        end
+      end
+    end
+
+    sbf_solver_register #(.WIDTH(80)) u_source (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    ((state == STATE_PREPARE) || (state == STATE_LAG_SELECT)),
+      .data    ({select_x, select_y}),
+      .value   ({source_x, source_y})
+    );
+  end else begin : g_source_direct
+    always_comb begin
+      source_x = work_x_re;
+      source_y = work_x_im;
+      if (!source_cross) begin
+        for (int lag = 0; lag < LAG_COUNT; lag++) begin
+          if (lag_index == 2'(lag)) begin
+            source_x = work_lag_re[lag];
+            source_y = work_lag_im[lag];
+          end
         end
       end
     end
@@ -439,7 +468,6 @@ module sbf_solver #(
   logic [15:0] pair_a0;
 
   assign slope_shift = 5'(2 * lag_index);
-  assign slope_difference = {cordic_angle, 8'd0} - (slope << slope_shift);
   assign lag_missing = (state == STATE_LAG_SELECT) && (lag_index != 2'(LAG_COUNT)) && !work_lag_ok[lag_index];
 
   sbf_solver_register #(.WIDTH(16)) u_phase (
@@ -450,13 +478,38 @@ module sbf_solver #(
     .value   (phase)
   );
 
-  sbf_solver_register #(.WIDTH(24)) u_slope_step (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .load    (state == STATE_SLOPE_DIFFERENCE),
-    .data    (24'($signed(slope_difference) >>> slope_shift)),
-    .value   (slope_step)
-  );
+  if (sbf_grade_pkg::SOLVER_SPLIT_STATES) begin : g_slope_split
+    logic [23:0] slope_scaled;
+
+    // Scale the slope while the angle runs, then subtract and shift in two states.
+    sbf_solver_register #(.WIDTH(24)) u_slope_scaled (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    ((state == STATE_ANGLE_START) && !source_cross),
+      .data    (slope << slope_shift),
+      .value   (slope_scaled)
+    );
+
+    assign slope_difference = {cordic_angle, 8'd0} - slope_scaled;
+
+    sbf_solver_register #(.WIDTH(24)) u_slope_step (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    ((state == STATE_SLOPE_DIFFERENCE) || (state == STATE_SLOPE_SHIFT)),
+      .data    ((state == STATE_SLOPE_SHIFT) ? 24'($signed(slope_step) >>> slope_shift) : slope_difference),
+      .value   (slope_step)
+    );
+  end else begin : g_slope_single
+    assign slope_difference = {cordic_angle, 8'd0} - (slope << slope_shift);
+
+    sbf_solver_register #(.WIDTH(24)) u_slope_step (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (state == STATE_SLOPE_DIFFERENCE),
+      .data    (24'($signed(slope_difference) >>> slope_shift)),
+      .value   (slope_step)
+    );
+  end
 
   sbf_solver_register #(.WIDTH(24)) u_slope (
     .clk     (clk),
@@ -583,14 +636,49 @@ module sbf_solver #(
         next_gain = store_gain[work_bank][chain_next-2'd1];
       end
     end
-    previous_phase = '0;
-    previous_slope = '0;
-    if (chain_band != 2'd0) begin
-      previous_phase = store_phase[work_bank][chain_band-2'd1];
-      previous_slope = store_slope[work_bank][chain_band-2'd1];
+  end
+
+  if (sbf_grade_pkg::SOLVER_SPLIT_STATES) begin : g_chain_held
+    logic [15:0] select_phase;
+    logic [23:0] select_slope;
+    logic [15:0] select_a0;
+    logic [23:0] select_e;
+
+    // Fetch the operands of the band with the multiply operands, so that the chain sums
+    // start from registers.
+    always_comb begin
+      select_phase = '0;
+      select_slope = '0;
+      select_a0 = '0;
+      select_e = '0;
+      if (chain_next != 2'd3) begin
+        select_a0 = result_phase[work_bank][chain_next];
+        select_e = result_slope[work_bank][chain_next];
+        if (chain_next != 2'd0) begin
+          select_phase = store_phase[work_bank][chain_next-2'd1];
+          select_slope = store_slope[work_bank][chain_next-2'd1];
+        end
+      end
     end
-    chain_a0 = result_phase[work_bank][chain_band];
-    chain_e = result_slope[work_bank][chain_band];
+
+    sbf_solver_register #(.WIDTH(80)) u_chain_operands (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (state == STATE_CHAIN_SELECT),
+      .data    ({select_phase, select_slope, select_a0, select_e}),
+      .value   ({previous_phase, previous_slope, chain_a0, chain_e})
+    );
+  end else begin : g_chain_direct
+    always_comb begin
+      previous_phase = '0;
+      previous_slope = '0;
+      if (chain_band != 2'd0) begin
+        previous_phase = store_phase[work_bank][chain_band-2'd1];
+        previous_slope = store_slope[work_bank][chain_band-2'd1];
+      end
+      chain_a0 = result_phase[work_bank][chain_band];
+      chain_e = result_slope[work_bank][chain_band];
+    end
   end
 
   assign chain_scaled = 28'((42'(multiply_product) + 42'd8192) >> 14);
@@ -770,6 +858,9 @@ module sbf_solver #(
           end
         end
         STATE_SLOPE_DIFFERENCE: begin
+          state <= sbf_grade_pkg::SOLVER_SPLIT_STATES ? STATE_SLOPE_SHIFT : STATE_SLOPE_ADD;
+        end
+        STATE_SLOPE_SHIFT: begin
           state <= STATE_SLOPE_ADD;
         end
         STATE_SLOPE_ADD: begin
