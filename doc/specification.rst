@@ -333,3 +333,112 @@ does not set the bit. The bit is one more flop on the status register's gated cl
 stall event and the clearing write of bit 7. The read multiplexer returns it at 0x02 bit 7. The change is
 ``eco/metal_rtl.patch`` against the RTL of the base, and the metal revision's layout carries it out on spares (see
 the ECO guide, section Metal-only change).
+
+Revision 2.0: the 100 MHz grade
+-------------------------------
+
+A second product samples its front end at 100 MHz, and the grade ``madrid_sbf_g100`` serves it: the same block,
+signed off at 10.0 ns from RTL as a new set of masks. Ports, pins and pin sides, the eight macros, the floorplan's
+topology, the clocks and modes, the eight scan chains, full clock gating and the spare mix stay as in release 1.2.
+The function is that of metal 1.2, status bit 7 included.
+
+============ ================================ ======== ==========================================================
+Revision     Configuration                    Period   Start
+============ ================================ ======== ==========================================================
+grade 100    ``madrid_sbf_g100.toml``         10.0 ns  RTL of ``g100/rtl`` with the bit 7 patch, new layout
+============ ================================ ======== ==========================================================
+
+Grade selection
+~~~~~~~~~~~~~~~
+
+The units that change for 10.0 ns are kept in ``g100/rtl``: the estimator and its product, the solver with its
+CORDIC and divider, the corrector with its step, the output sequencer, the register port, and the package
+``sbf_grade_pkg`` of pipeline depths. The grade's design file ``g100/design.json`` lists them with copies of the other
+units, to which the bit 7 patch is applied as for the metal revision, so the grade's top and register file carry
+bit 7. The design file defines ``SBF_GRADE_100``, which the package reads. Without it the package gives the depths of
+release 1.2. The grade's units pass the locked testbench with either setting, and the register port keeps its
+shorter access in both.
+
+The three revisions of release 1.2 read ``rtl/*.sv`` and never this folder. Their netlists and layouts must stay
+bit for bit, because base 1.2 and metal 1.2 stand for parts already made and the metal revision's script names nets
+of the ECO database. A second ``sbf_corrector`` or ``madrid_sbf`` in ``rtl`` would give the 1.2 syntheses two
+definitions, and an edit of a 1.2 unit for the grade can rename a register or move the synthesized netlist, so the
+grade's units are separate files.
+
+Timing budget at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the corner, uncertainty, derate and scan flop of the base, (10.0 − 0.4 − 0.48) / 1.05 − 0.76 = 7.9 ns of each
+cycle is left for logic and wire, against 10.3 ns at 12.5 ns.
+
+================================================ ==============================================================
+Path                                             Budget at 10.0 ns
+================================================ ==============================================================
+input port to first register (``in_*``)          10.0 − 5.0 − 0.4 = 4.6 ns
+``out_ready`` to its first register or gate      10.0 − 6.25 − 0.4 = 3.35 ns, four endpoints (see below)
+register to output port (``out_*``)              10.0 − 6.25 − 0.4 = 3.35 ns
+test ports and ``core_rst_n`` in ``func``        10.0 − 6.25 − 0.4 = 3.35 ns, each way
+register port, each way (40 ns)                  40 − 18 − 0.4 = 21.6 ns
+SRAM read data (falling edge) to its register    about 10.0 / 2 − 0.4 − 0.6 = 4.0 ns
+read-data register over a bus to its user        one cycle
+crossings between the clocks                     10.0 ns maximum delay
+================================================ ==============================================================
+
+Each 16 x 16 product takes three stages: the estimator's cross-spectrum and lag products form nibble products,
+then halves, then the sum, and the corrector's scale multiply forms byte products, then the rounded sum, then the
+saturation. The estimator's magnitude takes a stage of its own. Its accumulators take a product every cycle and
+start a new pair in the cycle after the last bin of the previous one, so they keep one cycle a product: an addend
+stage registers a copy of the first-bin flag for each sum group, the gated addends and the weight-by-index product,
+and each loop is one multiplexer and one adder. The solver's CORDIC and divider steps take two cycles each.
+
+``out_ready`` reaches only the output register, a one-word skid register and their two clock gates. The output
+sequencer's queue moves a word forward whenever the skid register is empty, so the queue, the credits and the read
+issue see registered state alone.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+The first ``out_valid`` of a frame must follow its last transfer within 24 cycles. With the last transfer at edge T:
+
+====== ================================================================================================
+Edge   Drain path of the grade
+====== ================================================================================================
+T+1    ``frame_done`` registered
+T+2    first read issued (``dr_en``), a credit taken
+T+3    corrector entry, the band's correction held
+T+4    phase ramp
+T+5    angle, half turn and step 0's controls; the drained word at the corrector
+T+6    step 0 (pre-rotation)
+T+7    steps 1 to 14, one a cycle, to T+20
+T+21   scale: byte products
+T+22   scale: sum of the halves and rounding
+T+23   scale: saturation, the corrector's output
+T+24   ``out_valid``, loaded straight into the output register when the queue and skid register are empty
+====== ================================================================================================
+
+The phase ramp is an accumulator: a band's first bin (64) loads φ · 2^8 − 128 + 64 σ and each later bin adds σ, so
+the sequencer must read a band's bins in order. It asserts that each read follows the one before it in its band.
+
+The sequencer issues a read only against a credit. A credit is held from the issue until the word enters the
+output register or the skid register, plus one cycle for the registered count: 21 corrector cycles and 2, 23 in
+all. The queue holds 23 words, so the drain takes one bin a cycle with ``out_ready`` high, and the output register
+and skid register take the two words that a low ``out_ready`` holds back.
+
+A pair takes 160 cycles in the solver at ``LAG_COUNT`` 3 (93 in release 1.2): an angle takes 32 cycles and a
+division 33. In the ``orders`` and ``scenes`` runs band 1 was final at most 179 cycles after ``frame_done``, against
+the 512 cycles that the drain of band 0 leaves. The estimator is two cycles deeper, so a drop reaches the sums 12
+cycles after it leaves the writer and the solver holds frame events back 13 cycles.
+
+The register port starts an access from ``reg_req`` itself and captures the address and data at the start, so an
+access costs one ``reg_clk`` cycle less in each phase than in release 1.2. The testbench's register run, whose idle
+limit of 6,000 cycles spans its long sequence of register accesses, passes at 10.0 ns only with that.
+
+Floorplan
+~~~~~~~~~
+
+The topology is that of release 1.2. The grade holds about 12% more placed cell area, so the channel is 391.72 um
+(18 rows taller) and the centre gap 130.82 um (58 sites wider). The die is 3,041.06 x 1,272.96 um (3.87 mm2). The
+channel grows in steps that keep the north macros' top edges within 1.5 um above a gcell line (1.34 um here), and
+the centre gap takes the rest. The routed layouts of release 1.2 read 45.1% where the placed ones read 41.0%, so the placed grade is
+sized for 40.9%. The spare groups stand on two lines at a quarter and three quarters of the channel height and beside
+the grade's own clusters of control and configuration registers.
