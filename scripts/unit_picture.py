@@ -1,7 +1,8 @@
 # Layout picture by unit
 
 # Draw the macros and every standard cell of a DEF, coloured by the unit that it belongs to, with the unit
-# names at the centres of their cells. Run as:
+# names at the centres of their cells, and each group of spare cells as a yellow block 12 um larger than the
+# group, so that it shows at the picture's scale. Run as:
 # klayout -zz -r scripts/unit_picture.py -rd def=D -rd lef=CELLS.lef,SRAM.lef -rd out=P [-rd image_width=W -rd image_height=H]
 import re
 import pya
@@ -53,6 +54,7 @@ label_layer = layout.layer(pya.LayerInfo(102, 0, "labels"))
 top.shapes(outline_layer).insert(pya.DBox(*die))
 
 sums = {}
+spare_groups = {}
 cells = 0
 for found in pattern.finditer(section):
     name, master, x, y, orient = found.groups()
@@ -70,6 +72,10 @@ for found in pattern.finditer(section):
         label.halign = pya.HAlign.HAlignCenter
         top.shapes(label_layer).insert(label)
         continue
+    if name.startswith("spare_"):
+        group = re.match(r"spare_(.+?)_(flop|mux|buffer|tie|nand|nor|inverter|aoi|oai|xor|diode)", name)
+        spare_groups.setdefault(group.group(1) if group else name, []).append(box)
+        continue
     unit = unit_of(name, master)
     top.shapes(layers[unit]).insert(box)
     if unit.startswith("u_"):
@@ -78,7 +84,15 @@ for found in pattern.finditer(section):
         total[1] += y
         total[2] += 1
     cells += 1
-print(f"picture: {cells} standard cells in {len(sums)} units")
+print(f"picture: {cells} standard cells in {len(sums)} units, {len(spare_groups)} spare groups")
+
+# spare groups, enlarged
+spare_layer = layout.layer(pya.LayerInfo(103, 0, "spares"))
+for boxes in spare_groups.values():
+    group_box = pya.DBox()
+    for box in boxes:
+        group_box += box
+    top.shapes(spare_layer).insert(group_box.enlarged(12.0, 12.0))
 
 # unit names at the centres of their cells
 for unit, (x, y, count) in sums.items():
@@ -103,6 +117,13 @@ for unit, index in layers.items():
     node.dither_pattern = 0
     node.width = 0
     view.insert_layer(view.end_layers(), node)
+node = pya.LayerPropertiesNode()
+node.source = f"{layout.get_info(spare_layer).layer}/0@1"
+node.fill_color = 0xffe119
+node.frame_color = 0x000000
+node.dither_pattern = 0
+node.width = 1
+view.insert_layer(view.end_layers(), node)
 for index, colour, pattern_index in ((macro_layer, 0x000000, 1), (outline_layer, 0x000000, 1), (label_layer, 0x000000, 1)):
     node = pya.LayerPropertiesNode()
     node.source = f"{layout.get_info(index).layer}/0@1"
