@@ -115,3 +115,30 @@ The review found no failing case for setup at ss from ``in_valid`` to the status
 the insertion cap on the status leaf, data slew on the loaded leaf, power, shift with ``scan_en`` high, the clock
 domain crossing of bit 7's clear, the keep list of the metal revision's frozen check, or the sign-off equivalence
 against the resynthesized RTL.
+
+The review of the plan of revision 2.0, the 100 MHz grade, gave four cases.
+
+===== ======== =============================================== ============================================ ===============================================
+Id    Severity Failing case                                    Fix                                          Covered by
+===== ======== =============================================== ============================================ ===============================================
+DR-21 serious  A third scale stage and a mid-channel drain     the third scale stage takes the one spare    the locked bench's latency check in every run
+               bus register give the first ``out_valid`` at    cycle (``out_valid`` at T+24), the drain bus and ``frame_cycles`` 2,048 of the workload, on
+               T+25; a stage without its credit slows the      stays one cycle, and the credit returns as   the grade's copy (``make g100-bench``); the
+               drain below one bin a cycle                     a word enters the output register or skid    drain path in the specification, section
+                                                               register, with the queue at 23 words         Cycle budgets
+DR-22 serious  The accumulators' first-bin clear over about    an addend stage with a first-bin flag for    the grade's placed timing by class
+               480 sum bits into a 40- or 48-bit adder needs   each sum group, gated addends and the        (``make g100-classes``): the accumulator ends
+               about 10.2 ns against 7.9                       pre-added weight-by-index product, so each   at +1.02 to +1.06 ns (``runs/grade100.rst``)
+                                                               loop is one multiplexer and one adder
+DR-23 serious  A grade ``madrid_sbf`` or ``sbf_corrector`` in  the grade's units in ``g100/rtl``, listed    the base and metal ``synth.v`` before the first
+               ``rtl`` gives the 1.2 syntheses a second        only in ``g100/design.json``; the top and    grade change and after the synthesis script
+               definition, and grade files out of the bit 7    register file are the patched copies         changed; the three 1.2 final DEF checksums
+               patch's reach leave the grade without bit 7                                                  (``runs/grade100.rst``)
+DR-24 serious  ``out_ready`` has 3.35 ns and reaches about 25  a skid register at the east edge: the port   setup at ss on the ``out_ready`` paths in the
+               clock gate enables, the counters and the        reaches only the output register, the skid   grade's sign-off run; the bench's
+               output multiplexer unregistered                 register and their two clock gates           ``backpressure`` run on the grade's copy
+===== ======== =============================================== ============================================ ===============================================
+
+The same review found no failing case for the solver at two cycles a step, for the clock and mode entries, the
+port budgets, the SRAM power figure or the goals of the grade's limits, and could not show whether the 100 mW goal
+passes. The grade's first sign-off run answers that (``runs/grade100.rst``).

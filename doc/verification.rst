@@ -313,6 +313,37 @@ which it was clear, and the bench cannot place a single stall edge on the cycle 
 lies inside the block. The same holds for bits 0 to 6. The sign-off command's ``rtl`` and ``equiv`` checks compare
 the metal netlist with the patched RTL, whose event wins.
 
+The 100 MHz grade
+-----------------
+
+The grade's RTL (``g100/rtl`` with the bit 7 patch on copies of the other units) runs the locked testbench with the
+locked bench patch, at its own period of 10.0 ns: ``make g100-bench`` runs the sign-off command's design and bench
+checks on that copy, and CI runs it too. The bench is unchanged, so the grade is held to the same cases, the same
+bit-exact model and the same limit of 24 cycles from a frame's last transfer to its first ``out_valid``.
+
+The sign-off run of lock, design, bench, coverage and mutants on the grade's copy (``make g100-function``, run
+``g100-v1`` on commit ``448a6d4``) passed every check: the twelve runs, 2,048 cycles a
+frame, 99.61% of lines and 98.30% of branches, 29 of 30 mutants and 18 of 20 in control logic caught. The three
+survivors are three of the four of release 1.2, in the grade's copies of the same lines (``u_solver.delay_drop_frame``
+bit 0 of a tag, bit 3 of the pair queue's write, ``u_output.u_corrector.step_valid`` without reset), and the reasons
+in the section Mutants below hold for them. In the grade a pair and its chain take at most 176 cycles, still less
+than the 448 cycles between the second and third pair of a frame, so the pair queue is empty at every push.
+
+Two checks are new in the grade's RTL:
+
+* The output sequencer asserts that each read of a band follows the one before it, which the corrector's phase
+  ramp relies on. A copy of the sequencer that skips bin 101 stopped the workload run on the assertion at 22,245 ns.
+* The corrector asserts that a band starts at bin 0 or 64.
+
+Weaknesses and checks not run on the grade:
+
+* The bench does not see the alignment of a drop with the deeper estimator. A copy of the estimator with the drop
+  delay of release 1.2 (two cycles short) passed all twelve runs, and so did one with the solver's event delay of
+  release 1.2. The delays follow from the added stages (see the specification, section Cycle budgets), which is reasoning.
+* The register run passes with 5% of its idle limit to spare (5,690 of 6,000 cycles before its first bin).
+* The reset runs from random start states (``make check-resets``) and the SRAM clock gate check
+  (``make check-sram-gate``) were not run on the grade's copy.
+
 Review findings
 ---------------
 

@@ -1,0 +1,132 @@
+Revision 2.0: the 100 MHz grade, first pass
+===========================================
+
+The grade ``madrid_sbf_g100`` takes the block to 10.0 ns from RTL (see the specification, section Revision 2.0).
+This record gives the RTL changes for 10.0 ns with the placed timing by class before and after each, the cell
+counts, the floorplan, the first full sign-off run of a routed layout and the release 1.2 checksums.
+
+Release 1.2 before the first grade change
+-----------------------------------------
+
+Before the grade's first commit the base and metal ``synth.v`` of commit ``e6a881f`` had these checksums, equal to
+those of the release run ``rel12``. The synthesis script then gained the defines of a grade's design file, which
+made both netlists synthesize anew; they came out byte for byte the same (commit ``2b99c3d``).
+
+========== ==================================================================
+Netlist    sha256 of ``synth.v``
+========== ==================================================================
+base 1.2   ``2077e8e1a87f61ff03f4f70d5a3a15b9188926fc0cf8dc1358f664901d5ae1fa``
+metal 1.2  ``44259eede2dd4b9e1e567e611a0b3a3fabab58ecd856afcc11df542c6a6ae50f``
+========== ==================================================================
+
+The locked testbench at 10.0 ns
+-------------------------------
+
+The metal 1.2 RTL, unchanged, failed one run of the locked testbench at 10.0 ns (run ``g100-b0``,
+``make g100-bench``)::
+
+    FAIL  bench        15 of 16 items passed, 132 s
+            fail run/test=registers: BENCH FAIL, after: [   69895.0 ns] ERROR stray bin: no transfer for
+            6000 cycles (1 bins queued, 0 frames to output)
+
+The testbench's idle limit counts 6,000 ``core_clk`` cycles from the last transfer, and its register run spends
+about 69.5 us in register accesses before its first bin: 5,560 cycles at 12.5 ns, 6,950 at 10.0 ns. The access time
+is set by ``reg_clk``, so no core change shortens it. The grade's register port starts an access from ``reg_req``
+itself, one ``reg_clk`` cycle sooner in each phase, and the run's first bin then comes at 57.3 us (5,690 cycles). The
+margin is 5%: a register access that became a cycle longer again would fail the run.
+
+Trial synthesis
+---------------
+
+Cells by unit from the synthesized netlists (SRAMs left out). The unchanged RTL synthesized for 10.0 ns already
+takes 3,257 more cells than at 12.987 ns, most of them in faster arithmetic.
+
+============= ========= ========== ========= ============== ============ ==========
+Unit          Base 1.2  Metal 1.2  Unchanged Drain path     + estimator  + solver
+                                   at 10.0   (``59b8bb6``)  (``947151c``) (grade)
+============= ========= ========== ========= ============== ============ ==========
+writer        343       341        346       336            341          339
+store         978       994        988       986            981          981
+estimator     21,601    21,708     23,151    24,051         26,377       26,802
+solver        8,007     8,079      8,621     8,626          8,554        8,526
+output        9,238     9,351      10,660    10,285         10,520       10,197
+register port 84        85         58        58             57           58
+register file 781       797        789       794            786          788
+top           45        55         54        60             44           70
+total         41,069    41,402     44,659    45,188         47,652       47,753
+============= ========= ========== ========= ============== ============ ==========
+
+The grade holds 6,351 cells (15%) more than metal 1.2 and 1,727 more registers (11,278 scan flops against 9,551).
+The estimator's three-stage products and addend stage take 1,222 of the new registers.
+
+Placed timing by class
+----------------------
+
+Each column is a placement of the commit named, in release 1.2's outline, with scan flops, clock gates, 5% derate
+and 0.4 ns of uncertainty, at ss with ideal clocks (``make g100-classes``, worst setup slack in ns). The last column
+is the grade in its first outline (run ``g100-f1``).
+
+============================== ========= ========== =========== ========= ============
+Class                          Unchanged Drain path + estimator + solver  Grade outline
+============================== ========= ========== =========== ========= ============
+estimator lag products         +0.618    +0.756     +0.956      +0.888    +0.911
+estimator cross-spectrum       +0.685    +0.858     +1.050      +0.913    +0.980
+estimator accumulators         +0.736    +0.849     +1.059      +1.059    +1.024
+estimator weights and indexes  +0.741    +1.006     +1.058      +1.090    +1.054
+estimator magnitudes           +0.801    +1.268     +1.358      +1.945    +1.345
+corrector scale multiply       +0.738    +0.919     +0.942      +1.000    +0.954
+corrector rotation steps       +0.811    +0.910     +0.959      +0.976    +0.931
+corrector gain multiplier      +0.951    +1.148     +1.332      +1.143    +1.014
+corrector ramp and angle       +0.921    +1.156     +1.280      +1.209    +1.207
+output sequencer (out_ready)   +0.783    +1.948     +1.688      +1.778    +1.720
+solver CORDIC                  +0.843    +1.034     +1.011      +0.963    +0.897
+solver divider                 +1.280    +1.259     +1.124      +1.082    +0.983
+solver, other                  +0.820    +0.945     +0.923      +0.969    +0.942
+worst                          +0.618    +0.756     +0.923      +0.888    +0.897
+placed utilization             41.6%     42.6%      45.7%       46.3%     41.3%
+============================== ========= ========== =========== ========= ============
+
+The plan's estimates (lag products and the scale multiply at about 10.0 ns of logic, the accumulators at about
+10.2 ns, against 7.9 ns) came from the 12.5 ns netlist. Synthesized for 10.0 ns, the unchanged RTL placed with
++0.618 ns and routed with +0.311 ns, and a sign-off run of its slack and power (``g100-r0``, ``--only power,slack``)
+read +0.312 ns of setup, +0.121 ns of hold and 93.87 mW. The RTL changes of the plan were made all the same, because
+0.3 ns is thin for a first layout and the review cases DR-21 to DR-24 ask for them. They took the placed worst slack
+from +0.618 to about +0.89 ns, with run-to-run changes of about 0.15 ns in a class. The cost is the area above.
+
+The accumulator ends (``g_lag_sum[*].lag_re``, ``sum_x_im``, ``sum_wj``), which the review expected at about 10.2 ns,
+placed at +0.736 ns unchanged and at +1.02 to +1.06 ns with the addend stage.
+
+Floorplan
+---------
+
+In release 1.2's outline the grade placed at 46.3%. A channel of 391.72 um and a centre gap of 114.72 um gave 41.3%
+placed and 45.6% routed (run ``g100-f1``), a growth of 1.104, so the centre gap went to 130.82 um: 40.8% placed and
+44.8% routed (``g100-f2``). The spare groups were placed from the clusters of the ``g100-f1`` and ``g100-f2``
+placements (``scripts/spare_positions.py``).
+
+================ ============== ============== ==========
+Run              Placed         Routed         WNS routed
+================ ============== ============== ==========
+``g100-f1``      41.3%          45.6%          +0.772 ns
+``g100-f2``      40.8%          44.8%          +0.863 ns
+================ ============== ============== ==========
+
+The routed WNS is the flow's own, at ss with the extracted parasitics.
+
+Release 1.2 after the grade's changes
+-------------------------------------
+
+The grade's changes to shared files (the synthesis script's defines, the flow's constraints and settings folders,
+the Makefile) reran every stage of the three 1.2 revisions in the project's build folder, from the floorplan on
+(run ``g100-c12``, ``make gds eco metal`` on commit ``b535ae2``, 16 min 49 s, make's exit code 0). Each final DEF
+has its release 1.2 checksum.
+
+========== ==================== ====================
+Revision   Release 1.2          ``g100-c12``
+========== ==================== ====================
+base 1.2   ``c6955cd77f201b5a`` ``c6955cd77f201b5a``
+ECO 1.2    ``99efaf8ea479a3a7`` ``99efaf8ea479a3a7``
+metal 1.2  ``9b43b32a389ca3fd`` ``9b43b32a389ca3fd``
+========== ==================== ====================
+
+The bit 7 patches applied with no fuzz to the copies of the grade (``make g100-source``) and of the metal revision.
