@@ -11,9 +11,12 @@ synth = "$layout/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The functional constraints take the period from CORE_PERIOD where the flow sets it, so the grade's mode sets it
+# here too: a make run exports the base's 12.987 ns.
 [[mode]]
 name = "func"
 sdc = ["constraints/g100/func.sdc"]
+vars = { CORE_PERIOD = "10.0" }
 
 [[mode]]
 name = "shift"
