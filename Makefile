@@ -344,9 +344,11 @@ check-ports: $(PORT_SLACKS)
 	    --setup $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/sta.tsv --hold $(SIGNOFF_OUT)/timing/func/ff_n40C_1v95/sta.tsv \
 	    > $(REPORTS)/port_correlation.txt; status=$$?; cat $(REPORTS)/port_correlation.txt; exit $$status
 
-# (h) workload power by part, from the sign-off power check's instance table
+# (h) workload power by part, from the sign-off power check's instance table, with each SRAM's fixed power as
+# the configuration gives it
+SRAM_POWER_MW ?= 5.0
 power-parts:
-	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
+	python3 scripts/power_parts.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json $(SRAM_POWER_MW) \
 	    > $(REPORTS)/power_parts.txt; status=$$?; cat $(REPORTS)/power_parts.txt; exit $$status
 
 # worst slacks into and out of the SRAMs and at their clock gates' enables, from the sign-off run's tables

@@ -13,13 +13,16 @@ PARTS = [
     ("scan flops", re.compile(r"__sdf")),
     ("remaining cells", re.compile(r".")),
 ]
-FIXED_SRAM_MW = 5.0
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: power_parts.py POWER/instances.tsv REPORT.json")
-    table, report = sys.argv[1:]
+    if len(sys.argv) != 4:
+        sys.exit("usage: power_parts.py POWER/instances.tsv REPORT.json SRAM_MW")
+    table, report, sram_mw = sys.argv[1:]
+    try:
+        fixed_sram_mw = float(sram_mw)
+    except ValueError:
+        sys.exit(f"power parts: FAIL, unreadable SRAM power {sram_mw}")
     for path in (table, report):
         if not os.path.isfile(path):
             sys.exit(f"power parts: FAIL, no file {path}")
@@ -55,7 +58,7 @@ def main():
     if "power_mw" not in figures:
         sys.exit(f"power parts: FAIL, no power_mw figure in {report}")
     parts_mw = sum(mw for _, mw in power.values())
-    fixed_mw = FIXED_SRAM_MW * macros
+    fixed_mw = fixed_sram_mw * macros
     total_mw = figures["power_mw"]
 
     print(f"{'part':<26} {'cells':>7} {'mW':>8}")
