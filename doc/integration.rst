@@ -27,6 +27,13 @@ and the connections of spare cells, so the pins, the abstract's outline and the 
 three. The metal revision's function differs in status bit 7, which reads 0 in the other two. Take every view of one revision from that revision's folder, because the netlists,
 parasitics, timing models and insertion delays differ.
 
+The 100 MHz grade of revision 2.0 is a block of its own: ``make g100`` writes its layout and views to
+``build/madrid_sbf_g100`` and ``build/madrid_sbf_g100/views``, with the same files as below. It has the same pins,
+pin sides, supplies and power grid pitch as release 1.2 and the function of the metal revision, but a larger
+outline of 3,041.06 x 1,272.96 um (a channel of 391.72 um and a centre gap of 130.82 um), ``core_clk`` at 10.0 ns
+in the functional mode and its own clock tree. Its south pins lie in the 130.82 um centre gap, and its met5
+supply pins continue at the same pitch over its taller die. Its insertion delay reaches 2.53 ns at ss.
+
 Pins
 ----
 

@@ -62,9 +62,9 @@ The estimator's three-stage products and addend stage take 1,222 of the new regi
 Placed timing by class
 ----------------------
 
-Each column is a placement of the commit named, in release 1.2's outline, with scan flops, clock gates, 5% derate
-and 0.4 ns of uncertainty, at ss with ideal clocks (``make g100-classes``, worst setup slack in ns). The last column
-is the grade in its first outline (run ``g100-f1``).
+Each column is a placement of the commit named (runs ``g100-pl0`` to ``g100-pl3``), in release 1.2's outline, with
+scan flops, clock gates, 5% derate and 0.4 ns of uncertainty, at ss with ideal clocks (``make g100-classes``, worst
+setup slack in ns). The last column is the grade in its first outline (run ``g100-f1``).
 
 ============================== ========= ========== =========== ========= ============
 Class                          Unchanged Drain path + estimator + solver  Grade outline
@@ -86,12 +86,13 @@ worst                          +0.618    +0.756     +0.923      +0.888    +0.897
 placed utilization             41.6%     42.6%      45.7%       46.3%     41.3%
 ============================== ========= ========== =========== ========= ============
 
-The plan's estimates (lag products and the scale multiply at about 10.0 ns of logic, the accumulators at about
-10.2 ns, against 7.9 ns) came from the 12.5 ns netlist. Synthesized for 10.0 ns, the unchanged RTL placed with
-+0.618 ns and routed with +0.311 ns, and a sign-off run of its slack and power (``g100-r0``, ``--only power,slack``)
-read +0.312 ns of setup, +0.121 ns of hold and 93.87 mW. The RTL changes of the plan were made all the same, because
-0.3 ns is thin for a first layout and the review cases DR-21 to DR-24 ask for them. They took the placed worst slack
-from +0.618 to about +0.89 ns, with run-to-run changes of about 0.15 ns in a class. The cost is the area above.
+The plan's estimates (lag products and the scale multiply at about 10.0 ns of logic, the accumulators at about 10.2
+ns, against 7.9 ns) came from the 12.5 ns netlist. Synthesized for 10.0 ns, the unchanged RTL placed (``g100-pl0``)
+with +0.618 ns and routed with +0.311 ns, and a sign-off run of its slack and power (``g100-r0``, ``--only
+power,slack``) read +0.312 ns of setup, +0.121 ns of hold and 93.87 mW. The RTL changes of the plan were made all
+the same, because 0.3 ns is thin for a first layout and the review cases DR-21 to DR-24 ask for them. They took the
+placed worst slack from +0.618 to about +0.89 ns, with run-to-run changes of about 0.15 ns in a class. The cost is
+the area above.
 
 The accumulator ends (``g_lag_sum[*].lag_re``, ``sum_x_im``, ``sum_wj``), which the review expected at about 10.2 ns,
 placed at +0.736 ns unchanged and at +1.02 to +1.06 ns with the addend stage.
@@ -112,6 +113,75 @@ Run              Placed         Routed         WNS routed
 ================ ============== ============== ==========
 
 The routed WNS is the flow's own, at ss with the extracted parasitics.
+
+First full pass
+---------------
+
+.. image:: g100_units.png
+   :width: 700
+
+The picture (``scripts/unit_picture.py`` on the final DEF of ``g100-p2``) shows the grade coloured by unit as in the
+README's picture of base 1.2, with the 18 spare groups as yellow blocks.
+
+The first whole sign-off run, ``g100-p1`` (commit ``a52b36d``), timed and powered the grade at 12.987 ns: its
+functional constraints take ``CORE_PERIOD`` from the environment, and ``make`` exports the base's period to the
+sign-off command. Its ``sdc`` check failed on the period (12.987 ns against at most 10) and its ``power`` check on the
+workload's period, so it was stopped, and the grade's configuration now sets the period of its ``func`` mode
+(commit ``c31fcd0``). CI failed on the same cause in the grade's early checks, and passed after it.
+
+The run ``g100-p2`` is ``make g100-signoff`` in a fresh clone of commit ``c31fcd0`` with an empty build folder (8
+threads, 60 minutes with the own checks). The layout and its checks::
+
+    flow: worst setup 0.863 ns, total negative 0.000 ns, worst hold 0.125 ns at 10.0 ns
+    insertion: routed latest 2.533 ns, within the 3.50 ns limit
+    check: pass  utilization 44.8% within 0.5 points of 45.0%
+    scan shift: PASS (eight chains of 1,409 or 1,410 flops)
+    insertion check: 6 of 6 corners and modes passed
+    sram slew check: 72 address pins, worst 0.069 ns at u_store.u_sram7.u_macro/addr0[1], limit 0.100 ns
+    port correlation 10.0: PASS, every port within 20 ps
+    spare check: 288 spares in build/madrid_sbf_g100/final.def, 0 missing, 0 moved or changed
+    control check: PASS
+
+The sign-off command::
+
+    PASS  lock, design, size, structure, antenna, equiv, crossings, placement, bench, grid, coverage, routing,
+          macros, parasitics, electrical, corners, slack, power, exceptions, constrained, clocks, sdc, gatesim,
+          lvs, ir, mutants, rtl, drc, goals
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for madrid_sbf_g100: run once with --record, and commit it
+    figures: bench_frame_cycles=2048 synth_cells=47753 die_area_um2=3.8711e+06 core_area_um2=3.8242e+06
+             cell_area_um2=6.6865e+05 wire_length_um=2.3679e+06 power_mw=98.086 period_ns=10 setup_slack_ns=0.86345
+             hold_slack_ns=0.12017 timed_endpoints=51276 exceptions=10 excepted_endpoints=214 max_delays_ns=10
+    SIGNOFF FAIL madrid_sbf_g100 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt,
+    levels, faults
+
+================================= ========================== =================================================
+Figure                            Bar                        ``g100-p2``
+================================= ========================== =================================================
+setup at ss                       ≥ 0                        +0.863 ns
+hold at ss and ff                 ≥ 0                        +0.120 ns
+``out_ready`` to its gate, ss     ≥ 0                        +1.101 ns (``u_output.u_out_gate``)
+power at tt (estimate)            ≤ 100 mW                   98.09 mW
+clock insertion (own)             ≤ 3.5 ns                   2.533 ns at ss, in the estimator
+clock-pin slew at tt              ≤ 150 ps                   147.5 ps (``u_estimator.history_valid[13]``)
+core_clk port skew at ss          ≤ 0.5 ns                   0.240 ns
+clock skew at ss                  recorded                   0.495 ns
+utilization (own)                 45.0% ± 0.5                44.8%
+static IR drop                    ≤ 3% per rail              0.34% (vssd1), 0.33% (vccd1)
+cell area                         recorded                   668,649 um2, 47,367 logic cells
+die                               wider than tall            3,041.06 x 1,272.96 um
+================================= ========================== =================================================
+
+Power by part (``make g100-make TARGETS=power-parts``, with each SRAM at its 6.25 mW): clock buffers 12.97 mW,
+clock gates 7.94 mW, scan flops 11.85 mW, other cells 10.22 mW, the SRAMs' views 5.11 mW and their fixed 50.00 mW.
+The own power-by-part check failed in the run itself, because it added the base's 5 mW for each SRAM (parts 88.09
+mW against 98.09); it now takes the configuration's figure and passes on the run's tables. The unchanged 1.2 RTL
+at 10.0 ns drew 93.87 mW (``g100-r0``), so the grade's new stages and their clock load cost about 4.2 mW, within
+the 6 mW that the plan gave them.
+
+Pending list of the first pass: ``record`` alone, with no figure to give, since it asks for the grade's row in
+``runs/signoff.csv``. The power (1.9 mW under its bar) and the clock-pin slew (2.5 ps under) pass with the least
+margin.
 
 Release 1.2 after the grade's changes
 -------------------------------------

@@ -50,9 +50,14 @@ rec12, metal 1.2            sign-off     12.5        +0.258   0        +0.128   
 rel12, base 1.2 (bb24fad)   sign-off     12.987      +0.582   0        +0.128    0        0   593,982         release.rst
 rel12, ECO 1.2              sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
 rel12, metal 1.2            sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
+g100-pl0, 1.2 RTL, 10.0 ns  placed       10.0        +0.618   0        +0.410    n/a      n/a n/a             grade100.rst
+g100-r0, 1.2 RTL, 10.0 ns   sign-off     10.0        +0.312   0        +0.121    n/a      n/a n/a             grade100.rst
+g100-pl3, grade RTL         placed       10.0        +0.888   0        +0.330    n/a      n/a n/a             grade100.rst
+g100-f1, first outline      routed       10.0        +0.772   0        +0.076    0        n/a n/a             grade100.rst
+g100-p2, grade (c31fcd0)    sign-off     10.0        +0.863   0        +0.120    0        0   668,649         grade100.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
 in ``eco_development.rst``. ``signoff.csv`` holds the main figures of the three configurations from the run
-``rec12``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst`` and revision 1.2's in ``revision12.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
+``rec12``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``, revision 1.2's in ``revision12.rst`` and the 100 MHz grade's in ``grade100.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
 in question not at all.
