@@ -180,7 +180,12 @@ at 10.0 ns drew 93.87 mW (``g100-r0``), so the grade's new stages and their cloc
 the 6 mW that the plan gave them.
 
 Pending list of the first pass: ``record`` alone, with no figure to give, since it asks for the grade's row in
-``runs/signoff.csv``. The power (1.9 mW under its bar) and the clock-pin slew (2.5 ps under) pass with the least
+``runs/signoff.csv``. The record run ``g100-rec1``, ``signoff run signoff/madrid_sbf_g100.toml --record`` on the
+same clean build (43 minutes), wrote those rows, which are committed, and gave::
+
+    SIGNOFF PASS madrid_sbf_g100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the same figures as ``g100-p2``. No pending row remains, so a whole run on this layout now has no miss. The power (1.9 mW under its bar) and the clock-pin slew (2.5 ps under) pass with the least
 margin.
 
 Release 1.2 after the grade's changes
