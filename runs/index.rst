@@ -55,6 +55,7 @@ g100-r0, 1.2 RTL, 10.0 ns   sign-off     10.0        +0.312   0        +0.121   
 g100-pl3, grade RTL         placed       10.0        +0.888   0        +0.330    n/a      n/a n/a             grade100.rst
 g100-f1, first outline      routed       10.0        +0.772   0        +0.076    0        n/a n/a             grade100.rst
 g100-p2, grade (c31fcd0)    sign-off     10.0        +0.863   0        +0.120    0        0   668,649         grade100.rst
+g100-rec1, --record         sign-off     10.0        +0.863   0        +0.120    0        0   668,649         grade100.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
