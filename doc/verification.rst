@@ -341,8 +341,14 @@ Weaknesses and checks not run on the grade:
   delay of release 1.2 (two cycles short) passed all twelve runs, and so did one with the solver's event delay of
   release 1.2. The delays follow from the added stages (see the specification, section Cycle budgets), which is reasoning.
 * The register run passes with 5% of its idle limit to spare (5,690 of 6,000 cycles before its first bin).
-* The reset runs from random start states (``make check-resets``) and the SRAM clock gate check
-  (``make check-sram-gate``) were not run on the grade's copy.
+* The reset runs from random start states pass on the grade's copy at 10.0 ns (``make g100-make
+  TARGETS=check-resets``: 24 of 24, eight seeds of each reset).
+* The SRAM clock gate check fails on the grade's copy, though not on the gate. Its copy with the enable stuck at 1
+  stops on the gate's assertion as it should, but the RTL's own workload run in four states stops at 5 ns: at
+  10.0 ns the first ``core_clk`` edge comes before the testbench's first reset, and the one-request assertion of
+  ``sbf_store`` and the write-and-read assertion of ``sbf_sram`` see unknown requests there. At 12.987 ns the same
+  run on the grade's RTL is clean, because the first edge comes after the reset. The assertions take no reset,
+  and the units that hold them are those of release 1.2, unchanged in the grade.
 
 Review findings
 ---------------

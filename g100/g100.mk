@@ -8,6 +8,8 @@ G100_DESIGN := g100/design.json
 # The grade's RTL files, in the order of its design file
 G100_RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; \
     print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(G100_DESIGN)))
+G100_BENCH_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; \
+    print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(G100_DESIGN)))
 G100_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["defines"]))' $(G100_DESIGN))
 
 .PHONY: g100 g100-source g100-bench g100-function
@@ -45,7 +47,8 @@ G100_PLACED_UTILIZATION := 40.9
 G100_MAKE = $(MAKE) BUILD=$(G100_BUILD) ECO_BUILD=$(G100_BUILD)/nested_eco METAL_BUILD=$(G100_BUILD)/nested_metal \
     G100_BUILD=$(G100_BUILD)/nested_g100 CORE_PERIOD=$(G100_PERIOD) REPAIR_PERIOD=$(G100_REPAIR_PERIOD) \
     SDC_DIR=constraints/g100 GRADE_SETTINGS=g100/settings RTL_DEFINES="$(G100_DEFINES)" RTL_FILES="$(G100_RTL_FILES)" \
-    PLACED_UTILIZATION=$(G100_PLACED_UTILIZATION) SIGNOFF_OUT=build/signoff/g100 SRAM_POWER_MW=6.25
+    PLACED_UTILIZATION=$(G100_PLACED_UTILIZATION) SIGNOFF_OUT=build/signoff/g100 SRAM_POWER_MW=6.25 \
+    BENCH_FILES="$(G100_BENCH_FILES)" BENCH_PERIOD=$(G100_PERIOD)
 
 .PHONY: g100-synth g100-place g100-route
 g100-synth: $(G100_SRC)/applied
@@ -69,11 +72,11 @@ g100-classes: $(G100_SRC)/applied
 
 # own checks of the grade's final layout: insertion delay, utilization and pins, SRAM slew, scan shift, the
 # four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins and the
-# spare cells
+# spare cells, and of its RTL: the reset runs from random start states and the SRAM clock gate check
 .PHONY: g100-checks g100-signoff
 g100-checks: $(G100_SRC)/applied
 	$(G100_MAKE) -k check-insertion check-layout check-sram-slew check-scan check-control check-ports power-parts \
-	    clock-spread sram-margins check-spares
+	    clock-spread sram-margins check-spares check-resets check-sram-gate
 
 # sign-off of the grade, then its own checks
 g100-signoff: g100

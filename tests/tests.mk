@@ -5,18 +5,21 @@ RESET_SEEDS := 1 2 3 4 5 6 7 8
 RESET_KINDS := core port both
 RESET_DIR ?= $(SIM_DIR)/resets
 RESET_TIMEOUT ?= 600
+# the bench's sources and, for a grade, its period
+BENCH_FILES ?= $(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv $(PROJECT_DIR)/tb/madrid_sbf_tb.sv
+BENCH_PERIOD ?=
 
 .PHONY: check-resets
 check-resets: $(SRAM_MODEL)
 	mkdir -p $(RESET_DIR)
-	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(PROJECT_DIR)/$(SRAM_MODEL) \
-	    $(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv $(PROJECT_DIR)/tb/madrid_sbf_tb.sv \
-	    > $(RESET_DIR)/bench.f
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) \
+	    $(PROJECT_DIR)/$(SRAM_MODEL) $(BENCH_FILES) > $(RESET_DIR)/bench.f
 	@passed=0; failed=0; \
 	for seed in $(RESET_SEEDS); do for kind in $(RESET_KINDS); do \
 	    log=$(RESET_DIR)/$$kind.$$seed.log; \
 	    timeout $(RESET_TIMEOUT) $(call SIM_RANDOM_RUN,$(RESET_DIR)/bench.f,madrid_sbf_tb,$$seed,$(DESIGN)) \
-	        +test=random_start +reset=$$kind +seed=$$seed +start_seed=$$seed > $$log 2>&1; \
+	        +test=random_start +reset=$$kind +seed=$$seed +start_seed=$$seed $(if $(BENCH_PERIOD),+period_ns=$(BENCH_PERIOD)) \
+	        > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
 	    elif ! grep -q "random start seed $$seed$$" $$log; then verdict="FAIL (no seed line)"; \
@@ -47,10 +50,10 @@ check-sram-gate: $(SRAM_MODEL)
 	    echo "sram gate check: FAIL, the enable of the copy was not edited"; exit 1; fi
 	@for copy in rtl stuck; do \
 	    if [ $$copy = rtl ]; then files="$(RTL_FILES)"; else files="$(addprefix $(PROJECT_DIR)/$(GATE_DIR)/stuck/,$(notdir $(RTL_FILES)))"; fi; \
-	    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(CELL_MODELS)) $$files $(PROJECT_DIR)/$(SRAM_MODEL) \
-	        $(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv $(PROJECT_DIR)/tb/madrid_sbf_tb.sv \
-	        > $(GATE_DIR)/$$copy.f; \
-	    $(call SIM_RUN,$(GATE_DIR)/$$copy.f,madrid_sbf_tb,1) $(GATE_RUN) +period_ns=12.987 > $(GATE_DIR)/$$copy.log 2>&1; \
+	    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $$files \
+	        $(PROJECT_DIR)/$(SRAM_MODEL) $(BENCH_FILES) > $(GATE_DIR)/$$copy.f; \
+	    $(call SIM_RUN,$(GATE_DIR)/$$copy.f,madrid_sbf_tb,1) $(GATE_RUN) +period_ns=$(if $(BENCH_PERIOD),$(BENCH_PERIOD),12.987) \
+	        > $(GATE_DIR)/$$copy.log 2>&1; \
 	    echo "$$?" > $(GATE_DIR)/$$copy.status; \
 	done
 	@rtl=$$(cat $(GATE_DIR)/rtl.status); stuck=$$(cat $(GATE_DIR)/stuck.status); failed=0; \
