@@ -205,3 +205,10 @@ metal 1.2  ``9b43b32a389ca3fd`` ``9b43b32a389ca3fd``
 ========== ==================== ====================
 
 The bit 7 patches applied with no fuzz to the copies of the grade (``make g100-source``) and of the metal revision.
+
+Continuous integration
+----------------------
+
+CI failed once on the grade's early checks, on the period that ``make`` exported (section First full pass). After
+the fix, ``.ci/run`` in a fresh clone with an empty ``HOME`` passed on commit ``c31fcd0`` (586 s), on ``729c08f``
+(573 s) and on ``3f36a5b`` (553 s), which adds the grade's reset and SRAM clock gate checks to its own checks.
