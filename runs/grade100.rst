@@ -38,23 +38,24 @@ margin is 5%: a register access that became a cycle longer again would fail the 
 Trial synthesis
 ---------------
 
-Cells by unit from the synthesized netlists (SRAMs left out). The unchanged RTL synthesized for 10.0 ns already
-takes 3,257 more cells than at 12.987 ns, most of them in faster arithmetic.
+Cells by unit from the synthesized netlists (SRAMs left out). "Unchanged at 10.0" is the RTL of metal 1.2 with the
+grade's register port, synthesized for 10.0 ns: it already takes 3,257 more cells than metal 1.2 at 12.5 ns, most of
+them in faster arithmetic.
 
-============= ========= ========== ========= ============== ============ ==========
-Unit          Base 1.2  Metal 1.2  Unchanged Drain path     + estimator  + solver
-                                   at 10.0   (``59b8bb6``)  (``947151c``) (grade)
-============= ========= ========== ========= ============== ============ ==========
-writer        343       341        346       336            341          339
-store         978       994        988       986            981          981
-estimator     21,601    21,708     23,151    24,051         26,377       26,802
-solver        8,007     8,079      8,621     8,626          8,554        8,526
-output        9,238     9,351      10,660    10,285         10,520       10,197
-register port 84        85         58        58             57           58
-register file 781       797        789       794            786          788
-top           45        55         54        60             44           70
-total         41,069    41,402     44,659    45,188         47,652       47,753
-============= ========= ========== ========= ============== ============ ==========
+============= ========= ========== ========== ============== ============== ==========
+Unit          Base 1.2  Metal 1.2  Unchanged  Drain path     And estimator  And solver
+                                   at 10.0    (``59b8bb6``)  (``947151c``)  (grade)
+============= ========= ========== ========== ============== ============== ==========
+writer        343       341        346        336            341            339
+store         978       994        988        986            981            981
+estimator     21,601    21,708     23,151     24,051         26,377         26,802
+solver        8,007     8,079      8,621      8,626          8,554          8,526
+output        9,238     9,351      10,660     10,285         10,520         10,197
+register port 84        85         58         58             57             58
+register file 781       797        789        794            786            788
+top           45        55         54         60             44             70
+total         41,069    41,402     44,659     45,188         47,652         47,753
+============= ========= ========== ========== ============== ============== ==========
 
 The grade holds 6,351 cells (15%) more than metal 1.2 and 1,727 more registers (11,278 scan flops against 9,551).
 The estimator's three-stage products and addend stage take 1,222 of the new registers.
@@ -62,12 +63,13 @@ The estimator's three-stage products and addend stage take 1,222 of the new regi
 Placed timing by class
 ----------------------
 
-Each column is a placement of the commit named (runs ``g100-pl0`` to ``g100-pl3``), in release 1.2's outline, with
-scan flops, clock gates, 5% derate and 0.4 ns of uncertainty, at ss with ideal clocks (``make g100-classes``, worst
-setup slack in ns). The last column is the grade in its first outline (run ``g100-f1``).
+Each column is a placement of the commit named (runs ``g100-pl0`` to ``g100-pl3``, each commit holding the changes
+of the columns before it), in release 1.2's outline, with scan flops, clock gates, 5% derate and 0.4 ns of
+uncertainty, at ss with ideal clocks (``make g100-classes``, worst setup slack in ns). The last column is the grade
+in its first outline (run ``g100-f1``).
 
 ============================== ========= ========== =========== ========= ============
-Class                          Unchanged Drain path + estimator + solver  Grade outline
+Class                          Unchanged Drain path Estimator   Solver    Grade outline
 ============================== ========= ========== =========== ========= ============
 estimator lag products         +0.618    +0.756     +0.956      +0.888    +0.911
 estimator cross-spectrum       +0.685    +0.858     +1.050      +0.913    +0.980
@@ -185,8 +187,8 @@ same clean build (43 minutes), wrote those rows, which are committed, and gave::
 
     SIGNOFF PASS madrid_sbf_g100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-with the same figures as ``g100-p2``. No pending row remains, so a whole run on this layout now has no miss. The power (1.9 mW under its bar) and the clock-pin slew (2.5 ps under) pass with the least
-margin.
+with the same figures as ``g100-p2``. No pending row remains, so a whole run on this layout now has no miss. The
+power (1.9 mW under its bar) and the clock-pin slew (2.5 ps under) pass with the least margin.
 
 Release 1.2 after the grade's changes
 -------------------------------------
