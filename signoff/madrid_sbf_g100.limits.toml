@@ -93,3 +93,9 @@ max = 10.0
 [[goal]]
 figure = "power_mw"
 max = 100.0
+
+# Outline at 45% utilization: the grade's routed cell area with taps and spares (about 668,600 um2) over the core
+# outside the eight macros, with half a point of tolerance (3,041.06 x 1,272.96 um).
+[[goal]]
+figure = "die_area_um2"
+max = 3880000
