@@ -40,6 +40,8 @@ GATE_DIR ?= $(SIM_DIR)/sram_gate
 GATE_RUN ?= +test=workload
 GATE_MESSAGE := sbf_sram: macro clock rose in a cycle without an access
 GATE_EDIT := s/\.enable      (access),/.enable      (1'b1),/
+# Both resets are held from time zero, so that the first core_clk edge finds the block reset at any period.
+GATE_RESET := tests/sbf_reset_from_start.sv
 
 .PHONY: check-sram-gate
 check-sram-gate: $(SRAM_MODEL)
@@ -51,13 +53,15 @@ check-sram-gate: $(SRAM_MODEL)
 	@for copy in rtl stuck; do \
 	    if [ $$copy = rtl ]; then files="$(RTL_FILES)"; else files="$(addprefix $(PROJECT_DIR)/$(GATE_DIR)/stuck/,$(notdir $(RTL_FILES)))"; fi; \
 	    printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $$files \
-	        $(PROJECT_DIR)/$(SRAM_MODEL) $(BENCH_FILES) > $(GATE_DIR)/$$copy.f; \
+	        $(PROJECT_DIR)/$(SRAM_MODEL) $(BENCH_FILES) $(addprefix $(PROJECT_DIR)/,$(GATE_RESET)) > $(GATE_DIR)/$$copy.f; \
 	    $(call SIM_RUN,$(GATE_DIR)/$$copy.f,madrid_sbf_tb,1) $(GATE_RUN) +period_ns=$(if $(BENCH_PERIOD),$(BENCH_PERIOD),12.987) \
 	        > $(GATE_DIR)/$$copy.log 2>&1; \
 	    echo "$$?" > $(GATE_DIR)/$$copy.status; \
 	done
 	@rtl=$$(cat $(GATE_DIR)/rtl.status); stuck=$$(cat $(GATE_DIR)/stuck.status); failed=0; \
-	if [ "$$rtl" != 0 ] || ! grep -q '^BENCH PASS$$' $(GATE_DIR)/rtl.log || grep -q "$(GATE_MESSAGE)" $(GATE_DIR)/rtl.log; then \
+	if [ -n "$(GATE_RESET)" ] && ! grep -q "resets held from time zero" $(GATE_DIR)/rtl.log; then \
+	    echo "sram gate check: FAIL, the RTL's run did not hold its resets from time zero ($(GATE_DIR)/rtl.log)"; failed=1; \
+	elif [ "$$rtl" != 0 ] || ! grep -q '^BENCH PASS$$' $(GATE_DIR)/rtl.log || grep -q "$(GATE_MESSAGE)" $(GATE_DIR)/rtl.log; then \
 	    echo "sram gate check: FAIL, the RTL's run did not pass cleanly (exit $$rtl, $(GATE_DIR)/rtl.log)"; failed=1; \
 	else echo "sram gate check: the RTL's run passed with no gate assertion"; fi; \
 	count=$$(grep -c "$(GATE_MESSAGE)" $(GATE_DIR)/stuck.log); \
