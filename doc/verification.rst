@@ -258,9 +258,26 @@ high (design review DR-14), and the assertion is active in every run.
 
 ``make check-sram-gate`` (``tests/tests.mk``, part of ``make ci``) runs the ``workload`` run in the four-state
 simulator twice: on the RTL as it is, which must pass with no message from the assertion, and on a copy of the
-RTL whose gate enable is edited to ``1'b1``, which must stop on the assertion. The check was seen to fail on a
-bad input: with the assertion taken out of a copy of the RTL, it printed ``sram gate check: FAIL, the copy
-with the enable stuck at 1 did not stop on the assertion``.
+RTL whose gate enable is edited to ``1'b1``, which must end with an error from the assertion. The check was seen
+to fail on a bad input: with the assertion taken out of a copy of the RTL, it printed ``sram gate check: FAIL,
+the copy with the enable stuck at 1 did not stop on the assertion``.
+
+Both runs hold ``core_rst_n`` and ``reg_rst_n`` low from time zero until the testbench asserts them itself at 5 ns.
+A module bound into the testbench (``tests/sbf_reset_from_start.sv``) forces them and releases them at 6 ns, and the
+RTL's run must print ``resets held from time zero``. A copy of the module without that line made the check print
+``sram gate check: FAIL, the RTL's run did not hold its resets from time zero``. Without the hold, a period of 10 ns
+or less puts the first rising edge of ``core_clk`` at or before the first reset. At 10.0 ns the edge and the fall of
+both resets come at 5.0 ns, the simulator takes the edge first, and every assertion of the block judges flops that
+no reset has set yet. The block's assertions take no reset (none of them uses ``disable iff``) and rely on the block
+being reset before its first edge, which the testbench gives at every period above 10 ns. The run was therefore
+changed, not the RTL.
+
+The assertion stays active after the reset with the hold. The copy with the enable stuck at 1 gave its message
+through to the end of the run (143,144 messages at 10.0 ns), and a copy of the grade's ``sbf_sram`` whose
+gate stays open for one cycle after each access, run in the simulator directly with the hold, gave its first
+message at 6,525 ns. The other runs but ``random_start`` keep the testbench's own start, so at 10.0 ns they
+meet the same first edge. They were not run in the four-state simulator at that period, and the sign-off bench
+runs them in Verilator from two-state values.
 
 The locked testbench cannot change in this revision, so the gate has no run of its own beyond the assertion.
 The power goal of each sign-off configuration (at most 78.0 mW for the base and 80.0 mW for the ECO revision)
@@ -343,12 +360,12 @@ Weaknesses and checks not run on the grade:
 * The register run passes with 5% of its idle limit to spare (5,690 of 6,000 cycles before its first bin).
 * The reset runs from random start states pass on the grade's copy at 10.0 ns (``make g100-make
   TARGETS=check-resets``: 24 of 24, eight seeds of each reset).
-* The SRAM clock gate check fails on the grade's copy, though not on the gate. Its copy with the enable stuck at 1
-  stops on the gate's assertion as it should, but the RTL's own workload run in four states stops at 5 ns: at
-  10.0 ns the first ``core_clk`` edge comes before the testbench's first reset, and the one-request assertion of
-  ``sbf_store`` and the write-and-read assertion of ``sbf_sram`` see unknown requests there. At 12.987 ns the same
-  run on the grade's RTL is clean, because the first edge comes after the reset. The assertions take no reset,
-  and the units that hold them are those of release 1.2, unchanged in the grade.
+* The SRAM clock gate check passes on the grade's copy (``make g100-make TARGETS=check-sram-gate``), and its copy
+  with the enable stuck at 1 still ends with an error from the gate's assertion. Before its runs held the resets
+  from time zero (section SRAM clock gates), the RTL's own run failed on the first ``core_clk`` edge at 5.0 ns,
+  which the simulator took before the testbench's first reset. All eight assertions that the grade's RTL elaborates
+  fired there on unknown state, 29 messages in all, the gate's own among them. Run again without the hold
+  (``GATE_RESET=`` on the same command), the check fails in the same way.
 
 Review findings
 ---------------
