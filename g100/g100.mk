@@ -70,6 +70,19 @@ g100-classes: $(G100_SRC)/applied
 	    { tail -20 $(G100_BUILD)/placed_classes.log; exit 1; }
 	cat $(G100_BUILD)/reports/placed_classes.txt
 
+# Routed timing by class of path, on the final layout as built and its slow corner's parasitics. The SRAM
+# views are the grade's own copies, since the base's folder need not exist.
+.PHONY: g100-routed-classes
+g100-routed-classes: $(G100_BUILD)/final.odb $(G100_BUILD)/final_slow.spef
+	CLASS_REPORT=$(PROJECT_DIR)/$(G100_BUILD)/reports/routed_classes.txt \
+	    CLASS_PATHS=$(PROJECT_DIR)/$(G100_BUILD)/reports/routed_class_paths.txt CORE_PERIOD=$(G100_PERIOD) \
+	    SDC_DIR=constraints/g100 GRADE_SETTINGS=g100/settings BUILD_DIR=$(PROJECT_DIR)/$(G100_BUILD) \
+	    SRAM_LIB=$(PROJECT_DIR)/$(G100_BUILD)/lib/$(notdir $(SRAM_LIB)) SRAM_LEF=$(PROJECT_DIR)/$(G100_BUILD)/lib/$(notdir $(SRAM_LEF)) \
+	    $(call LAYOUT_RUN,scripts/routed_classes.tcl,$(G100_BUILD)/routed_classes.log) > /dev/null || \
+	    { tail -20 $(G100_BUILD)/routed_classes.log; exit 1; }
+	grep "classes:" $(G100_BUILD)/routed_classes.log
+	cat $(G100_BUILD)/reports/routed_classes.txt
+
 # own checks of the grade's final layout: insertion delay, utilization and pins, SRAM slew, scan shift, the
 # four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins and the
 # spare cells, and of its RTL: the reset runs from random start states and the SRAM clock gate check
