@@ -3,7 +3,8 @@ Revision 2.0: the 100 MHz grade, first pass
 
 The grade ``madrid_sbf_g100`` takes the block to 10.0 ns from RTL (see the specification, section Revision 2.0).
 This record gives the RTL changes for 10.0 ns with the placed timing by class before and after each, the cell
-counts, the floorplan, the first full sign-off run of a routed layout and the release 1.2 checksums.
+counts, the floorplan, the first full sign-off run of a routed layout with its routed timing by class and the release
+1.2 checksums.
 
 Release 1.2 before the first grade change
 -----------------------------------------
@@ -98,6 +99,80 @@ the area above.
 
 The accumulator ends (``g_lag_sum[*].lag_re``, ``sum_x_im``, ``sum_wj``), which the review expected at about 10.2 ns,
 placed at +0.736 ns unchanged and at +1.02 to +1.06 ns with the addend stage.
+
+Routed timing by class
+----------------------
+
+This table gives the worst setup slack of each class on the routed layout of ``g100-p2`` (section First full
+pass), at ss with the extracted slow-corner parasitics, propagated clocks, 5% derate and 0.4 ns of uncertainty
+(run ``g100-rc1``, ``make g100-routed-classes`` on commit ``6697d27``, 6 to 9 s on 4 threads). The placed column is the
+placement of the same run (``3_place.odb``) with ideal clocks, from ``scripts/placed_classes.tcl`` started with the
+environment of ``make g100-classes``, because make would have placed the grade anew. Stages counts the cell outputs
+of the data path, and skew is the launch clock latency less the capture latency, so a positive skew costs slack.
+It is n/a for paths that start at a port. Slacks and skews are in ns.
+
+============================= ====== ====== ====== ====== =========================================================================
+Class                         Placed Routed Stages Skew   Routed worst endpoint
+============================= ====== ====== ====== ====== =========================================================================
+estimator lag products        +0.958 +0.920 21     +0.212 ``u_estimator.g_lag_product[1].u_lag.g_three_stages.im_re[38]$_DFF_P_/D``
+estimator cross-spectrum      +1.002 +0.988 15     +0.091 ``u_estimator.u_cross.g_three_stages.re_re[19]$_DFF_P_/D``
+estimator accumulators        +1.049 +0.922 25     +0.064 ``u_estimator.sum_mb[23]$_DFF_P_/D``
+estimator snapshots           +1.833 +1.472 3      n/a    ``u_estimator.g_snapshot[0].held_lag_re[108]$_DFF_P_/SCD``
+estimator weights and indexes +1.125 +1.049 18     +0.261 ``u_estimator.term_weight[58]$_DFF_P_/D``
+estimator magnitudes          +1.671 +1.447 23     +0.178 ``u_estimator.split_small_b[6]$_DFF_P_/D``
+estimator, other              +1.117 +1.028 20     +0.211 ``u_estimator.g_blend.blend_candidate_b[15]$_DFF_P_/D``
+corrector scale multiply      +0.911 +0.988 20     +0.220 ``u_output.u_corrector.scale_y_low[25]$_DFF_P_/D``
+corrector rotation steps      +0.860 +0.863 16     +0.423 ``u_output.u_corrector.gen_step[1].u_step.out_raise$_DFF_P_/D``
+corrector gain multiplier     +1.173 +1.071 15     +0.185 ``u_output.u_corrector.gain_product_b[14]$_DFF_P_/D``
+corrector ramp and angle      +1.127 +1.101 22     -0.024 ``u_output.u_corrector.ramp_theta[23]$_DFF_P_/D``
+output sequencer              +1.695 +1.100 3      n/a    ``u_output.u_out_gate.u_cell_copy3/GATE``
+solver CORDIC                 +0.987 +1.046 26     +0.281 ``u_solver.u_cordic.g_double.x[25]$_DFF_P_/D``
+solver divider                +1.120 +1.064 24     +0.320 ``u_solver.u_divider.g_double.trial[19]$_DFF_P_/D``
+solver, other                 +1.025 +0.923 19     +0.291 ``u_solver.work_lag_ok[1]$_DFF_P_/D``
+store                         +2.595 +2.147 5      -0.062 ``u_store.gen_column[0].word[21]$_DFF_P_/D``
+writer                        +1.478 +0.995 11     n/a    ``u_writer.in_ready$_DFF_PP0_/D``
+register file and port        +1.729 +0.949 7      n/a    ``u_regfile.u_status_gate.u_cell/GATE``
+output ports                  +1.358 +1.169 4      +0.265 ``scan_out[5]``
+other                         +7.476 +6.932 3      +0.417 ``u_core_reset.second_stage$_DFF_PN0_/SCD``
+worst                         +0.860 +0.863 16     +0.423 ``u_output.u_corrector.gen_step[1].u_step.out_raise$_DFF_P_/D``
+============================= ====== ====== ====== ====== =========================================================================
+
+The target writes this table with each class's startpoint, clock latencies, largest stages and time by cell type
+to ``reports/routed_classes.txt`` in the grade's build folder, and the full worst path of each class to
+``reports/routed_class_paths.txt``. The figures belong to the ``g100-p2`` layout only. When the grade's clock tree
+is rebuilt, rerun the target on the new layout.
+
+The routed worst of +0.863479 ns agrees with sign-off's setup at ss in ``g100-p2`` (``setup_slack_ns=0.86345``)
+within 0.03 ps, on the same path. Both sessions read the grade's functional constraints with the same derates (5%
+early and late on cells and nets, 10% on the SRAM, whose view is typical only), and the extracted parasitics of
+the build differ from sign-off's own only in their date line. The 0.03 ps comes from the clock input. Sign-off's
+report has ``core_clk`` 1.3 ps later at the port, at launch and capture alike (0.1337 against 0.1324 ns), so it
+nearly cancels. Its cause was not traced.
+
+The worst path runs inside the corrector's first rotation step, from ``u_output.u_corrector.step_z[0][15]`` to
+``u_output.u_corrector.gen_step[1].u_step.out_raise``, and logic depth limits it. Eight full adders along a carry
+chain (``fa_1`` and ``fa_2``, from carry in to carry out) take 5.22 ns of the 8.06 ns data path, 0.44 to 0.79 ns
+each, and the launch flop (``sdfxtp_4`` with a fanout of 8) adds 0.97 ns of clock-to-Q. Wires add only 8 ps
+and the longest hop between cells is 73 um. Clock skew costs another 0.42 ns. The launch flop is clocked through
+the gate copy ``u_first_gate.u_cell_copy10`` from ``clock_trunk_east_2`` (2.517 ns), whose buffer drives 449 fF
+with a 0.68 ns slew, and the capture flop through the step's own gate from ``clock_trunk_east_1`` (2.094 ns).
+With both at the same latency the path would have about +1.29 ns. The next classes follow at +0.92 ns: the lag
+products (21 stages, five full adders taking 4.24 ns), the accumulators (25 stages of AND-OR carry logic) and the
+solver's other registers (19 stages, with 0.15 ns of wire and a hop of 652 um).
+
+From placement to routing, nine register-to-register classes lose 0.01 to 0.13 ns, the magnitudes 0.22 ns and
+the store 0.45 ns, and three classes gain up to 0.08 ns. The classes whose worst path starts at an input port
+(estimator snapshots, writer, register file and port, output sequencer) lose 0.36 to 0.78 ns. Their input budgets
+count from the routed clock arrival at the reference register (2.44 ns), while the clock gates and flops that
+capture them sit earlier in the tree (1.83 to 2.02 ns). The placed timing has ideal clocks and sees none of this.
+
+The target does not check that the parasitics cover the layout. The session reported 699 drivers without
+parasitics (``report_parasitic_annotation``), which the target neither counts nor fails on, and they were not
+traced. The classes go by endpoint name, so SRAM reads fall under store and the register port under register file and port.
+Hold and the other corners are not part of the table. The target fails when the layout or its parasitics are
+missing or do not read, and when the classes do not hold the session's worst slack. That last check was seen to
+fail once, on a copy of the script that timed the asynchronous group alone (+3.685 against +0.863 ns), and a
+truncated parasitics file stopped the target with a syntax error.
 
 Floorplan
 ---------
