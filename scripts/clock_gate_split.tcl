@@ -6,7 +6,6 @@
 # register sees the same enable.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set gate_master [[ord::get_db] findMaster $gate_copy_master]
 
 # Estimate a group's load from its pins and the half perimeter of its box; return the load and the index
 # of the longer side.
@@ -15,7 +14,12 @@ proc group_load {sinks} {
     set ys [lmap item $sinks { lindex $item 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set load [expr {[llength $sinks] * $::clock_pin_load + ($width + $height) / double($::dbu) * $::clock_wire_load}]
+    if {$::clock_pin_load eq "library"} {
+        set pins [tcl::mathop::+ {*}[lmap item $sinks { lindex $item 3 }]]
+    } else {
+        set pins [expr {[llength $sinks] * $::clock_pin_load}]
+    }
+    set load [expr {$pins + ($width + $height) / double($::dbu) * $::clock_wire_load}]
     list $load [expr {$width >= $height ? 1 : 2}]
 }
 
@@ -31,15 +35,30 @@ proc split_group {sinks limit} {
         [split_group [lrange $sorted $cut end] $limit]]
 }
 
-# Return the centre of an instance, or of the pin on a macro.
+# Return the centre of an instance, or of the pin on a macro, and the pin's capacitance in the library.
 proc sink_item {iterm} {
     set inst [$iterm getInst]
+    set capacitance $::clock_pin_load
+    if {$::clock_pin_load eq "library"} {
+        set master [[$inst getMaster] getName]
+        set capacitance [get_property [lindex [get_lib_pins */$master/[[$iterm getMTerm] getName]] 0] capacitance]
+    }
     if {[[$inst getMaster] isBlock]} {
         lassign [$iterm getAvgXY] found x y
-        return [list $iterm $x $y]
+        return [list $iterm $x $y $capacitance]
     }
     set box [$inst getBBox]
-    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $capacitance
+}
+
+# Return the smallest gate master that drives a group's load, where the stage gives masters by load.
+proc group_master {group} {
+    if {![info exists ::gate_copy_sizes]} { return $::gate_copy_master }
+    set load [lindex [group_load $group] 0]
+    foreach {master limit} $::gate_copy_sizes {
+        if {$load <= $limit} { return $master }
+    }
+    return $master
 }
 
 proc group_centre {group} {
@@ -68,13 +87,21 @@ foreach gate $gates {
     set number 0
     foreach group [split_group $sinks $gate_load_limit] {
         lassign [group_centre $group] x y
+        set master [group_master $group]
+        incr sized($master)
         if {$number == 0} {
+            if {$master ne [[$gate getMaster] getName]} {
+                set held [$gate isDoNotTouch]
+                $gate setDoNotTouch 0
+                $gate swapMaster [[ord::get_db] findMaster $master]
+                $gate setDoNotTouch $held
+            }
             $gate setLocation $x $y
             $gate setPlacementStatus PLACED
             incr number
             continue
         }
-        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$number"]
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$gate getName]_copy$number"]
         foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
         set net [odb::dbNet_create $block "[$output getName]_copy$number"]
         $net setSigType CLOCK
@@ -91,3 +118,6 @@ foreach gate $gates {
     }
 }
 puts "clock gate split: [llength $gates] gates, $copies copies beside their register groups"
+foreach master [lsort [array names sized]] {
+    puts "clock gate split: $sized($master) gates and copies of $master"
+}

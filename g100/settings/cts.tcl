@@ -1,0 +1,14 @@
+# Clock tree settings of the 100 MHz grade
+
+# Gate copies are sized to their load. The base's estimate took 1.8 fF a clock pin, where the reset flops have
+# 2.4, so eleven of them and their wire came to 0.047 pF and 147.5 ps at the typical corner (g100-p2). Each
+# pin now counts at its capacitance in the library. A load of 0.038 pF gives about 123 ps at the typical
+# corner on sdlclkp_4, as do 0.022 pF on sdlclkp_2 and 0.0115 pF on sdlclkp_1, whose clock pins draw less
+# power in every cycle.
+set clock_pin_load library
+set gate_load_limit 0.038
+set gate_copy_sizes {
+    sky130_fd_sc_hd__sdlclkp_1 0.0115
+    sky130_fd_sc_hd__sdlclkp_2 0.022
+    sky130_fd_sc_hd__sdlclkp_4 0.038
+}
