@@ -203,6 +203,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 # the models' copy of the functional constraints, at the same depth below the interface constraints
 MODEL_SDC := $(VIEWS)/model_sdc$(patsubst constraints%,%,$(SDC_DIR))
+INSERTION_TABLE := $(VIEWS)/insertion_delay.txt
 views: $(VIEWS)/$(DESIGN).lef $(INSERTION_TABLE)
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def flow/views.tcl flow/views_sdc.tcl flow/settings/views.tcl $(CONSTRAINTS)
 	mkdir -p $(MODEL_SDC)
@@ -278,13 +279,16 @@ own-checks: check-insertion check-layout check-sram-slew check-scan check-contro
 
 # (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
 # every corner and mode passed
-INSERTION_TABLE := $(VIEWS)/insertion_delay.txt
+# The table is kept when a pin is later than the limit, which check-insertion judges, but a run that ends
+# without its corner and mode's rows deletes it, so that the views are never handed off with a gap.
 $(INSERTION_TABLE): $(VIEWS)/$(DESIGN).lef scripts/check_insertion.tcl scripts/clock_insertion.tcl
 	rm -f $@ $(VIEWS)/insertion_*.log
 	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
 	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIMIT=$(INSERTION_LIMIT) CHECK_TABLE=$(PROJECT_DIR)/$@ \
 	        $(call OPENROAD_RUN,$(THREADS),scripts/check_insertion.tcl) > $(VIEWS)/insertion_$${corner}_$$mode.log 2>&1; \
 	    grep "insertion check:" $(VIEWS)/insertion_$${corner}_$$mode.log | tail -1; \
+	    grep -q "^$$corner/$$mode latest arrival" $@ || \
+	        { echo "insertion table: no rows of $$corner/$$mode"; rm -f $@; exit 1; }; \
 	done; done
 check-insertion: $(INSERTION_TABLE)
 	cat $<
