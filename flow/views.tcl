@@ -25,6 +25,11 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $views/${design}_$corner.spef
 
+# Log the periods that the model is timed at, since the constraints take core_clk's from the environment.
+puts "views: $corner corner timed at [join [lmap clock [all_clocks] {
+    format "%s %.3f ns" [get_name $clock] [get_property $clock period]
+}] {, }]"
+
 # timing model
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 puts [format "views: %s corner, worst setup %.3f ns, worst hold %.3f ns" $corner \
