@@ -57,8 +57,8 @@ export SYNTH_NETLIST := $(PROJECT_DIR)/$(BUILD)/synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan place timing cts groute route final gds views picture equiv check clean FORCE \
-    signoff ci-flow own-checks check-insertion check-layout check-sram-slew check-scan check-control check-ports \
-    power-parts clock-spread sram-margins check-spares
+    signoff ci-flow own-checks check-insertion check-views check-layout check-sram-slew check-scan check-control \
+    check-ports power-parts clock-spread sram-margins check-spares
 all: gds picture
 
 $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
@@ -274,8 +274,8 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 CHECK_NETLIST ?= $(BUILD)/final.v
 OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
 
-own-checks: check-insertion check-layout check-sram-slew check-scan check-control check-resets check-sram-gate \
-    check-ports power-parts clock-spread sram-margins check-spares
+own-checks: check-insertion check-views check-layout check-sram-slew check-scan check-control check-resets \
+    check-sram-gate check-ports power-parts clock-spread sram-margins check-spares
 
 # (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
 # every corner and mode passed
@@ -294,6 +294,13 @@ check-insertion: $(INSERTION_TABLE)
 	cat $<
 	passed=$$(cat $(VIEWS)/insertion_*_*.log | grep -c "^insertion check: pass$$"); \
 	echo "insertion check: $$passed of 6 corners and modes passed"; test "$$passed" -eq 6
+
+# hand-off views against the final layout: outline and pins, one model a corner at the modes' periods,
+# the constraints' clocks, the parasitics of each corner, the netlist and the insertion table
+VIEW_PERIODS ?= func:core_clk=$(CORE_PERIOD) func:reg_clk=40.0 shift:core_clk=50.0 shift:reg_clk=50.0
+check-views: $(INSERTION_TABLE) scripts/check_views.py | $(REPORTS)
+	python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS) --layout $(BUILD) $(addprefix --period ,$(VIEW_PERIODS)) \
+	    > $(REPORTS)/check_views.txt; status=$$?; cat $(REPORTS)/check_views.txt; exit $$status
 
 # (b, c) utilization, macros, pin sides and scan chains of the final layout
 check-layout: $(BUILD)/final.def

@@ -70,12 +70,12 @@ g100-classes: $(G100_SRC)/applied
 	    { tail -20 $(G100_BUILD)/placed_classes.log; exit 1; }
 	cat $(G100_BUILD)/reports/placed_classes.txt
 
-# own checks of the grade's final layout: insertion delay, utilization and pins, SRAM slew, scan shift, the
-# four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins and the
-# spare cells, and of its RTL: the reset runs from random start states and the SRAM clock gate check
+# own checks of the grade's final layout: insertion delay, hand-off views, utilization and pins, SRAM slew, scan
+# shift, the four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins
+# and the spare cells, and of its RTL: the reset runs from random start states and the SRAM clock gate check
 .PHONY: g100-checks g100-signoff
 g100-checks: $(G100_SRC)/applied
-	$(G100_MAKE) -k check-insertion check-layout check-sram-slew check-scan check-control check-ports power-parts \
+	$(G100_MAKE) -k check-insertion check-views check-layout check-sram-slew check-scan check-control check-ports power-parts \
 	    clock-spread sram-margins check-spares check-resets check-sram-gate
 
 # sign-off of the grade, then its own checks
