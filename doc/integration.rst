@@ -128,9 +128,9 @@ over its rows, and met5 stripes of 1.6 um at a 27.2 um pitch over the whole die,
 met4 ring. The met5 stripes run from the west die edge to the east die edge, alternating between the two
 nets, and the block covers all of its area with them. met5 is the top metal of the kit, so nothing can cross
 the block from above. Your grid joins the block at the stripe ends: the last 5 um of each stripe at the west
-and east edges is a supply pin (86 pin shapes on ``vccd1`` and 88 on ``vssd1``), and your met5 stripes
-should meet them end to end at the same pitch and offset (the first stripe's centre 13.6 um above the die's
-south edge). No signal of the block uses met5.
+and east edges is a supply pin (88 pin shapes on ``vccd1`` and 90 on ``vssd1`` in the release 1.2 abstracts of run
+``rel12``), and your met5 stripes should meet them end to end at the same pitch and offset (the first stripe, on
+``vssd1``, has its centre 19.04 um above the die's south edge). No signal of the block uses met5.
 
 The static drop inside the block, fed at those pin shapes alone, is 0.27% (4.9 mV on ``vccd1``) at 74.45 mW,
 the workload's power at 77 MHz with each SRAM taken as 5 mW (base of revision 1.1, run ``power2``). The drop of your own grid up to the stripe ends
