@@ -27,12 +27,8 @@ and the connections of spare cells, so the pins, the abstract's outline and the 
 three. The metal revision's function differs in status bit 7, which reads 0 in the other two. Take every view of one revision from that revision's folder, because the netlists,
 parasitics, timing models and insertion delays differ.
 
-The 100 MHz grade of revision 2.0 is a block of its own: ``make g100`` writes its layout and views to
-``build/madrid_sbf_g100`` and ``build/madrid_sbf_g100/views``, with the same files as below. It has the same pins,
-pin sides, supplies and power grid pitch as release 1.2 and the function of the metal revision, but a larger
-outline of 3,041.06 x 1,272.96 um (a channel of 391.72 um and a centre gap of 130.82 um), ``core_clk`` at 10.0 ns
-in the functional mode and its own clock tree. Its south pins lie in the 130.82 um centre gap, and its met5
-supply pins continue at the same pitch over its taller die. Its insertion delay reaches 2.53 ns at ss.
+The 100 MHz grade of revision 2.0 is a block of its own, with a larger outline, ``core_clk`` at 10.0 ns and its
+own clock tree. It is described in section 100 MHz grade below.
 
 Pins
 ----
@@ -136,3 +132,124 @@ The static drop inside the block, fed at those pin shapes alone, is 0.27% (4.9 m
 the workload's power at 77 MHz with each SRAM taken as 5 mW (base of revision 1.1, run ``power2``). The drop of your own grid up to the stripe ends
 adds to it, so the two levels share the 3% limit. The figure is an estimate, because the SRAM's power is
 not modelled beyond that figure.
+
+100 MHz grade
+-------------
+
+``madrid_sbf_g100`` is the block rebuilt from RTL for ``core_clk`` at 10.0 ns, with the function of the metal
+revision. Its pins, pin edges and layers, supply nets and met5 pitch are those of release 1.2, and so are the cell
+name (``madrid_sbf``) and the names of the view files. Its outline, clock tree, netlist and timing are its own.
+``make g100`` writes its GDS to ``build/madrid_sbf_g100/final.gds`` and its views to
+``build/madrid_sbf_g100/views``. Take every view from that folder. Because the cell and library names are the
+same as release 1.2's, a top level can hold only one of the two.
+
+The grade has the same 137 signal pins on the same edges as release 1.2. The die is 3,041.06 x 1,272.96 um, with a
+channel of 391.72 um and a centre gap of 130.82 um, so every pin has moved.
+
+============== ============================================ ============================================
+Edge           Metal 1.2                                    Grade
+============== ============================================ ============================================
+west (met3)    36 pins, y 576.98 to 736.78 um               36 pins, y 511.70 to 666.74 um
+east (met3)    36 pins, y 523.94 to 702.10 um               36 pins, y 567.46 to 619.14 um
+south (met2)   65 pins, x 1,460.27 to 1,553.65 um           65 pins, x 1,460.27 to 1,580.33 um
+============== ============================================ ============================================
+
+The positions are pin centres from the abstracts of run ``rel12`` (metal 1.2) and run ``g100-p2`` (the grade), as
+are all figures of release 1.2 and the grade in this section unless another run is named. The south pins lie in the
+130.82 um centre gap.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+============ ================ ================
+Clock        Functional mode  Shift mode
+============ ================ ================
+``core_clk`` 10.0 ns          50 ns
+``reg_clk``  40 ns            50 ns
+============ ================ ================
+
+The functional constraints of the grade are ``constraints/g100/func.sdc``, and its shift mode is that of release
+1.2. The port budgets count from the register nearest the mean clock arrival, as in release 1.2. Only the test
+ports' budget and the bounds on the crossings and the reset ports are tighter.
+
+===================================================== ============ ============
+Functional constraint                                 Metal 1.2    Grade
+===================================================== ============ ============
+front end inputs and ``in_ready``                     5.0 ns       5.0 ns
+``out_ready`` and the output stream                   6.25 ns      6.25 ns
+register port                                         18.0 ns      18.0 ns
+``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` 10.0 ns      6.25 ns
+crossings between the clocks, reset ports (max delay) 12.5 ns      10.0 ns
+===================================================== ============ ============
+
+The timing models changed with the grade's pipelines. The worst figures of the slow models (ss, 1.60 V, 100 C) are
+given below. A setup time is measured at the block's pins, so the insertion delay of its clock tree is already
+taken into it.
+
+============================= ====================== ======================
+Slow model                    Metal 1.2              Grade
+============================= ====================== ======================
+setup, ``in_*``               2.324 ns               1.321 ns
+setup, ``out_ready``          2.210 ns               −0.048 ns
+setup, ``reg_*`` inputs       −0.754 ns              0.255 ns
+clock to ``in_ready``         4.390 ns               4.610 ns
+clock to ``out_*``            3.380 ns               3.241 ns
+clock to ``reg_*`` outputs    4.544 ns               4.329 ns
+clock to ``scan_out``         3.372 ns               3.883 ns
+============================= ====================== ======================
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The grade's insertion delay by clock pin group in the functional mode is given below, from its own
+``insertion_delay.txt``. The shift mode gives the same arrivals, except that its port group holds
+the 830 pins of every port path in shift.
+
+================= ====== ================ ========== ==========
+Group             Pins   ss (ns)          tt latest  ff latest
+================= ====== ================ ========== ==========
+top               6      2.200 to 2.205   1.225      0.811
+``u_estimator``   5,788  2.040 to 2.533   1.395      0.915
+``u_output``      2,332  2.062 to 2.530   1.398      0.925
+``u_solver``      2,184  2.038 to 2.519   1.389      0.914
+``u_writer``      197    2.046 to 2.420   1.341      0.882
+``u_store``       352    2.064 to 2.368   1.310      0.866
+``u_regfile``     374    2.185 to 2.367   1.299      0.858
+``u_regport``     45     2.198 to 2.309   1.244      0.813
+SRAM ``clk0``     8      2.153 to 2.455   1.353      0.888
+port paths        137    2.082 to 2.487   1.376      0.908
+================= ====== ================ ========== ==========
+
+The latest arrival is 2.533 ns at ss against 2.555 ns in metal 1.2, within the 3.5 ns limit.
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+The sign-off power of the grade is 98.09 mW in run ``g100-p2``, the workload's power at 100 MHz with each SRAM taken
+as 6.25 mW, which is 50.00 mW of the total. The specification's limit is 100 mW. Metal 1.2 drew 75.35 mW at 80 MHz
+with 5 mW for each SRAM. The SRAM figure is an estimate, as in release 1.2.
+
+The supplies are ``vccd1`` and ``vssd1``, with the same met5 stripes, pitch and offset as release 1.2. The taller die
+gives 92 supply pin shapes on ``vccd1`` and 94 on ``vssd1`` at the west and east stripe ends, against 88 and 90 in
+release 1.2. The static drop inside the block is 0.33% on ``vccd1`` and 0.34% on ``vssd1`` at that power.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's views hold the same files as release 1.2's, written by the same steps at the grade's periods.
+
+============================ ================================== ==================================
+View                         Metal 1.2 (run ``rel12``)          Grade (run ``g100-p2``)
+============================ ================================== ==================================
+GDS and abstract outline     3,014.38 x 1,224.00 um             3,041.06 x 1,272.96 um
+netlist                      178,855 instances, 8 SRAMs         202,774 instances, 8 SRAMs
+parasitics, each corner      55,230 nets                        61,174 nets
+timing models                137 pins, 74 setup and 70 hold     the same pins and arcs
+                             arcs
+``core_clk`` in ``func.sdc`` 12.5 ns                            10.0 ns
+============================ ================================== ==================================
+
+``make g100-make TARGETS=check-views`` compares the grade's views with its final layout and fails on any
+difference: the abstract's size and pins, one model a corner at the periods above, the clocks of both modes'
+constraints, the parasitics of each corner, the netlist's instances and the six corners and modes of the insertion
+table.
