@@ -96,6 +96,10 @@ File                        Content
 ``insertion_delay.txt``     insertion delay of each clock pin group at each corner and mode
 =========================== =================================================================================
 
+``make check-views`` checks the base's views against its final layout and fails on any difference: the
+abstract's size and pins, one model a corner at the revision's periods, the clocks of both modes' constraints, the
+parasitics of each corner, the netlist's instances and the six corners and modes of the insertion table.
+
 Each corner is written in a session of its own, because a session with several corners loaded gives the fast
 model the slow corner's clock-to-output. The models are made from a copy of the functional constraints without
 the ``set_driving_cell`` lines, which would tie the model's input slews to the slow library.
@@ -249,7 +253,5 @@ timing models                137 pins, 74 setup and 70 hold     the same pins an
 ``core_clk`` in ``func.sdc`` 12.5 ns                            10.0 ns
 ============================ ================================== ==================================
 
-``make g100-make TARGETS=check-views`` compares the grade's views with its final layout and fails on any
-difference: the abstract's size and pins, one model a corner at the periods above, the clocks of both modes'
-constraints, the parasitics of each corner, the netlist's instances and the six corners and modes of the insertion
-table.
+``make g100-make TARGETS=check-views`` checks the grade's views against its layout, and it passed on the views
+of ``g100-p2`` as written again in run ``g100-v1``.
