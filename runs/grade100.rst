@@ -3,7 +3,8 @@ Revision 2.0: the 100 MHz grade, first pass
 
 The grade ``madrid_sbf_g100`` takes the block to 10.0 ns from RTL (see the specification, section Revision 2.0).
 This record gives the RTL changes for 10.0 ns with the placed timing by class before and after each, the cell
-counts, the floorplan, the first full sign-off run of a routed layout and the release 1.2 checksums.
+counts, the floorplan, the first full sign-off run of a routed layout, the release 1.2 checksums and the hand-off
+views.
 
 Release 1.2 before the first grade change
 -----------------------------------------
@@ -214,3 +215,58 @@ Continuous integration
 CI failed once on the grade's early checks, on the period that ``make`` exported (section First full pass). After
 the fix, ``.ci/run`` in a fresh clone with an empty ``HOME`` passed on commit ``c31fcd0`` (586 s), on ``729c08f``
 (573 s) and on ``3f36a5b`` (553 s), which adds the grade's reset and SRAM clock gate checks to its own checks.
+
+Hand-off views
+--------------
+
+The views of the grade were written again from the routed layout of ``g100-p2`` (a copy of its build folder) in run
+``g100-v1``, with the view-writing steps alone::
+
+    make g100-make THREADS=4 TARGETS="-o build/madrid_sbf_g100/final.def views check-views"
+
+The ``-o`` keeps the final DEF as it is. The stage stamps of ``g100-p2`` hold ``THREADS=8``, so with four threads
+every stamp from synthesis on changes and a plain ``make g100`` would lay the grade out again. With eight threads the
+stamps match and ``make g100`` redoes nothing before the views.
+
+``make views``, and so ``make g100`` and the views of ``make signoff``, did not write ``insertion_delay.txt``. The
+views rule named the table before its variable was set, so the table came only from ``check-insertion`` in the own
+checks (11:30 in ``g100-p2``, 45 minutes after the other views). The variable is now set first, and a corner and mode
+that ends without rows deletes the table and stops make. The model logs now give the periods that each corner was
+timed at.
+
+========================== ============================== ===============================================
+View                       ``g100-p2`` (``make g100``)    ``g100-v1``
+========================== ============================== ===============================================
+LEF, netlist, three models written                        byte for byte the same
+SDC of func and shift      written                        byte for byte the same
+SPEF of three corners      copied from extraction         byte for byte the same
+insertion delay table      missing until the own checks   written, the same as the own checks' table
+periods of the models      not logged                     10.000 ns ``core_clk``, 40.000 ns ``reg_clk``
+GDS                        written                        not written again (sha256 ``3fa376f411cafa49``)
+========================== ============================== ===============================================
+
+The new own check ``check-views`` compares the views with the final layout::
+
+    views check: layout 3041.06 x 1272.96 um, 139 pins, 202774 components
+    views check: abstract 3041.06 x 1272.96 um, 137 signal pins, supply shapes {'vccd1': 92, 'vssd1': 94}
+    views check: slow model madrid_sbf_slow at 1.60 V 100 C, 137 pins, 74 setup and 70 hold arcs, clock to output
+                 2.980 to 4.610 ns
+    views check: fast model madrid_sbf_fast at 1.95 V -40 C, 137 pins, 74 setup and 70 hold arcs, clock to output
+                 1.060 to 1.625 ns
+    views check: func constraints, core_clk 10 ns, reg_clk 40 ns
+    views check: slow parasitics, 61174 nets, 81.7 MB
+    views check: netlist, 202774 instances, 8 of them SRAMs
+    views check: insertion slow/func latest 2.533 ns
+    views check: PASS
+
+It was seen to fail on two bad inputs. On the views of metal 1.2 from run ``rel12`` against the grade's periods it
+gave 4 findings (``core_clk`` at 12.5 ns in the functional constraints, and no periods in the older model logs). On
+a copy of the grade's views whose fast model was the slow one relabelled, as a session with several corners would
+write it, it gave 62 findings, one for each output whose clock-to-output did not fall from slow to fast. The
+insertion table's rule stopped with ``insertion table: no rows of bogus/func`` on a corner that does not exist.
+
+The GDS was read with KLayout (top cell ``madrid_sbf``, 3,041.06 x 1,272.96 um), and its content is judged only by
+the DRC and LVS of the sign-off run ``g100-p2``. The views were not read into a top level. The constraint views
+keep the layout's own port budgets, which name register clock pins inside the block as references, and its
+``set_driving_cell`` lines. The models' ``area`` (2,944,956.5 um2) is not the die area, as in release 1.2, and was not
+traced. The ECO and metal revisions do not run ``check-views`` yet.
