@@ -57,8 +57,8 @@ export SYNTH_NETLIST := $(PROJECT_DIR)/$(BUILD)/synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan place timing cts groute route final gds views picture equiv check clean FORCE \
-    signoff ci-flow own-checks check-insertion check-layout check-sram-slew check-scan check-control check-ports \
-    power-parts clock-spread sram-margins check-spares
+    signoff ci-flow own-checks check-insertion check-views check-layout check-sram-slew check-scan check-control \
+    check-ports power-parts clock-spread sram-margins check-spares
 all: gds picture
 
 $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
@@ -203,6 +203,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 # the models' copy of the functional constraints, at the same depth below the interface constraints
 MODEL_SDC := $(VIEWS)/model_sdc$(patsubst constraints%,%,$(SDC_DIR))
+INSERTION_TABLE := $(VIEWS)/insertion_delay.txt
 views: $(VIEWS)/$(DESIGN).lef $(INSERTION_TABLE)
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def flow/views.tcl flow/views_sdc.tcl flow/settings/views.tcl $(CONSTRAINTS)
 	mkdir -p $(MODEL_SDC)
@@ -273,23 +274,33 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 CHECK_NETLIST ?= $(BUILD)/final.v
 OPENROAD_RUN = openroad -exit -no_splash -threads $(1) $(2)
 
-own-checks: check-insertion check-layout check-sram-slew check-scan check-control check-resets check-sram-gate \
-    check-ports power-parts clock-spread sram-margins check-spares
+own-checks: check-insertion check-views check-layout check-sram-slew check-scan check-control check-resets \
+    check-sram-gate check-ports power-parts clock-spread sram-margins check-spares
 
 # (a) insertion delay by clock pin group, at each corner and mode: the hand-off table, and a check that
 # every corner and mode passed
-INSERTION_TABLE := $(VIEWS)/insertion_delay.txt
+# The table is kept when a pin is later than the limit, which check-insertion judges, but a run that ends
+# without its corner and mode's rows deletes it, so that the views are never handed off with a gap.
 $(INSERTION_TABLE): $(VIEWS)/$(DESIGN).lef scripts/check_insertion.tcl scripts/clock_insertion.tcl
 	rm -f $@ $(VIEWS)/insertion_*.log
 	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
 	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIMIT=$(INSERTION_LIMIT) CHECK_TABLE=$(PROJECT_DIR)/$@ \
 	        $(call OPENROAD_RUN,$(THREADS),scripts/check_insertion.tcl) > $(VIEWS)/insertion_$${corner}_$$mode.log 2>&1; \
 	    grep "insertion check:" $(VIEWS)/insertion_$${corner}_$$mode.log | tail -1; \
+	    grep -q "^$$corner/$$mode latest arrival" $@ || \
+	        { echo "insertion table: no rows of $$corner/$$mode"; rm -f $@; exit 1; }; \
 	done; done
 check-insertion: $(INSERTION_TABLE)
 	cat $<
 	passed=$$(cat $(VIEWS)/insertion_*_*.log | grep -c "^insertion check: pass$$"); \
 	echo "insertion check: $$passed of 6 corners and modes passed"; test "$$passed" -eq 6
+
+# hand-off views against the final layout: outline and pins, one model a corner at the modes' periods,
+# the constraints' clocks, the parasitics of each corner, the netlist and the insertion table
+VIEW_PERIODS ?= func:core_clk=$(CORE_PERIOD) func:reg_clk=40.0 shift:core_clk=50.0 shift:reg_clk=50.0
+check-views: $(INSERTION_TABLE) scripts/check_views.py | $(REPORTS)
+	python3 scripts/check_views.py --design $(DESIGN) --views $(VIEWS) --layout $(BUILD) $(addprefix --period ,$(VIEW_PERIODS)) \
+	    > $(REPORTS)/check_views.txt; status=$$?; cat $(REPORTS)/check_views.txt; exit $$status
 
 # (b, c) utilization, macros, pin sides and scan chains of the final layout
 check-layout: $(BUILD)/final.def
