@@ -12,3 +12,7 @@ set gate_copy_sizes {
     sky130_fd_sc_hd__sdlclkp_2 0.022
     sky130_fd_sc_hd__sdlclkp_4 0.038
 }
+
+# Each tap buffer drives only the root buffer of its tree beside it. As clkbuf_16 the 32 taps drew 43 uW
+# each and loaded the trunk nets, whose far ends reached 0.68 ns of slew at the slow corner.
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
