@@ -65,3 +65,96 @@ check-sram-gate: $(SRAM_MODEL)
 	    echo "sram gate check: FAIL, the copy with the enable stuck at 1 did not stop on the assertion (exit $$stuck, $$count messages)"; failed=1; \
 	else echo "sram gate check: the copy with the enable stuck at 1 stopped on the assertion (exit $$stuck)"; fi; \
 	if [ $$failed = 0 ]; then echo "sram gate check: PASS"; else exit 1; fi
+
+# Drop alignment test (tests/sbf_drop_tb.sv): frames dropped at the cycles where a drop delay two cycles off
+# would change the estimator's sums or the solver's frame events. drop-test runs it on release 1.2's RTL and on
+# the grade's copy; drop-probes runs it on edited copies of the grade's RTL.
+DROP_DIR ?= $(SIM_DIR)/drop
+DROP_SEED ?= 1
+DROP_TIMEOUT ?= 900
+DROP_BENCH := $(PROJECT_DIR)/tests/sbf_drop_tb.sv
+DROP_WATCH := $(PROJECT_DIR)/tests/sbf_drop_watch.sv
+DROP_G100_SRC = $(PROJECT_DIR)/$(G100_SRC)
+
+# one run: DROP_RUN,NAME,PERIOD,DEFINES,RTL FILES,MODEL AND SCENES,MORE FILES
+DROP_RUN = printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(3)) $(addprefix -v ,$(CELL_MODELS)) $(4) \
+        $(PROJECT_DIR)/$(SRAM_MODEL) $(5) $(DROP_BENCH) $(6) > $(DROP_DIR)/$(1).f; \
+    timeout $(DROP_TIMEOUT) $(call SIM_RUN,$(DROP_DIR)/$(1).f,sbf_drop_tb,$(DROP_SEED)) +seed=$(DROP_SEED) \
+        +period_ns=$(2) > $(DROP_DIR)/$(1).log 2>&1; \
+    status=$$?; log=$(DROP_DIR)/$(1).log; \
+    if grep -q "^BENCH FAIL$$\|ERROR" $$log; then verdict="caught: $$(grep -m 1 'ERROR' $$log | sed 's/^.*ERROR:* //')"; \
+    elif [ $$status -ne 0 ]; then verdict="FAIL, did not run (exit $$status)"; \
+    elif [ "$$(grep -c '^BENCH PASS$$' $$log)" != 1 ]; then verdict="FAIL, no verdict"; \
+    else verdict=pass; fi; \
+    echo "drop test: $(1): $$verdict ($$log)"; \
+    grep "^drop test: port signatures\|^drop watch:" $$log | sed 's/^/    /'; \
+    echo "$$verdict" > $(DROP_DIR)/$(1).verdict
+
+DROP_12_FILES = $(RTL_FILES) $(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv
+DROP_G100_BENCH = $(DROP_G100_SRC)/model/sbf_model_pkg.sv $(DROP_G100_SRC)/tb/sbf_scene_pkg.sv
+
+.PHONY: drop-test drop-probes
+drop-test: $(SRAM_MODEL) g100-source
+	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
+	@$(call DROP_RUN,release12,12.987,,$(RTL_FILES),$(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv,)
+	@$(call DROP_RUN,g100,$(G100_PERIOD),$(G100_DEFINES),$(G100_RTL_FILES),$(DROP_G100_BENCH),)
+	@failed=0; for run in release12 g100; do \
+	    [ "$$(cat $(DROP_DIR)/$$run.verdict)" = pass ] || failed=1; done; \
+	if [ $$failed = 0 ]; then echo "drop test: PASS"; else echo "drop test: FAIL"; exit 1; fi
+
+# Copies of the grade's RTL, each with one edit that must apply exactly once:
+#   estimator_delay  the estimator's drop delay of release 1.2 (two cycles short)
+#   solver_delay     the solver's event delay of release 1.2 (two cycles short)
+#   solver_no_tag    solver_delay, and results accepted without the bank's tag; the test must catch it
+#   drop_tag_bit     the surviving mutant: bit 0 of the fifth stage of the solver's drop tag stuck at 1
+#   queue_bit        the surviving mutant: every push also writes bit 1 of pair queue entry 3
+#   step_reset       the surviving mutant: the corrector's first step_valid without reset
+DROP_COPIES := estimator_delay solver_delay solver_no_tag drop_tag_bit queue_bit step_reset
+DROP_ESTIMATOR_EDIT := s/localparam int DROP_DELAY = 10 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int DROP_DELAY = 10;/
+DROP_SOLVER_EDIT := s/localparam int EVENT_DELAY = 11 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int EVENT_DELAY = 11;/
+DROP_TAG_EDIT := s/ \&\& (bank_tag\[work_bank\] == work_tag);/;/
+DROP_BIT_EDIT := s/^\(    delay_drop_frame <= .*\)$$/\1\n    delay_drop_frame[4][0] <= 1'"'"'b1;/
+DROP_QUEUE_EDIT := s/^\(        queue_pair\[queue_tail\] <= queue_push_pair;\)$$/\1\n        queue_pair[3][1] <= queue_push_pair[1];/
+DROP_STEP_EDIT := s/always_ff \@\(posedge clk or negedge rst_n\) begin\n\s*if \(!rst_n\) begin\n\s*step_valid\[0\] <= 1\x27b0;\n\s*end else begin\n(\s*step_valid\[0\] <= angle_valid;)\n\s*end\n/always_ff \@(posedge clk) begin\n$$1\n/
+
+# copy_edit,COPY,FILE,SED EDIT,TEXT THAT THE EDIT LEAVES
+DROP_COPY_EDIT = sed -i -e '$(3)' $(DROP_DIR)/$(1)/$(2) && \
+    if [ "$$(grep -c -F '$(4)' $(DROP_DIR)/$(1)/$(2))" != 1 ]; then echo "drop probes: FAIL, $(1) was not edited"; exit 1; fi
+
+drop-probes: $(SRAM_MODEL) g100-source
+	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
+	for copy in $(DROP_COPIES); do mkdir -p $(DROP_DIR)/$$copy && cp $(G100_RTL_FILES) $(DROP_DIR)/$$copy/; done
+	$(call DROP_COPY_EDIT,estimator_delay,sbf_estimator.sv,$(DROP_ESTIMATOR_EDIT),localparam int DROP_DELAY = 10;)
+	$(call DROP_COPY_EDIT,solver_delay,sbf_solver.sv,$(DROP_SOLVER_EDIT),localparam int EVENT_DELAY = 11;)
+	$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_SOLVER_EDIT),localparam int EVENT_DELAY = 11;)
+	$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
+	$(call DROP_COPY_EDIT,drop_tag_bit,sbf_solver.sv,$(DROP_BIT_EDIT),delay_drop_frame[4][0] <= 1'"'"'b1;)
+	$(call DROP_COPY_EDIT,queue_bit,sbf_solver.sv,$(DROP_QUEUE_EDIT),queue_pair[3][1] <= queue_push_pair[1];)
+	perl -0pi -e '$(DROP_STEP_EDIT)' $(DROP_DIR)/step_reset/sbf_corrector.sv
+	@if grep -q "step_valid\[0\] <= 1'b0" $(DROP_DIR)/step_reset/sbf_corrector.sv; then \
+	    echo "drop probes: FAIL, step_reset was not edited"; exit 1; fi
+	@$(call DROP_RUN,g100,$(G100_PERIOD),$(G100_DEFINES),$(G100_RTL_FILES),$(DROP_G100_BENCH),$(DROP_WATCH))
+	@for copy in $(DROP_COPIES); do \
+	    files="$(addprefix $(PROJECT_DIR)/$(DROP_DIR)/COPY/,$(notdir $(G100_RTL_FILES)))"; \
+	    files=$$(echo "$$files" | sed "s|/COPY/|/$$copy/|g"); \
+	    $(MAKE) --no-print-directory drop-copy DROP_COPY=$$copy DROP_COPY_FILES="$$files"; \
+	done
+	@grade=$$(grep "^drop test: port signatures" $(DROP_DIR)/g100.log); failed=0; \
+	[ "$$(cat $(DROP_DIR)/g100.verdict)" = pass ] || { echo "drop probes: FAIL, the grade's RTL did not pass"; failed=1; }; \
+	for copy in $(DROP_COPIES); do \
+	    verdict=$$(cat $(DROP_DIR)/$$copy.verdict); \
+	    case "$$verdict" in caught*) result=caught;; pass) \
+	        if [ "$$(grep '^drop test: port signatures' $(DROP_DIR)/$$copy.log)" = "$$grade" ]; then \
+	            result="not caught, ports equal to the grade's in every cycle"; \
+	        else result="not caught, ports differ from the grade's"; fi;; \
+	        *) result="$$verdict"; failed=1;; esac; \
+	    echo "drop probes: $$copy: $$result"; \
+	done; \
+	case "$$(cat $(DROP_DIR)/solver_no_tag.verdict)" in caught*) ;; *) \
+	    echo "drop probes: FAIL, the test missed solver_no_tag"; failed=1;; esac; \
+	test $$failed = 0
+
+# one edited copy, for drop-probes
+.PHONY: drop-copy
+drop-copy:
+	@$(call DROP_RUN,$(DROP_COPY),$(G100_PERIOD),$(G100_DEFINES),$(DROP_COPY_FILES),$(DROP_G100_BENCH),$(DROP_WATCH))
