@@ -400,7 +400,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-flow
 ci-function:
 	signoff run signoff/madrid_sbf.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) check-resets check-sram-gate
+	$(MAKE) check-resets check-sram-gate drop-test
 	$(MAKE) metal-bench THREADS=$(CI_JOBS)
 	$(MAKE) g100-bench THREADS=$(CI_JOBS)
 
