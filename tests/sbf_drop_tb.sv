@@ -454,8 +454,8 @@ module sbf_drop_tb;
     add_cases(8'hD8);
     $display("drop test: %0d cases, seed %0d, period %0.3f ns", cases.size(), seed, period_ns);
 
-    // reset both domains
-    #5;
+    // Reset both domains before the first clock edge, so that no assertion sees the start state.
+    #1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #400;
