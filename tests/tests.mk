@@ -106,10 +106,11 @@ drop-test: $(SRAM_MODEL) g100-source
 #   estimator_delay  the estimator's drop delay of release 1.2 (two cycles short)
 #   solver_delay     the solver's event delay of release 1.2 (two cycles short)
 #   solver_no_tag    solver_delay, and results accepted without the bank's tag; the test must catch it
+#   grade_no_tag     results accepted without the bank's tag, with the grade's delays
 #   drop_tag_bit     the surviving mutant: bit 0 of the fifth stage of the solver's drop tag stuck at 1
 #   queue_bit        the surviving mutant: every push also writes bit 1 of pair queue entry 3
 #   step_reset       the surviving mutant: the corrector's first step_valid without reset
-DROP_COPIES := estimator_delay solver_delay solver_no_tag drop_tag_bit queue_bit step_reset
+DROP_COPIES := estimator_delay solver_delay solver_no_tag grade_no_tag drop_tag_bit queue_bit step_reset
 DROP_ESTIMATOR_EDIT := s/localparam int DROP_DELAY = 10 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int DROP_DELAY = 10;/
 DROP_SOLVER_EDIT := s/localparam int EVENT_DELAY = 11 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int EVENT_DELAY = 11;/
 DROP_TAG_EDIT := s/ \&\& (bank_tag\[work_bank\] == work_tag);/;/
@@ -128,6 +129,7 @@ drop-probes: $(SRAM_MODEL) g100-source
 	$(call DROP_COPY_EDIT,solver_delay,sbf_solver.sv,$(DROP_SOLVER_EDIT),localparam int EVENT_DELAY = 11;)
 	$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_SOLVER_EDIT),localparam int EVENT_DELAY = 11;)
 	$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
+	$(call DROP_COPY_EDIT,grade_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
 	$(call DROP_COPY_EDIT,drop_tag_bit,sbf_solver.sv,$(DROP_BIT_EDIT),delay_drop_frame[4][0] <= 1'"'"'b1;)
 	$(call DROP_COPY_EDIT,queue_bit,sbf_solver.sv,$(DROP_QUEUE_EDIT),queue_pair[3][1] <= queue_push_pair[1];)
 	perl -0pi -e '$(DROP_STEP_EDIT)' $(DROP_DIR)/step_reset/sbf_corrector.sv
@@ -145,8 +147,8 @@ drop-probes: $(SRAM_MODEL) g100-source
 	    verdict=$$(cat $(DROP_DIR)/$$copy.verdict); \
 	    case "$$verdict" in caught*) result=caught;; pass) \
 	        if [ "$$(grep '^drop test: port signatures' $(DROP_DIR)/$$copy.log)" = "$$grade" ]; then \
-	            result="not caught, ports equal to the grade's in every cycle"; \
-	        else result="not caught, ports differ from the grade's"; fi;; \
+	            result="not caught, port signatures equal to the grade's"; \
+	        else result="not caught, port signatures differ from the grade's"; fi;; \
 	        *) result="$$verdict"; failed=1;; esac; \
 	    echo "drop probes: $$copy: $$result"; \
 	done; \
