@@ -313,6 +313,117 @@ which it was clear, and the bench cannot place a single stall edge on the cycle 
 lies inside the block. The same holds for bits 0 to 6. The sign-off command's ``rtl`` and ``equiv`` checks compare
 the metal netlist with the patched RTL, whose event wins.
 
+Drop alignment
+--------------
+
+A drop travels down the estimator beside the bins and reaches the sums in the same cycle as a bin sent with it,
+and the solver holds frame events back one cycle longer, until the estimator has cleared the dropped frame's
+snapshot flags. In release 1.2 the two delays are 10 and 11 cycles. The grade's estimator is two stages deeper, so
+its delays are 12 and 13 cycles (Madrid-SBF specification, section Cycle budgets).
+
+The drop alignment bench (``tests/sbf_drop_tb.sv``, top ``sbf_drop_tb``) drops frames at the cycles where a delay
+two cycles off would act differently. For each pair it takes the transfers of the pair's first and last bin from
+the hop order (specification, section Partner reads) and drops the frame a set number of cycles after one of them:
+
+============================== ============================================== ==============================
+Drop                           Placement                                      Cycles from the bin to the drop
+============================== ============================================== ==============================
+the next frame's start         1 to 6 transfers after the pair's last bin     1 to 6
+a marks error (wrong           1 transfer and 1 to 3 idle cycles after the    2 to 4
+``in_sob``), then the next     pair's last bin
+frame
+three frames of one transfer,  3 transfers after the pair's last bin          3
+then the next frame
+three frames of one transfer,  1 or 2 transfers after the pair's first bin    1 or 2
+then the next frame
+============================== ============================================== ==============================
+
+After three frames of one transfer the next good frame has the dropped frame's bank and tag. The cases run for
+every pair of the orders 0,1,2,3, 1,0,2,3, 3,2,1,0 and 0,2,1,3, 134 cases in all. Order 1,0,2,3 completes pair 1
+64 cycles after pair 0, so its pair 1 drops meet the solver at work on pair 0. Order 3,2,1,0 completes pair 0 with
+the last transfer, so that pair has only its first-bin cases. Each dropped frame is followed by a good frame in
+the same bank, with its own random scene, order and threshold. ``out_ready`` is held high throughout.
+
+The bench checks:
+
+* every output bin of every good frame against the model, in order, with ``out_sof`` and ``out_eof``
+* the first ``out_valid`` of a good frame within 24 cycles of its last transfer
+* ``out_valid`` high from ``out_sof`` to ``out_eof``, because with ``out_ready`` high the output never waits for a
+  correction (specification, section Throughput and latency)
+* ``in_ready`` high whenever a bin is offered
+* once each good frame has started: status bit 0 set by the drop before it, bits 1 and 15 to 7 clear, bit 0 clear
+  after a write of 0x0001, the readback sweep showing the good frame before, and the frame count
+* at the end: status bits 2 to 5 set where the model sets them for a good frame, and bit 6 as the model gives it
+
+It also prints two signatures, one of ``in_ready`` and ``out_valid`` in every ``core_clk`` cycle and of the output
+bin and marks in every cycle with ``out_valid`` high, one of ``reg_ack`` and ``reg_rdata`` in every ``reg_clk``
+cycle. Two designs with different signatures differ at the ports, and equal signatures show the same ports in
+every cycle of the run unless the hash collides. The run simulates 4.47 ms at 10.0 ns (447,492 cycles) and took
+13 s in Verilator, beside the 11.5 s of the locked bench's twelve runs, so the two stay within the sign-off
+command's 40 s for all runs. ``make drop-test`` took 34 s for its two runs, compiles included.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+``make drop-test`` (``tests/tests.mk``, part of ``make ci``) runs the bench in the four-state simulator on release
+1.2's RTL at 12.987 ns and on the grade's copy at 10.0 ns, and fails unless both end with ``BENCH PASS`` and no
+error. The bench is also an extra bench of both sign-off configurations, so the sign-off command's coverage and
+mutants checks run it. Its ``bench`` check runs only the twelve runs of the design file, and no extra bench counts
+at a release.
+
+``make drop-probes`` makes edited copies of the grade's RTL in ``build/madrid_sbf/sim/drop`` and runs the bench on
+each. The watch module ``tests/sbf_drop_watch.sv`` is bound into these runs only. It counts the pairs that the
+estimator completes and the snapshots that the solver takes, abandons after a drop or start, or refuses because
+its bank is no longer live with the work's tag. The target fails if the grade's copy fails, if a copy does not run
+to a verdict, or if the bench misses the copy ``solver_no_tag``.
+
+Results
+~~~~~~~
+
+``make drop-test`` and ``make drop-probes`` on commit ``b61228d`` (seed 1):
+
+=============================================== ============================= ======================================
+Copy                                            Result                        Inside (pairs completed, snapshots
+                                                                              taken, abandoned, refused, solver busy)
+=============================================== ============================= ======================================
+release 1.2's RTL at 12.987 ns                  pass                          not counted
+grade at 10.0 ns                                pass                          639, 590, 85, 0, 97,989 cycles
+estimator with the drop delay of 1.2 (10)       pass, signatures equal to the 628, 543, 38, 0, 90,434 cycles
+                                                grade's
+solver with the event delay of 1.2 (11)         pass, signatures equal to the 639, 590, 76, 9, 97,989 cycles
+                                                grade's
+solver with the event delay of 1.2 and its      caught: good frame 3 bin 512, not counted
+results accepted without the bank's tag         expected f704f99c, received
+(``solver_no_tag``)                             fe0b0d36
+grade with its results accepted without the     pass, signatures equal to the 639, 590, 85, 0, 97,989 cycles
+bank's tag (``grade_no_tag``)                   grade's
+=============================================== ============================= ======================================
+
+So neither probe copy is caught, and neither can be through the ports. The copies take other paths inside, but
+every path ends in the same outputs:
+
+* An early drop in the estimator overtakes only the last one or two bins of its own frame, whose bank and tag no
+  other live pair has. It clears the sums before the pair's last bin, where the grade clears the snapshot just
+  after it, so the solver takes 47 fewer snapshots of dropped frames and is busy 7,555 fewer cycles. None of those
+  snapshots gives a result that is used.
+* An early event in the solver lets it take a dropped frame's snapshot one cycle after the event, when the pair's
+  last bin came three cycles before the drop, and that work is never abandoned. The solver accepts a result only
+  for a bank that is live with the work's tag, and the drop or the next frame's start has changed both, so the nine
+  results are refused. Abandoned work also runs to its end, so the solver is busy for the same cycles.
+
+The event delay matters only without the bank's tag in the accept. The copy ``solver_no_tag`` fails in the third
+case (order 0,1,2,3, pair 0, the next frame's start three transfers after the pair's last bin): the dropped frame's
+pair 0 is taken into the good frame's bank and band 1 gets the wrong correction. The copy ``grade_no_tag``, with
+the same accept and the grade's delays, passes with the grade's signatures and counts, so with the grade's delays
+the alignment alone also guards the bank. The grade's delays are therefore right but not needed for correct
+ports, which rests on the reasoning above and on the 134 cases, not on a proof.
+
+The three surviving mutants (section Mutants) also pass with signatures equal to the grade's and the same counts
+inside. The drop tag bit leaves work or a bank's state that a drop with an even tag should clear, but the next
+frame's start in that bank clears them, and it follows every drop. The pair queue never holds two waiting entries
+in these cases either, and ``step_valid`` holds 0 from the first edge in reset. Their reasons in the section
+Mutants stand, and they stay listed.
+
 The 100 MHz grade
 -----------------
 
@@ -337,9 +448,10 @@ Two checks are new in the grade's RTL:
 
 Weaknesses and checks not run on the grade:
 
-* The bench does not see the alignment of a drop with the deeper estimator. A copy of the estimator with the drop
-  delay of release 1.2 (two cycles short) passed all twelve runs, and so did one with the solver's event delay of
-  release 1.2. The delays follow from the added stages (see the specification, section Cycle budgets), which is reasoning.
+* The locked bench does not see the alignment of a drop with the deeper estimator: copies with the drop delay or
+  the solver's event delay of release 1.2 passed all twelve runs. The drop alignment bench places drops where
+  those delays act, and the copies pass it too, with the grade's port signatures, because the bank's tag in the
+  solver's accept covers them (section Drop alignment). That no input can tell them apart is argued, not proved.
 * The register run passes with 5% of its idle limit to spare (5,690 of 6,000 cycles before its first bin).
 * The reset runs from random start states pass on the grade's copy at 10.0 ns (``make g100-make
   TARGETS=check-resets``: 24 of 24, eight seeds of each reset).
