@@ -108,14 +108,15 @@ drop-test: $(SRAM_MODEL) g100-source
 #   solver_no_tag    solver_delay, and results accepted without the bank's tag; the test must catch it
 #   grade_no_tag     results accepted without the bank's tag, with the grade's delays
 #   drop_tag_bit     the surviving mutant: bit 0 of the fifth stage of the solver's drop tag stuck at 1
-#   queue_bit        the surviving mutant: every push also writes bit 1 of pair queue entry 3
+#   queue_bit        the surviving mutant: every push also writes bit 1 of pair queue entry 3, with the pushed
+#                    pair's bit 1 at tail 3 and 0 elsewhere (the write's select stuck at 1)
 #   step_reset       the surviving mutant: the corrector's first step_valid without reset
 DROP_COPIES := estimator_delay solver_delay solver_no_tag grade_no_tag drop_tag_bit queue_bit step_reset
 DROP_ESTIMATOR_EDIT := s/localparam int DROP_DELAY = 10 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int DROP_DELAY = 10;/
 DROP_SOLVER_EDIT := s/localparam int EVENT_DELAY = 11 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int EVENT_DELAY = 11;/
 DROP_TAG_EDIT := s/ \&\& (bank_tag\[work_bank\] == work_tag);/;/
 DROP_BIT_EDIT := s/^\(    delay_drop_frame <= .*\)$$/\1\n    delay_drop_frame[4][0] <= 1'"'"'b1;/
-DROP_QUEUE_EDIT := s/^\(        queue_pair\[queue_tail\] <= queue_push_pair;\)$$/\1\n        queue_pair[3][1] <= queue_push_pair[1];/
+DROP_QUEUE_EDIT := s/^\(        queue_pair\[queue_tail\] <= queue_push_pair;\)$$/\1\n        queue_pair[3][1] <= (queue_tail == 2'"'"'d3) \&\& queue_push_pair[1];/
 DROP_STEP_EDIT := s/always_ff \@\(posedge clk or negedge rst_n\) begin\n\s*if \(!rst_n\) begin\n\s*step_valid\[0\] <= 1\x27b0;\n\s*end else begin\n(\s*step_valid\[0\] <= angle_valid;)\n\s*end\n/always_ff \@(posedge clk) begin\n$$1\n/
 
 # copy_edit,COPY,FILE,SED EDIT,TEXT THAT THE EDIT LEAVES
@@ -131,7 +132,7 @@ drop-probes: $(SRAM_MODEL) g100-source
 	$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
 	$(call DROP_COPY_EDIT,grade_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
 	$(call DROP_COPY_EDIT,drop_tag_bit,sbf_solver.sv,$(DROP_BIT_EDIT),delay_drop_frame[4][0] <= 1'"'"'b1;)
-	$(call DROP_COPY_EDIT,queue_bit,sbf_solver.sv,$(DROP_QUEUE_EDIT),queue_pair[3][1] <= queue_push_pair[1];)
+	$(call DROP_COPY_EDIT,queue_bit,sbf_solver.sv,$(DROP_QUEUE_EDIT),queue_pair[3][1] <= (queue_tail == 2'"'"'d3) && queue_push_pair[1];)
 	perl -0pi -e '$(DROP_STEP_EDIT)' $(DROP_DIR)/step_reset/sbf_corrector.sv
 	@if grep -q "step_valid\[0\] <= 1'b0" $(DROP_DIR)/step_reset/sbf_corrector.sv; then \
 	    echo "drop probes: FAIL, step_reset was not edited"; exit 1; fi
