@@ -380,7 +380,7 @@ to a verdict, or if the bench misses the copy ``solver_no_tag``.
 Results
 ~~~~~~~
 
-``make drop-test`` and ``make drop-probes`` on commit ``b61228d`` (seed 1):
+``make drop-test`` on commit ``b61228d`` and ``make drop-probes`` on commit ``599b34e`` (seed 1):
 
 =============================================== ============================= ======================================
 Copy                                            Result                        Inside (pairs completed, snapshots
@@ -419,10 +419,18 @@ the alignment alone also guards the bank. The grade's delays are therefore right
 ports, which rests on the reasoning above and on the 134 cases, not on a proof.
 
 The three surviving mutants (section Mutants) also pass with signatures equal to the grade's and the same counts
-inside. The drop tag bit leaves work or a bank's state that a drop with an even tag should clear, but the next
+inside. The copies are made by hand: ``drop_tag_bit`` holds bit 0 of the fifth stage's tag at 1, ``queue_bit``
+writes the pushed pair's bit 1 into bit 1 of queue entry 3 at tail 3 and 0 at other tails on every push, and
+``step_reset`` takes the reset off the corrector's first ``step_valid``. The drop tag bit leaves work or a bank's state that a drop with an even tag should clear, but the next
 frame's start in that bank clears them, and it follows every drop. The pair queue never holds two waiting entries
 in these cases either, and ``step_valid`` holds 0 from the first edge in reset. Their reasons in the section
 Mutants stand, and they stay listed.
+
+The sign-off command's lock, design, bench, coverage and mutants checks on release 1.2's configuration with the
+extra bench (run ``h_drop_fn12``, the bench of commit ``eea8c3f`` and the configuration of commit ``6801090``, with
+``-j 3``) passed in 841 s: 29 of 30 mutants and 17 of 20 in control logic caught, the same four survivors as
+before (section Mutants). The extra bench caught none of them. The time that the extra bench adds to ``make ci``
+was not measured in a whole CI run.
 
 The 100 MHz grade
 -----------------
