@@ -427,8 +427,8 @@ in these cases either, and ``step_valid`` holds 0 from the first edge in reset. 
 Mutants stand, and they stay listed.
 
 The sign-off command's lock, design, bench, coverage and mutants checks on release 1.2's configuration with the
-extra bench (run ``h_drop_fn12``, the bench of commit ``eea8c3f`` and the configuration of commit ``6801090``, with
-``-j 3``) passed in 841 s: 29 of 30 mutants and 17 of 20 in control logic caught, the same four survivors as
+extra bench (``signoff run signoff/madrid_sbf.toml -j 3 --only lock,design,bench,coverage,mutants`` on the bench
+of commit ``eea8c3f`` and the configuration of commit ``6801090``) passed in 841 s: 29 of 30 mutants and 17 of 20 in control logic caught, the same four survivors as
 before (section Mutants). The extra bench caught none of them. The time that the extra bench adds to ``make ci``
 was not measured in a whole CI run.
 
