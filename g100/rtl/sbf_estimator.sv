@@ -760,6 +760,35 @@ module sbf_estimator #(
     end
   end
 
+  // Check that a drop reaches the sums behind every bin of its frame, so it never clears a pair before the
+  // pair's last bin. Any bin still ahead of the sums was sent after the drop, and a later frame with the same
+  // bank and tag sends its first bin at least 512 transfers after its start.
+  function automatic logic bin_in_frame(input logic valid, input bin_info_t info, input logic [2:0] frame);
+    bin_in_frame = valid && ({info.bank, info.tag} == frame);
+  endfunction
+
+  function automatic logic stage_in_frame(input logic valid, input logic bank, input logic [1:0] tag,
+                                          input logic [2:0] frame);
+    stage_in_frame = valid && ({bank, tag} == frame);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    assert (!sum_drop
+            || !(bin_in_frame(align_valid[0], align_word0[ALIGN_WIDTH-1:32], sum_drop_tag)
+                 || bin_in_frame(align_valid[1], align_word1[ALIGN_WIDTH-1:32], sum_drop_tag)
+                 || bin_in_frame(align_valid[2], align_word2[ALIGN_WIDTH-1:32], sum_drop_tag)
+                 || stage_in_frame(word_valid, word_info.bank, word_info.tag, sum_drop_tag)
+                 || stage_in_frame(split_valid, split_info.bank, split_info.tag, sum_drop_tag)
+                 || stage_in_frame(magnitude_valid, magnitude_info.bank, magnitude_info.tag, sum_drop_tag)
+                 || stage_in_frame(cross_valid, cross_info.bank, cross_info.tag, sum_drop_tag)
+                 || stage_in_frame(term_valid, term_info.bank, term_info.tag, sum_drop_tag)
+                 || stage_in_frame(product_valid, product_info.bank, product_info.tag, sum_drop_tag)
+                 || ((PRODUCT_STAGES == 3)
+                     && stage_in_frame(index_valid, index_info.bank, index_info.tag, sum_drop_tag))))
+      else $error("sbf_estimator: drop of bank %0d tag %0d reached the sums ahead of a bin of its frame",
+                  sum_drop_tag[2], sum_drop_tag[1:0]);
+  end
+
   // Hold the snapshots
 
   logic [2:0]                      snapshot_valid;
