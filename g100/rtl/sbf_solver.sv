@@ -809,6 +809,15 @@ module sbf_solver #(
     end
   end
 
+  // Check that a snapshot is taken only while its bank is live with its tag. The events are held back until the
+  // estimator has cleared a dropped frame's snapshots, and a copy made after its frame's drop event would
+  // never be abandoned.
+  always_ff @(posedge clk) begin
+    assert (!copy || (bank_live[snap_bank] && (bank_tag[snap_bank] == snap_tag)))
+      else $error("sbf_solver: snapshot of bank %0d tag %0d taken after its frame's drop or the bank's next start",
+                  snap_bank, snap_tag);
+  end
+
   // Sequence the pair
 
   always_ff @(posedge clk or negedge rst_n) begin
