@@ -107,8 +107,10 @@ drop-test: $(SRAM_MODEL) g100-source
 	if [ $$failed = 0 ]; then echo "drop test: PASS"; else echo "drop test: FAIL"; exit 1; fi
 
 # Copies of the grade's RTL, each with one edit that must apply exactly once:
-#   estimator_delay  the estimator's drop delay of release 1.2 (two cycles short)
-#   solver_delay     the solver's event delay of release 1.2 (two cycles short)
+#   estimator_delay  the estimator's drop delay of release 1.2 (two cycles short); its alignment assertion must
+#                    catch it
+#   solver_delay     the solver's event delay of release 1.2 (two cycles short); its snapshot assertion must
+#                    catch it
 #   solver_no_tag    solver_delay, and results accepted without the bank's tag; the test must catch it
 #   grade_no_tag     results accepted without the bank's tag, with the grade's delays
 #   drop_tag_bit     the surviving mutant: bit 0 of the fifth stage of the solver's drop tag stuck at 1
@@ -121,6 +123,9 @@ DROP_SOLVER_EDIT := s/localparam int EVENT_DELAY = 11 + sbf_grade_pkg::EST_ADDED
 DROP_TAG_EDIT := s/ \&\& (bank_tag\[work_bank\] == work_tag);/;/
 DROP_BIT_EDIT := s/^\(    delay_drop_frame <= .*\)$$/\1\n    delay_drop_frame[4][0] <= 1'"'"'b1;/
 DROP_QUEUE_EDIT := s/^\(        queue_pair\[queue_tail\] <= queue_push_pair;\)$$/\1\n        queue_pair[3][1] <= (queue_tail == 2'"'"'d3) \&\& queue_push_pair[1];/
+# the alignment assertions' messages
+DROP_ESTIMATOR_MESSAGE := sbf_estimator: drop of bank
+DROP_SOLVER_MESSAGE := sbf_solver: snapshot of bank
 DROP_STEP_EDIT := s/always_ff \@\(posedge clk or negedge rst_n\) begin\n\s*if \(!rst_n\) begin\n\s*step_valid\[0\] <= 1\x27b0;\n\s*end else begin\n(\s*step_valid\[0\] <= angle_valid;)\n\s*end\n/always_ff \@(posedge clk) begin\n$$1\n/
 
 # copy_edit,COPY,FILE,SED EDIT,TEXT THAT THE EDIT LEAVES
@@ -149,9 +154,11 @@ drop-probes: $(SRAM_MODEL) g100-source
 	@grade=$$(grep "^drop test: port signatures" $(DROP_DIR)/g100.log); failed=0; \
 	[ "$$(cat $(DROP_DIR)/g100.verdict)" = pass ] || { echo "drop probes: FAIL, the grade's RTL did not pass"; failed=1; }; \
 	for copy in $(DROP_COPIES); do \
-	    verdict=$$(cat $(DROP_DIR)/$$copy.verdict); \
-	    case "$$verdict" in caught*) result=caught;; pass) \
-	        if [ "$$(grep '^drop test: port signatures' $(DROP_DIR)/$$copy.log)" = "$$grade" ]; then \
+	    log=$(DROP_DIR)/$$copy.log; verdict=$$(cat $(DROP_DIR)/$$copy.verdict); \
+	    asserted=$$(grep -c "$(DROP_ESTIMATOR_MESSAGE)\|$(DROP_SOLVER_MESSAGE)" $$log); \
+	    ports=$$(if grep -q '^BENCH FAIL$$' $$log; then echo "the bench failed"; else echo "the bench passed"; fi); \
+	    case "$$verdict" in caught*) result="caught, $$asserted alignment assertion messages, $$ports";; pass) \
+	        if [ "$$(grep '^drop test: port signatures' $$log)" = "$$grade" ]; then \
 	            result="not caught, port signatures equal to the grade's"; \
 	        else result="not caught, port signatures differ from the grade's"; fi;; \
 	        *) result="$$verdict"; failed=1;; esac; \
@@ -159,6 +166,10 @@ drop-probes: $(SRAM_MODEL) g100-source
 	done; \
 	case "$$(cat $(DROP_DIR)/solver_no_tag.verdict)" in caught*) ;; *) \
 	    echo "drop probes: FAIL, the test missed solver_no_tag"; failed=1;; esac; \
+	if ! grep -q "$(DROP_ESTIMATOR_MESSAGE)" $(DROP_DIR)/estimator_delay.log; then \
+	    echo "drop probes: FAIL, the estimator's alignment assertion missed estimator_delay"; failed=1; fi; \
+	if ! grep -q "$(DROP_SOLVER_MESSAGE)" $(DROP_DIR)/solver_delay.log; then \
+	    echo "drop probes: FAIL, the solver's snapshot assertion missed solver_delay"; failed=1; fi; \
 	test $$failed = 0
 
 # one edited copy, for drop-probes
