@@ -392,32 +392,75 @@ at a release.
 each. The watch module ``tests/sbf_drop_watch.sv`` is bound into these runs only. It counts the pairs that the
 estimator completes and the snapshots that the solver takes, abandons after a drop or start, or refuses because
 its bank is no longer live with the work's tag. The target fails if the grade's copy fails, if a copy does not run
-to a verdict, or if the bench misses the copy ``solver_no_tag``.
+to a verdict, if the bench misses the copy ``solver_no_tag``, or if the estimator's or the solver's alignment
+assertion stays silent on the copy with release 1.2's delay in that unit.
+
+Alignment assertions
+~~~~~~~~~~~~~~~~~~~~
+
+Two assertions in the grade's RTL state the alignment, so that any bench stops on a copy whose delays are off.
+Synthesis ignores them, and the sign-off command's mutants check reads the RTL without them.
+
+========== ========================================================= =============================================
+Unit       Rule                                                      Message
+========== ========================================================= =============================================
+estimator  When a drop reaches the sums (``sum_drop``), no stage     ``sbf_estimator: drop of bank B tag T reached
+           ahead of the sums, from the first alignment register to   the sums ahead of a bin of its frame``
+           the index stage, holds a bin with the drop's bank and tag
+solver     Every snapshot that the solver takes (``copy``) is of a   ``sbf_solver: snapshot of bank B tag T taken
+           bank that is live with the snapshot's tag                 after its frame's drop or the bank's next
+                                                                     start``
+========== ========================================================= =============================================
+
+The estimator's rule holds in the grade because a bin still ahead of the sums was sent after the drop, and a later
+frame with the same bank and tag sends its first bin to the estimator at least 512 transfers after its start. The
+solver's rule holds because a snapshot completes at least 512 transfers after its frame's start event, and the bank
+leaves that tag only at the frame's drop event or the bank's next start. The solver's rule is stricter than the
+alignment alone, because it also fires on a snapshot taken before its frame's start event has reached the solver.
+Both arguments are reasoning, checked only by the runs below.
+
+The grade's netlist is unchanged by the assertions. ``make g100-synth THREADS=8`` gave a ``synth.v`` with SHA-256
+``fceefb182847f15a...`` on commit ``55bdcbe`` and on commit ``eb1d5c5``, which adds the assertions.
 
 Results
 ~~~~~~~
 
-``make drop-test`` on commit ``b61228d`` and ``make drop-probes`` on commit ``599b34e`` (seed 1):
+``make drop-test`` and ``make drop-probes`` on commit ``db71096`` (seed 1):
 
 =============================================== ============================= ======================================
 Copy                                            Result                        Inside (pairs completed, snapshots
                                                                               taken, abandoned, refused, solver busy)
 =============================================== ============================= ======================================
 release 1.2's RTL at 12.987 ns                  pass                          not counted
-grade at 10.0 ns                                pass                          639, 590, 85, 0, 97,989 cycles
-estimator with the drop delay of 1.2 (10)       pass, signatures equal to the 628, 543, 38, 0, 90,434 cycles
+grade at 10.0 ns                                pass, no assertion message    639, 590, 85, 0, 97,989 cycles
+estimator with the drop delay of 1.2 (10)       caught by the estimator's     628, 543, 38, 0, 90,434 cycles
+                                                assertion (47 messages), port
+                                                signatures equal to the
                                                 grade's
-solver with the event delay of 1.2 (11)         pass, signatures equal to the 639, 590, 76, 9, 97,989 cycles
+solver with the event delay of 1.2 (11)         caught by the solver's        639, 590, 76, 9, 97,989 cycles
+                                                assertion (29 messages), port
+                                                signatures equal to the
                                                 grade's
-solver with the event delay of 1.2 and its      caught: good frame 3 bin 512, not counted
-results accepted without the bank's tag         expected f704f99c, received
-(``solver_no_tag``)                             fe0b0d36
+solver with the event delay of 1.2 and its      caught by the solver's        not counted
+results accepted without the bank's tag         assertion (1 message) and by
+(``solver_no_tag``)                             the bench: good frame 3 bin
+                                                512, expected f704f99c,
+                                                received fe0b0d36
 grade with its results accepted without the     pass, signatures equal to the 639, 590, 85, 0, 97,989 cycles
 bank's tag (``grade_no_tag``)                   grade's
 =============================================== ============================= ======================================
 
-So neither probe copy is caught, and neither can be through the ports. The copies take other paths inside, but
-every path ends in the same outputs:
+The two delay copies still end with ``BENCH PASS``, and the assertion messages alone fail them. With the RTL of
+commit ``55bdcbe``, which has no alignment assertions, and the ``drop-probes`` of commit ``db71096``, both copies
+passed and the target failed on its two assertion checks.
+
+The locked bench's twelve runs were also run on the two delay copies in the four-state simulator (seed 1, 10.0 ns,
+resets held from time zero), outside any target. Only the run ``marks`` fires the assertions: 12 estimator messages
+and 1 solver message. The other runs are silent on both copies, and ``random_start +reset=core`` stopped on its
+watchdog on the grade's own RTL too in this set-up, so that run says nothing about the copies.
+
+Neither delay copy can be caught through the ports. The copies take other paths inside, which the assertions see,
+but every path ends in the same outputs:
 
 * An early drop in the estimator overtakes only the last one or two bins of its own frame, whose bank and tag no
   other live pair has. It clears the sums before the pair's last bin, where the grade clears the snapshot just
@@ -426,7 +469,9 @@ every path ends in the same outputs:
 * An early event in the solver lets it take a dropped frame's snapshot one cycle after the event, when the pair's
   last bin came three cycles before the drop, and that work is never abandoned. The solver accepts a result only
   for a bank that is live with the work's tag, and the drop or the next frame's start has changed both, so the nine
-  results are refused. Abandoned work also runs to its end, so the solver is busy for the same cycles.
+  results are refused. Abandoned work also runs to its end, so the solver is busy for the same cycles. The
+  solver's assertion fired 29 times in that run, and how those snapshots split between the abandoned and the
+  refused work was not counted.
 
 The event delay matters only without the bank's tag in the accept. The copy ``solver_no_tag`` fails in the third
 case (order 0,1,2,3, pair 0, the next frame's start three transfers after the pair's last bin): the dropped frame's
@@ -465,18 +510,24 @@ bit 0 of a tag, bit 3 of the pair queue's write, ``u_output.u_corrector.step_val
 in the section Mutants below hold for them. In the grade a pair and its chain take at most 176 cycles, still less
 than the 448 cycles between the second and third pair of a frame, so the pair queue is empty at every push.
 
-Two checks are new in the grade's RTL:
+Four checks are new in the grade's RTL:
 
 * The output sequencer asserts that each read of a band follows the one before it, which the corrector's phase
   ramp relies on. A copy of the sequencer that skips bin 101 stopped the workload run on the assertion at 22,245 ns.
 * The corrector asserts that a band starts at bin 0 or 64.
+* The estimator asserts that a drop reaches the sums behind every bin of its frame, and the solver that it takes a
+  snapshot only while its bank is live with the snapshot's tag (section Drop alignment).
 
 Weaknesses and checks not run on the grade:
 
-* The locked bench does not see the alignment of a drop with the deeper estimator: copies with the drop delay or
-  the solver's event delay of release 1.2 passed all twelve runs. The drop alignment bench places drops where
-  those delays act, and the copies pass it too, with the grade's port signatures, because the bank's tag in the
-  solver's accept covers them (section Drop alignment). That no input can tell them apart is argued, not proved.
+* The ports do not show the alignment of a drop with the deeper estimator. Copies with the drop delay or the
+  solver's event delay of release 1.2 pass the drop alignment bench with the grade's port signatures, because the
+  bank's tag in the solver's accept covers them, and are caught only by the alignment assertions (section Drop
+  alignment). Those assertions also fire in the locked bench's ``marks`` run on both copies, seen in the four-state
+  simulator only, and the sign-off command's bench check was not run on the copies. That no input can tell the
+  copies apart at the ports is argued, not proved, and the assertions' rules rest on reasoning, not on a proof.
+* The function run ``g100-v1`` (coverage and mutants) was made before the alignment assertions and was not repeated
+  with them.
 * The register run passes with 5% of its idle limit to spare (5,690 of 6,000 cycles before its first bin).
 * The reset runs from random start states pass on the grade's copy at 10.0 ns (``make g100-make
   TARGETS=check-resets``: 24 of 24, eight seeds of each reset).
