@@ -212,30 +212,32 @@ the 830 pins of every port path in shift.
 ================= ====== ================ ========== ==========
 Group             Pins   ss (ns)          tt latest  ff latest
 ================= ====== ================ ========== ==========
-top               6      2.200 to 2.205   1.225      0.811
-``u_estimator``   5,788  2.040 to 2.533   1.395      0.915
-``u_output``      2,332  2.062 to 2.530   1.398      0.925
-``u_solver``      2,184  2.038 to 2.519   1.389      0.914
-``u_writer``      197    2.046 to 2.420   1.341      0.882
-``u_store``       352    2.064 to 2.368   1.310      0.866
-``u_regfile``     374    2.185 to 2.367   1.299      0.858
-``u_regport``     45     2.198 to 2.309   1.244      0.813
-SRAM ``clk0``     8      2.153 to 2.455   1.353      0.888
-port paths        137    2.082 to 2.487   1.376      0.908
+top               6      2.104 to 2.199   1.212      0.800
+``u_estimator``   5,788  1.939 to 2.501   1.371      0.904
+``u_output``      2,332  2.006 to 2.660   1.468      0.966
+``u_solver``      2,184  1.973 to 2.495   1.373      0.901
+``u_writer``      197    2.008 to 2.322   1.275      0.842
+``u_store``       352    2.025 to 2.286   1.255      0.823
+``u_regfile``     374    2.015 to 2.253   1.238      0.814
+``u_regport``     45     2.146 to 2.301   1.250      0.822
+SRAM ``clk0``     8      2.105 to 2.390   1.327      0.872
+port paths        137    2.074 to 2.460   1.357      0.893
 ================= ====== ================ ========== ==========
 
-The latest arrival is 2.533 ns at ss against 2.555 ns in metal 1.2, within the 3.5 ns limit.
+These arrivals are those of run ``g100-rec2``, whose clock tree has sized gate copies and clkbuf_8 taps. The latest
+arrival is 2.660 ns at ss against 2.555 ns in metal 1.2, within the 3.5 ns limit.
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-The sign-off power of the grade is 98.09 mW in run ``g100-p2``, the workload's power at 100 MHz with each SRAM taken
-as 6.25 mW, which is 50.00 mW of the total. The specification's limit is 100 mW. Metal 1.2 drew 75.35 mW at 80 MHz
+The sign-off power of the grade is 96.35 mW in run ``g100-rec2``, the workload's power at 100 MHz with each SRAM
+taken as 6.25 mW, which is 50.00 mW of the total. The specification's limit is 100 mW. Metal 1.2 drew 75.35 mW at 80 MHz
 with 5 mW for each SRAM. The SRAM figure is an estimate, as in release 1.2.
 
 The supplies are ``vccd1`` and ``vssd1``, with the same met5 stripes, pitch and offset as release 1.2. The taller die
 gives 92 supply pin shapes on ``vccd1`` and 94 on ``vssd1`` at the west and east stripe ends, against 88 and 90 in
-release 1.2. The static drop inside the block is 0.33% on ``vccd1`` and 0.34% on ``vssd1`` at that power.
+release 1.2. The static drop inside the block is 0.33% on both rails at that power (0.33% and 0.34% at the 98.09 mW of run
+``g100-p2``).
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~

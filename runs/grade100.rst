@@ -139,8 +139,8 @@ worst                         +0.860 +0.863 16     +0.423 ``u_output.u_corrector
 
 The target writes this table with each class's startpoint, clock latencies, largest stages and time by cell type
 to ``reports/routed_classes.txt`` in the grade's build folder, and the full worst path of each class to
-``reports/routed_class_paths.txt``. The figures belong to the ``g100-p2`` layout only. When the grade's clock tree
-is rebuilt, rerun the target on the new layout.
+``reports/routed_class_paths.txt``. The figures belong to the ``g100-p2`` layout only. The layout of revision 2.0, with a
+new clock tree, has its own table in ``revision20.rst``.
 
 The routed worst of +0.863479 ns agrees with sign-off's setup at ss in ``g100-p2`` (``setup_slack_ns=0.86345``)
 within 0.03 ps, on the same path. Both sessions read the grade's functional constraints with the same derates (5%

@@ -56,9 +56,12 @@ g100-pl3, grade RTL         placed       10.0        +0.888   0        +0.330   
 g100-f1, first outline      routed       10.0        +0.772   0        +0.076    0        n/a n/a             grade100.rst
 g100-p2, grade (c31fcd0)    sign-off     10.0        +0.863   0        +0.120    0        0   668,649         grade100.rst
 g100-rec1, --record         sign-off     10.0        +0.863   0        +0.120    0        0   668,649         grade100.rst
+g100 gates sized (ace3d5d)  routed       10.0        +0.891   0        +0.127    0        0   n/a             revision20.rst
+g100 trial A, clkbuf_8 tree routed       10.0        +0.726   0        +0.132    0        0   n/a             revision20.rst
+g100-rec2, --record         sign-off     10.0        +0.944   0        +0.128    0        0   664,432         revision20.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
-in ``eco_development.rst``. ``signoff.csv`` holds the main figures of the three configurations from the run
-``rec12``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``, revision 1.2's in ``revision12.rst`` and the 100 MHz grade's in ``grade100.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
+in ``eco_development.rst``. ``signoff.csv`` holds the main figures of the three configurations of release 1.2 from the
+run ``rec12`` and those of the grade from ``g100-rec2``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``, revision 1.2's in ``revision12.rst``, the 100 MHz grade's first pass in ``grade100.rst`` and its closing in ``revision20.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
 in question not at all.
