@@ -491,8 +491,8 @@ Mutants stand, and they stay listed.
 The sign-off command's lock, design, bench, coverage and mutants checks on release 1.2's configuration with the
 extra bench (``signoff run signoff/madrid_sbf.toml -j 3 --only lock,design,bench,coverage,mutants`` on the bench
 of commit ``eea8c3f`` and the configuration of commit ``6801090``) passed in 841 s: 29 of 30 mutants and 17 of 20 in control logic caught, the same four survivors as
-before (section Mutants). The extra bench caught none of them. The time that the extra bench adds to ``make ci``
-was not measured in a whole CI run.
+before (section Mutants). The extra bench caught none of them. A whole CI run with the test (``.ci/run`` in a
+fresh clone of commit ``55bdcbe`` with an empty ``HOME``) took 11 min 50 s, against 9 to 10 minutes before.
 
 The 100 MHz grade
 -----------------
@@ -526,8 +526,9 @@ Weaknesses and checks not run on the grade:
   alignment). Those assertions also fire in the locked bench's ``marks`` run on both copies, seen in the four-state
   simulator only, and the sign-off command's bench check was not run on the copies. That no input can tell the
   copies apart at the ports is argued, not proved, and the assertions' rules rest on reasoning, not on a proof.
-* The function run ``g100-v1`` (coverage and mutants) was made before the alignment assertions and was not repeated
-  with them.
+* The function checks were repeated with the alignment assertions (``make g100-function`` on commit ``b5451ac``,
+  run ``g100-fn2``, 4 jobs, 11 min 35 s): the twelve runs and the extra bench passed, with 99.6% of lines, 98.3% of
+  branches, 29 of 30 mutants and 18 of 20 in control logic caught, and the same three survivors.
 * The register run passes with 5% of its idle limit to spare (5,690 of 6,000 cycles before its first bin).
 * The reset runs from random start states pass on the grade's copy at 10.0 ns (``make g100-make
   TARGETS=check-resets``: 24 of 24, eight seeds of each reset).
