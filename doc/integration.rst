@@ -158,9 +158,10 @@ east (met3)    36 pins, y 523.94 to 702.10 um               36 pins, y 567.46 to
 south (met2)   65 pins, x 1,460.27 to 1,553.65 um           65 pins, x 1,460.27 to 1,580.33 um
 ============== ============================================ ============================================
 
-The positions are pin centres from the abstracts of run ``rel12`` (metal 1.2) and run ``g100-p2`` (the grade), as
+The positions are pin centres from the abstracts of run ``rel12`` (metal 1.2) and run ``g100-rec2`` (the grade), as
 are all figures of release 1.2 and the grade in this section unless another run is named. The south pins lie in the
-130.82 um centre gap.
+130.82 um centre gap. The grade's outline, macros and pins are the same as in its first pass ``g100-p2``, so a top
+level planned with that abstract needs no change of pins.
 
 Clocks and ports
 ~~~~~~~~~~~~~~~~
@@ -193,13 +194,13 @@ taken into it.
 ============================= ====================== ======================
 Slow model                    Metal 1.2              Grade
 ============================= ====================== ======================
-setup, ``in_*``               2.324 ns               1.321 ns
-setup, ``out_ready``          2.210 ns               −0.048 ns
-setup, ``reg_*`` inputs       −0.754 ns              0.255 ns
-clock to ``in_ready``         4.390 ns               4.610 ns
-clock to ``out_*``            3.380 ns               3.241 ns
+setup, ``in_*``               2.324 ns               1.329 ns
+setup, ``out_ready``          2.210 ns               0.037 ns
+setup, ``reg_*`` inputs       −0.754 ns              0.303 ns
+clock to ``in_ready``         4.390 ns               4.699 ns
+clock to ``out_*``            3.380 ns               3.230 ns
 clock to ``reg_*`` outputs    4.544 ns               4.329 ns
-clock to ``scan_out``         3.372 ns               3.883 ns
+clock to ``scan_out``         3.372 ns               3.850 ns
 ============================= ====================== ======================
 
 Insertion delay
@@ -245,15 +246,15 @@ Views of the grade
 The grade's views hold the same files as release 1.2's, written by the same steps at the grade's periods.
 
 ============================ ================================== ==================================
-View                         Metal 1.2 (run ``rel12``)          Grade (run ``g100-p2``)
+View                         Metal 1.2 (run ``rel12``)          Grade (run ``g100-rec2``)
 ============================ ================================== ==================================
 GDS and abstract outline     3,014.38 x 1,224.00 um             3,041.06 x 1,272.96 um
-netlist                      178,855 instances, 8 SRAMs         202,774 instances, 8 SRAMs
-parasitics, each corner      55,230 nets                        61,174 nets
+netlist                      178,855 instances, 8 SRAMs         202,853 instances, 8 SRAMs
+parasitics, each corner      55,230 nets                        60,963 nets
 timing models                137 pins, 74 setup and 70 hold     the same pins and arcs
                              arcs
 ``core_clk`` in ``func.sdc`` 12.5 ns                            10.0 ns
 ============================ ================================== ==================================
 
 ``make g100-make TARGETS=check-views`` checks the grade's views against its layout, and it passed on the views
-of ``g100-p2`` as written again in run ``g100-v1``.
+of ``g100-rec2`` among that run's own checks.
