@@ -189,7 +189,9 @@ crossings between the clocks, reset ports (max delay) 12.5 ns      10.0 ns
 
 The timing models changed with the grade's pipelines. The worst figures of the slow models (ss, 1.60 V, 100 C) are
 given below. A setup time is measured at the block's pins, so the insertion delay of its clock tree is already
-taken into it.
+taken into it. Each figure is the table's value at zero input slew and, for an output, at the smallest load of
+the table. A setup time is the larger of those for rising and falling data, and a clock-to-output time is that
+of the rising output. The reset ports are not counted.
 
 ============================= ====================== ======================
 Slow model                    Metal 1.2              Grade
@@ -202,6 +204,9 @@ clock to ``out_*``            3.380 ns               3.230 ns
 clock to ``reg_*`` outputs    4.544 ns               4.329 ns
 clock to ``scan_out``         3.372 ns               3.850 ns
 ============================= ====================== ======================
+
+The falling output of the grade is later than the rising one at ``in_ready`` (4.755 ns), at ``out_eof`` (3.256 ns)
+and at ``reg_rdata[2]`` (4.445 ns). Read the falling arcs from the model itself if your budget needs them.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
