@@ -59,6 +59,10 @@ g100-rec1, --record         sign-off     10.0        +0.863   0        +0.120   
 g100 gates sized (ace3d5d)  routed       10.0        +0.891   0        +0.127    0        0   n/a             revision20.rst
 g100 trial A, clkbuf_8 tree routed       10.0        +0.726   0        +0.132    0        0   n/a             revision20.rst
 g100-rec2, --record         sign-off     10.0        +0.944   0        +0.128    0        0   664,432         revision20.rst
+rel20, base 1.2 (3315f78)   sign-off     12.987      +0.582   0        +0.128    0        0   593,982         release.rst
+rel20, ECO 1.2              sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
+rel20, metal 1.2            sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
+rel20, grade                sign-off     10.0        +0.944   0        +0.128    0        0   664,432         release.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs

@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``3315f78`` (tag ``release-2.0``): the three revisions of release 1.2, unchanged, and the
+100 MHz grade. Run ``rel20`` is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of that commit with an
+empty build folder, at 8 threads. It started at 15:08:13 UTC on 2026-12-25 and ended after 13,832 s (230.5
+minutes), with make's exit status 2. It built and signed off the base, the ECO and the metal revision as in
+release 1.2, with their own checks, and then built the grade from its RTL to GDS and views, signed it off and ran
+its own checks.
+
+The four runs of the sign-off command used ``--release``, and nothing was open. The figures of the 1.2 revisions
+equal those of ``rec12`` and the grade's those of ``g100-rec2`` in ``signoff.csv``. Each final DEF has the sha256 of
+its record run (first 16 digits).
+
+========================================= ================= ================= ================= =================
+Figure                                    Base, 12.987 ns   ECO, 12.5 ns      Metal, 12.5 ns    Grade, 10.0 ns
+========================================= ================= ================= ================= =================
+verdict                                   SIGNOFF PASS, 30  SIGNOFF PASS, 31  SIGNOFF PASS, 31  SIGNOFF PASS, 30
+setup slack, ss                           +0.582 ns         +0.258 ns         +0.258 ns         +0.944 ns
+hold slack                                +0.128 ns         +0.128 ns         +0.128 ns         +0.128 ns
+power (estimate)                          74.04 mW          75.37 mW          75.35 mW          96.35 mW
+clock-pin slew, tt                        135 ps            135 ps            135 ps            131 ps
+own checks                                all pass          all pass          all pass          one miss
+final DEF                                 c6955cd77f201b5a  99efaf8ea479a3a7  9b43b32a389ca3fd  df9d907c3d08b32c
+========================================= ================= ================= ================= =================
+
+Make's exit status 2 comes from one own check of the grade, the port correlation, which failed as in
+``g100-rec2`` on the 44 ``reg_clk`` ports (largest difference 33.4 ps against 20 ps, at ``reg_wdata[10]``, whose
+slack is 19.9 ns). The flow and sign-off take different reference registers that stand within a picosecond of the
+same distance from the mean arrival (``revision20.rst``, section Own checks of the grade). Every other own check
+passed on each revision, the views check on the base and the grade among them. The grade's ``record`` check passed
+with the rows of ``g100-rec2``.
+
+The grade's run, in part:
+
+.. code-block:: text
+
+    PASS  slack        48 of 48 items passed, 770 s
+    PASS  clocks       16 of 16 items passed, 1145 s
+    PASS  power        4 of 4 items passed, 1232 s
+    PASS  lvs          10 of 10 items passed, 1404 s
+    PASS  drc          3 of 3 items passed, 2440 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS madrid_sbf_g100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Tag ``release-1.2`` built in a fresh clone with an empty build folder (run ``r12b``, ``make metal``, 13 min 42 s)
+gave the three final DEFs of release 1.2 with the same checksums (``revision20.rst``).
+
 Release 1.2
 -----------
 

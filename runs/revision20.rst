@@ -158,3 +158,14 @@ Continuous integration
 
 ``.ci/run`` in a fresh clone of commit ``55bdcbe`` with an empty ``HOME`` passed in 11 min 50 s (run ``ci20``),
 with the drop alignment test and the SRAM clock gate check's new reset hold.
+
+Release 2.0
+-----------
+
+The release run ``rel20`` of commit ``3315f78`` built the grade again from an empty build folder and gave SIGNOFF
+PASS with ``--release`` and the final DEF of ``g100-rec2`` (``df9d907c3d08b32c``), with the three revisions of
+release 1.2 at their checksums (``release.rst``). The picture shows the grade's routed layout from that run, coloured
+by unit as in the README, with the spare groups in yellow.
+
+.. image:: g100_release.png
+   :width: 700
