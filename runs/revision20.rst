@@ -158,9 +158,8 @@ Continuous integration
 
 ``.ci/run`` in a fresh clone of commit ``55bdcbe`` with an empty ``HOME`` passed in 11 min 50 s (run ``ci20``),
 with the drop alignment test and the SRAM clock gate check's new reset hold.
-It passed again in 10 min 41 s on commit ``3415a5a`` (run ``ci21``), which adds the alignment assertions and the
-release record; the commits after the release commit ``3315f78`` change only the grade's RTL assertions checked there
-and documents.
+It passed again in 10 min 41 s on commit ``3415a5a`` (run ``ci21``), whose tree holds the alignment assertions of
+the release commit ``3315f78`` and, after it, only documents and the release record.
 
 Release 2.0
 -----------
