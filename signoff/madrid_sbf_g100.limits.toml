@@ -89,13 +89,12 @@ max = 2048
 figure = "period_ns"
 max = 10.0
 
-# The energy per frame of the 80 MHz revision's 80 mW
+# Recovered from the first grade's 96.35 mW, within the energy per frame of the 80 MHz revision's 80 mW
 [[goal]]
 figure = "power_mw"
-max = 100.0
+max = 95.0
 
-# Outline at 45% utilization: the grade's routed cell area with taps and spares (about 668,600 um2) over the core
-# outside the eight macros, with half a point of tolerance (3,041.06 x 1,272.96 um).
+# Release 1.2's outline, 3,014.38 x 1,224.00 um, pin for pin
 [[goal]]
 figure = "die_area_um2"
-max = 3880000
+max = 3690000
