@@ -2,19 +2,19 @@
   "top": "madrid_sbf",
   "files": [
     "g100/rtl/sbf_grade_pkg.sv",
-    "g100/rtl/sbf_cordic.sv",
-    "g100/rtl/sbf_corrector.sv",
-    "g100/rtl/sbf_corrector_step.sv",
-    "g100/rtl/sbf_divider.sv",
-    "g100/rtl/sbf_estimator.sv",
-    "g100/rtl/sbf_estimator_cmul.sv",
     "g100/rtl/sbf_output.sv",
     "g100/rtl/sbf_regport.sv",
-    "g100/rtl/sbf_solver.sv",
     "build/madrid_sbf_g100/src/rtl/madrid_sbf.sv",
     "build/madrid_sbf_g100/src/rtl/sbf_clock_gate.sv",
+    "build/madrid_sbf_g100/src/rtl/sbf_cordic.sv",
+    "build/madrid_sbf_g100/src/rtl/sbf_corrector.sv",
+    "build/madrid_sbf_g100/src/rtl/sbf_corrector_step.sv",
+    "build/madrid_sbf_g100/src/rtl/sbf_divider.sv",
+    "build/madrid_sbf_g100/src/rtl/sbf_estimator.sv",
+    "build/madrid_sbf_g100/src/rtl/sbf_estimator_cmul.sv",
     "build/madrid_sbf_g100/src/rtl/sbf_regfile.sv",
     "build/madrid_sbf_g100/src/rtl/sbf_reset_sync.sv",
+    "build/madrid_sbf_g100/src/rtl/sbf_solver.sv",
     "build/madrid_sbf_g100/src/rtl/sbf_solver_register.sv",
     "build/madrid_sbf_g100/src/rtl/sbf_sram.sv",
     "build/madrid_sbf_g100/src/rtl/sbf_store.sv",

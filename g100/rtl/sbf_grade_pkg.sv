@@ -8,18 +8,11 @@ package sbf_grade_pkg;
   localparam bit GRADE_100 = 1'b0;
 `endif
 
-  // estimator
-  localparam int EST_PRODUCT_STAGES = GRADE_100 ? 3 : 2;
-  // A third product stage adds a cycle at the cross-spectrum and another at the lag products.
-  localparam int EST_ADDED_STAGES = 2 * (EST_PRODUCT_STAGES - 2);
-
-  // solver
-  localparam int STEP_CYCLES = GRADE_100 ? 2 : 1;
-  localparam bit SOLVER_SPLIT_STATES = GRADE_100;
-
-  // corrector and output
-  localparam int SCALE_STAGES = GRADE_100 ? 3 : 2;
+  // The corrector is release 1.2's: 18 cycles of steps and two stages of the scale multiply.
+  localparam int SCALE_STAGES = 2;
   localparam int CORRECTOR_CYCLES = 18 + SCALE_STAGES;
+
+  // out_ready registered at the east edge behind a skid entry, with its credit
   localparam bit OUT_READY_REGISTERED = GRADE_100;
 
 endpackage

@@ -248,7 +248,7 @@ module sbf_output
     assign entry[k] = word;
   end
 
-  // check the credits, and the bin order that the corrector's phase ramp relies on
+  // check the credits, and the drain's bin order within a band
   always_ff @(posedge clk) begin
     assert (!issue || band_first || bin == dr_addr + 9'd1)
       else $error("sbf_output: read of bin %0d follows bin %0d in its band", bin, dr_addr);
