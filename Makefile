@@ -32,6 +32,8 @@ RTL_DEFINES ?=
 # settings folder, whose files each settings file of the flow reads last.
 SDC_DIR ?= constraints
 GRADE_SETTINGS ?=
+# a floorplan whose signal pins a grade takes, pin for pin
+PIN_REFERENCE ?=
 CONSTRAINTS := $(wildcard constraints/*.sdc) $(if $(filter-out constraints,$(SDC_DIR)),$(wildcard $(SDC_DIR)/*.sdc))
 GRADE_SETTINGS_FILES := $(if $(GRADE_SETTINGS),$(wildcard $(GRADE_SETTINGS)/*.tcl))
 # and2_0 next to an o21ai_0 or a fill cell broke npc.2 in the first routed GDS, with and without a free site
@@ -44,7 +46,7 @@ LEFS := $(TECH_LEF),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF)
 
 export PDK_ROOT
 export DESIGN THREADS CORE_PERIOD PROJECT_DIR PLATFORM_DIR SLOW_LIB FAST_LIB TYPICAL_LIB SRAM_LIB SRAM_LEF TECH_LEF RTL_FILES DONT_USE
-export RTL_DEFINES SDC_DIR
+export RTL_DEFINES SDC_DIR PIN_REFERENCE
 ifneq ($(GRADE_SETTINGS),)
 export GRADE_SETTINGS := $(PROJECT_DIR)/$(GRADE_SETTINGS)
 endif
@@ -94,7 +96,8 @@ $(STAMPS)/synth: $(SRAM_LIB) FORCE
 $(STAMPS)/floorplan: $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
 	@scripts/stamp.sh $@ $(BUILD)/2_floorplan.odb $(STAGE_RUN) $(BUILD)/synth.v flow/floorplan.tcl \
 	    flow/settings/floorplan.tcl scripts/address_drivers.tcl scripts/strip_ties.tcl scripts/scan_swap.tcl \
-	    scripts/check_macros.tcl scripts/supply_pins.tcl scripts/spare_cells.tcl flow/settings/spares.tcl
+	    scripts/check_macros.tcl scripts/supply_pins.tcl scripts/spare_cells.tcl flow/settings/spares.tcl \
+	    $(if $(PIN_REFERENCE),scripts/reference_pins.tcl $(PIN_REFERENCE))
 $(STAMPS)/place: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/3_place.odb $(STAGE_RUN) $(BUILD)/2_floorplan.odb flow/place.tcl flow/settings/floorplan.tcl \
 	    flow/settings/place.tcl scripts/scan_stitch.tcl

@@ -72,10 +72,15 @@ set channel_low [expr {$core_y + $edge_strip + $macro_height}]
 set channel_high [expr {$channel_low + $channel_height}]
 set gap_low [expr {[lindex $column_x 1] + $macro_width + 5.0}]
 set gap_high [expr {[lindex $column_x 2] - 5.0}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$channel_low + 10}]-[expr {$channel_high - 10}]
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$channel_low + 10}]-[expr {$channel_high - 10}]
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$gap_low-$gap_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+# A grade that must fit another layout's slot takes that layout's pins instead.
+if {[info exists pin_reference]} {
+    source $::env(PROJECT_DIR)/scripts/reference_pins.tcl
+} else {
+    set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[expr {$channel_low + 10}]-[expr {$channel_high - 10}]
+    set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[expr {$channel_low + 10}]-[expr {$channel_high - 10}]
+    set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:$gap_low-$gap_high
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master

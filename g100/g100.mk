@@ -43,26 +43,29 @@ g100-function: $(G100_SRC)/applied
 # settings. The nested make's ECO, metal and grade folders are moved aside, or its rules would name the same
 # files as these.
 G100_REPAIR_PERIOD := 10.0
-G100_PLACED_UTILIZATION := 40.9
-G100_MAKE = $(MAKE) BUILD=$(G100_BUILD) ECO_BUILD=$(G100_BUILD)/nested_eco METAL_BUILD=$(G100_BUILD)/nested_metal \
+G100_PLACED_UTILIZATION := 40.5
+# The grade takes its signal pins from base 1.2's floorplan, built first in the base's folder.
+G100_PIN_REFERENCE := $(BUILD)/2_floorplan.def
+$(G100_PIN_REFERENCE): $(BUILD)/2_floorplan.odb
+G100_MAKE = $(MAKE) PIN_REFERENCE=$(PROJECT_DIR)/$(G100_PIN_REFERENCE) BUILD=$(G100_BUILD) ECO_BUILD=$(G100_BUILD)/nested_eco METAL_BUILD=$(G100_BUILD)/nested_metal \
     G100_BUILD=$(G100_BUILD)/nested_g100 CORE_PERIOD=$(G100_PERIOD) REPAIR_PERIOD=$(G100_REPAIR_PERIOD) \
     SDC_DIR=constraints/g100 GRADE_SETTINGS=g100/settings RTL_DEFINES="$(G100_DEFINES)" RTL_FILES="$(G100_RTL_FILES)" \
     PLACED_UTILIZATION=$(G100_PLACED_UTILIZATION) SIGNOFF_OUT=build/signoff/g100 SRAM_POWER_MW=6.25 \
     BENCH_FILES="$(G100_BENCH_FILES)" BENCH_PERIOD=$(G100_PERIOD)
 
 .PHONY: g100-synth g100-place g100-route
-g100-synth: $(G100_SRC)/applied
+g100-synth: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) synth
-g100-place: $(G100_SRC)/applied
+g100-place: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) place
-g100-route: $(G100_SRC)/applied
+g100-route: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) route
-g100: $(G100_SRC)/applied
+g100: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) gds views picture
 
 # placed timing by class of path
 .PHONY: g100-classes
-g100-classes: $(G100_SRC)/applied
+g100-classes: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) $(G100_BUILD)/3_place.odb timing
 	CLASS_REPORT=$(PROJECT_DIR)/$(G100_BUILD)/reports/placed_classes.txt CORE_PERIOD=$(G100_PERIOD) SDC_DIR=constraints/g100 \
 	    GRADE_SETTINGS=g100/settings BUILD_DIR=$(PROJECT_DIR)/$(G100_BUILD) \
@@ -87,7 +90,7 @@ g100-routed-classes: $(G100_BUILD)/final.odb $(G100_BUILD)/final_slow.spef
 # shift, the four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins
 # and the spare cells, and of its RTL: the reset runs from random start states and the SRAM clock gate check
 .PHONY: g100-checks g100-signoff
-g100-checks: $(G100_SRC)/applied
+g100-checks: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) -k check-insertion check-views check-layout check-sram-slew check-scan check-control check-ports power-parts \
 	    clock-spread sram-margins check-spares check-resets check-sram-gate
 
@@ -99,11 +102,11 @@ g100-signoff: g100
 
 # quick flow of the grade for CI: through placement with its checks, and the sign-off command's early checks
 .PHONY: g100-early
-g100-early: $(G100_SRC)/applied
+g100-early: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) place
 	signoff run signoff/madrid_sbf_g100.toml --early $(G100_BUILD)/3_place.def --out build/signoff/g100_early
 
 # any base target on the grade's folder: make g100-make TARGETS="check-layout picture"
 .PHONY: g100-make
-g100-make: $(G100_SRC)/applied
+g100-make: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) $(TARGETS)
