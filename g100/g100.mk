@@ -84,8 +84,9 @@ g100-routed-classes: $(G100_BUILD)/final.odb $(G100_BUILD)/final_slow.spef
 	cat $(G100_BUILD)/reports/routed_classes.txt
 
 # own checks of the grade's final layout: insertion delay, hand-off views, utilization and pins, SRAM slew, scan
-# shift, the four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins
-# and the spare cells, and of its RTL: the reset runs from random start states and the SRAM clock gate check
+# shift, the four-state control check, port slacks against sign-off's, power by part, clock spread, SRAM margins,
+# the spare cells and the abstract's footprint against the base's, and of its RTL: the reset runs from random start
+# states and the SRAM clock gate check
 .PHONY: g100-checks g100-signoff
 g100-checks: $(G100_SRC)/applied
 	$(G100_MAKE) -k check-insertion check-views check-layout check-sram-slew check-scan check-control check-ports power-parts \
@@ -95,7 +96,20 @@ g100-checks: $(G100_SRC)/applied
 g100-signoff: g100
 	signoff run signoff/madrid_sbf_g100.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/g100 || failed=1; \
 	$(MAKE) g100-checks || failed=1; \
+	$(MAKE) check-footprint || failed=1; \
 	test -z "$$failed"
+
+# The grade's abstract must keep the base's size and pins, so that a top level can take either. The nested make
+# decides whether the grade's views are up to date, as for make g100.
+.PHONY: check-footprint
+G100_LEF := $(G100_BUILD)/views/$(DESIGN).lef
+FOOTPRINT_REPORT := $(G100_BUILD)/reports/check_footprint.txt
+$(G100_LEF): $(G100_SRC)/applied FORCE
+	$(G100_MAKE) views
+check-footprint: $(VIEWS)/$(DESIGN).lef $(G100_LEF) scripts/check_footprint.py
+	mkdir -p $(dir $(FOOTPRINT_REPORT))
+	python3 scripts/check_footprint.py --cell $(DESIGN) --reference $(VIEWS)/$(DESIGN).lef $(G100_LEF) \
+	    > $(FOOTPRINT_REPORT); status=$$?; cat $(FOOTPRINT_REPORT); exit $$status
 
 # quick flow of the grade for CI: through placement with its checks, and the sign-off command's early checks
 .PHONY: g100-early
