@@ -101,7 +101,7 @@ g100-signoff: g100
 
 # The grade's abstract must keep the base's size and pins, so that a top level can take either. The nested make
 # decides whether the grade's views are up to date, as for make g100.
-.PHONY: check-footprint
+.PHONY: check-footprint check-footprint-probe
 G100_LEF := $(G100_BUILD)/views/$(DESIGN).lef
 FOOTPRINT_REPORT := $(G100_BUILD)/reports/check_footprint.txt
 $(G100_LEF): $(G100_SRC)/applied FORCE
@@ -110,6 +110,24 @@ check-footprint: $(VIEWS)/$(DESIGN).lef $(G100_LEF) scripts/check_footprint.py
 	mkdir -p $(dir $(FOOTPRINT_REPORT))
 	python3 scripts/check_footprint.py --cell $(DESIGN) --reference $(VIEWS)/$(DESIGN).lef $(G100_LEF) \
 	    > $(FOOTPRINT_REPORT); status=$$?; cat $(FOOTPRINT_REPORT); exit $$status
+
+# the check on a copy of the base's abstract with one signal pin moved by one track of its layer, which it must
+# fail on that pin alone
+FOOTPRINT_PROBE_DIR := $(G100_BUILD)/footprint_probe
+FOOTPRINT_PROBE_PIN ?= in_valid
+check-footprint-probe: $(VIEWS)/$(DESIGN).lef scripts/check_footprint.py scripts/footprint_probe.py
+	rm -rf $(FOOTPRINT_PROBE_DIR) && mkdir -p $(FOOTPRINT_PROBE_DIR)
+	python3 scripts/footprint_probe.py --tech-lef $(TECH_LEF) --pin $(FOOTPRINT_PROBE_PIN) $(VIEWS)/$(DESIGN).lef \
+	    $(FOOTPRINT_PROBE_DIR)/$(DESIGN).lef
+	@report=$(FOOTPRINT_PROBE_DIR)/check_footprint.txt; \
+	python3 scripts/check_footprint.py --cell $(DESIGN) --reference $(VIEWS)/$(DESIGN).lef $(FOOTPRINT_PROBE_DIR)/$(DESIGN).lef \
+	    > $$report; status=$$?; cat $$report; \
+	named=$$(grep -cF "difference: pin $(FOOTPRINT_PROBE_PIN) " $$report); \
+	others=$$(grep "^difference:" $$report | grep -vcF "difference: pin $(FOOTPRINT_PROBE_PIN) "); \
+	if [ $$status -ne 1 ]; then echo "footprint probe: FAIL, the check exited $$status on the moved copy, not 1"; exit 1; \
+	elif [ $$named -eq 0 ] || [ $$others -ne 0 ]; then \
+	    echo "footprint probe: FAIL, the check named $(FOOTPRINT_PROBE_PIN) $$named times and other items $$others times"; exit 1; \
+	else echo "footprint probe: PASS, the check failed on the moved copy and named $(FOOTPRINT_PROBE_PIN) alone"; fi
 
 # quick flow of the grade for CI: through placement with its checks, and the sign-off command's early checks
 .PHONY: g100-early
