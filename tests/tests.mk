@@ -70,6 +70,45 @@ check-sram-gate: $(SRAM_MODEL)
 	else echo "sram gate check: the copy with the enable stuck at 1 stopped on the assertion (exit $$stuck)"; fi; \
 	if [ $$failed = 0 ]; then echo "sram gate check: PASS"; else exit 1; fi
 
+# First out_valid after a frame's last transfer, and the longest wait for a transfer, from the locked bench's
+# runs with the port watch tests/sbf_latency_watch.sv bound in. The random start runs are left out, since they
+# judge the reset and not the drain.
+LATENCY_DIR ?= $(SIM_DIR)/latency
+LATENCY_RUNS ?= workload orders backpressure marks scenes registers core_reset reg_reset both_resets
+LATENCY_LIMIT ?= 24
+LATENCY_WATCH := tests/sbf_latency_watch.sv
+
+.PHONY: latency
+latency: $(SRAM_MODEL)
+	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) \
+	    $(PROJECT_DIR)/$(SRAM_MODEL) $(BENCH_FILES) $(addprefix $(PROJECT_DIR)/,$(GATE_RESET) $(LATENCY_WATCH)) \
+	    > $(LATENCY_DIR)/bench.f
+	@failed=0; timed=0; worst=-1; \
+	for run in $(LATENCY_RUNS); do \
+	    log=$(LATENCY_DIR)/$$run.log; \
+	    $(call SIM_RUN,$(LATENCY_DIR)/bench.f,madrid_sbf_tb,1) +test=$$run \
+	        +period_ns=$(if $(BENCH_PERIOD),$(BENCH_PERIOD),12.987) > $$log 2>&1; \
+	    status=$$?; \
+	    frames=$$(sed -n 's/^latency watch: \([0-9]*\) frames complete, \([0-9]*\) timed$$/\2/p' $$log); \
+	    range=$$(sed -n 's/^latency watch: first out_valid after edge T+\([0-9]*\) to T+\([0-9]*\)$$/\1 \2/p' $$log); \
+	    wait=$$(sed -n 's/^latency watch: longest wait for a transfer \([0-9]*\) cycles.*/\1/p' $$log); \
+	    if [ $$status -ne 0 ] || grep -q "BENCH FAIL\|ERROR" $$log || [ "$$(grep -c '^BENCH PASS$$' $$log)" != 1 ]; then \
+	        verdict="FAIL, the run did not pass (exit $$status)"; \
+	    elif [ -z "$$frames" ] || [ -z "$$wait" ]; then verdict="FAIL, no watch lines"; \
+	    elif [ "$$frames" = 0 ]; then verdict="pass, no frame timed, longest wait $$wait cycles"; \
+	    elif [ -z "$$range" ]; then verdict="FAIL, no latency line"; \
+	    else set -- $$range; timed=$$((timed + frames)); [ $$2 -gt $$worst ] && worst=$$2; \
+	        if [ $$2 -gt $(LATENCY_LIMIT) ]; then verdict="FAIL, T+$$1 to T+$$2 over $$frames frames, beyond T+$(LATENCY_LIMIT)"; \
+	        else verdict="pass, T+$$1 to T+$$2 over $$frames frames, longest wait $$wait cycles"; fi; \
+	    fi; \
+	    echo "latency check: $$run: $$verdict ($$log)"; \
+	    case "$$verdict" in pass*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	if [ $$timed = 0 ]; then echo "latency check: FAIL, no frame was timed"; exit 1; fi; \
+	echo "latency check: $$timed frames timed, latest first out_valid at T+$$worst against T+$(LATENCY_LIMIT)"; \
+	test $$failed = 0 && echo "latency check: PASS"
+
 # Drop alignment test (tests/sbf_drop_tb.sv): frames dropped at the cycles where a drop delay two cycles off
 # would change the estimator's sums or the solver's frame events. drop-test runs it on release 1.2's RTL and on
 # the grade's copy; drop-probes runs it on edited copies of the grade's RTL.
