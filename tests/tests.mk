@@ -109,6 +109,49 @@ latency: $(SRAM_MODEL)
 	echo "latency check: $$timed frames timed, latest first out_valid at T+$$worst against T+$(LATENCY_LIMIT)"; \
 	test $$failed = 0 && echo "latency check: PASS"
 
+# The places of the mutants that the sign-off runs leave, counted by tests/sbf_survivor_watch.sv in the locked
+# bench's runs and the drop alignment test. The target fails if a run fails, if a count is missing, or if a run
+# reaches a case in which the reasons given for the survivors would not hold: the drain at a band without its
+# correction, a push that leaves two pair queue entries waiting, or a core reset with no clock edge inside.
+SURVIVOR_DIR ?= $(SIM_DIR)/survivors
+SURVIVOR_RUNS ?= $(LATENCY_RUNS)
+SURVIVOR_WATCH := tests/sbf_survivor_watch.sv
+
+.PHONY: survivor-watch
+survivor-watch: $(SRAM_MODEL)
+	rm -rf $(SURVIVOR_DIR) && mkdir -p $(SURVIVOR_DIR)
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) \
+	    $(PROJECT_DIR)/$(SRAM_MODEL) $(BENCH_FILES) $(addprefix $(PROJECT_DIR)/,$(GATE_RESET) $(SURVIVOR_WATCH)) \
+	    > $(SURVIVOR_DIR)/bench.f
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(RTL_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) \
+	    $(PROJECT_DIR)/$(SRAM_MODEL) $(filter-out %/madrid_sbf_tb.sv,$(BENCH_FILES)) $(DROP_BENCH) \
+	    $(PROJECT_DIR)/$(SURVIVOR_WATCH) > $(SURVIVOR_DIR)/drop.f
+	@failed=0; period=$(if $(BENCH_PERIOD),$(BENCH_PERIOD),12.987); \
+	for run in $(SURVIVOR_RUNS) drop; do \
+	    log=$(SURVIVOR_DIR)/$$run.log; \
+	    if [ $$run = drop ]; then \
+	        timeout $(DROP_TIMEOUT) $(call SIM_RUN,$(SURVIVOR_DIR)/drop.f,sbf_drop_tb,1) +seed=1 +period_ns=$$period > $$log 2>&1; \
+	    else \
+	        $(call SIM_RUN,$(SURVIVOR_DIR)/bench.f,madrid_sbf_tb,1) +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    fi; \
+	    status=$$?; \
+	    unready=$$(sed -n 's/^survivor watch: output: .*; \([0-9]*\) cycles reached .*/\1/p' $$log); \
+	    crowded=$$(sed -n 's/^survivor watch: solver: [0-9]* pushes, \([0-9]*\) of them .*/\1/p' $$log); \
+	    fewest=$$(sed -n 's/^survivor watch: corrector: [0-9]* reset releases, at least \(-*[0-9]*\) clock .*/\1/p' $$log); \
+	    if [ $$status -ne 0 ] || grep -q "BENCH FAIL\|ERROR" $$log || [ "$$(grep -c '^BENCH PASS$$' $$log)" != 1 ]; then \
+	        verdict="FAIL, the run did not pass (exit $$status)"; \
+	    elif [ -z "$$unready" ] || [ -z "$$crowded" ] || [ -z "$$fewest" ] || \
+	        [ "$$(grep -c '^survivor watch: solver: .* drops with an even tag' $$log)" != 1 ]; then \
+	        verdict="FAIL, watch lines missing"; \
+	    elif [ "$$unready" != 0 ] || [ "$$crowded" != 0 ] || [ "$$fewest" -lt 1 ] || grep -q "^survivor watch: corrector: angle_valid" $$log; then \
+	        verdict="FAIL, a survivor's case was reached"; \
+	    else verdict=pass; fi; \
+	    echo "survivor watch: $$run: $$verdict ($$log)"; \
+	    grep "^survivor watch:" $$log | sed 's/^survivor watch: /    /'; \
+	    [ "$$verdict" = pass ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed = 0 ]; then echo "survivor watch: PASS"; else echo "survivor watch: FAIL in $$failed runs"; exit 1; fi
+
 # Drop alignment test (tests/sbf_drop_tb.sv): frames dropped at the cycles where a drop delay two cycles off
 # would change the estimator's sums or the solver's frame events. drop-test runs it on release 1.2's RTL and on
 # the grade's copy; drop-probes runs it on edited copies of the grade's RTL.
