@@ -335,8 +335,9 @@ Drop alignment
 
 A drop travels down the estimator beside the bins and reaches the sums in the same cycle as a bin sent with it,
 and the solver holds frame events back one cycle longer, until the estimator has cleared the dropped frame's
-snapshot flags. In release 1.2 the two delays are 10 and 11 cycles. The grade's estimator is two stages deeper, so
-its delays are 12 and 13 cycles (Madrid-SBF specification, section Cycle budgets).
+snapshot flags. In release 1.2 the two delays are 10 and 11 cycles. The estimator of revision 2.0's grade is two
+stages deeper, so its delays are 12 and 13 cycles (Madrid-SBF specification, section Cycle budgets). This section
+records that grade. Revision 2.1 takes release 1.2's units and delays back (section The 100 MHz grade).
 
 The drop alignment bench (``tests/sbf_drop_tb.sv``, top ``sbf_drop_tb``) drops frames at the cycles where a delay
 two cycles off would act differently. For each pair it takes the transfers of the pair's first and last bin from
@@ -502,42 +503,157 @@ locked bench patch, at its own period of 10.0 ns: ``make g100-bench`` runs the s
 checks on that copy, and CI runs it too. The bench is unchanged, so the grade is held to the same cases, the same
 bit-exact model and the same limit of 24 cycles from a frame's last transfer to its first ``out_valid``.
 
-The sign-off run of lock, design, bench, coverage and mutants on the grade's copy (``make g100-function``, run
-``g100-v1`` on commit ``448a6d4``) passed every check: the twelve runs, 2,048 cycles a
-frame, 99.61% of lines and 98.30% of branches, 29 of 30 mutants and 18 of 20 in control logic caught. The three
-survivors are three of the four of release 1.2, in the grade's copies of the same lines (``u_solver.delay_drop_frame``
-bit 0 of a tag, bit 3 of the pair queue's write, ``u_output.u_corrector.step_valid`` without reset), and the reasons
-in the section Mutants below hold for them. In the grade a pair and its chain take at most 176 cycles, still less
-than the 448 cycles between the second and third pair of a frame, so the pair queue is empty at every push.
+In revision 2.1 the grade keeps two units of its own: the register port, which starts an access from ``reg_req``,
+and the output sequencer, with ``out_ready`` registered behind a skid register. The estimator, solver and corrector
+are release 1.2's again, taken from the bit 7 copy. The drop delays are therefore 10 and 11 cycles as in release 1.2,
+and the alignment assertions and the corrector's band start assertion went with revision 2.0's units. The section
+Drop alignment describes revision 2.0's grade. Its test still runs as an extra bench of the grade's configuration.
 
-Four checks are new in the grade's RTL:
+Function checks
+~~~~~~~~~~~~~~~
 
-* The output sequencer asserts that each read of a band follows the one before it, which the corrector's phase
-  ramp relies on. A copy of the sequencer that skips bin 101 stopped the workload run on the assertion at 22,245 ns.
-* The corrector asserts that a band starts at bin 0 or 64.
-* The estimator asserts that a drop reaches the sums behind every bin of its frame, and the solver that it takes a
-  snapshot only while its bank is live with the snapshot's tag (section Drop alignment).
+The sign-off run of lock, design, bench, coverage and mutants on the grade's copy (``make g100-function THREADS=4``,
+run ``g100-fn21`` on commit ``a530dbf``, 11 min 49 s) passed every check. The twelve runs and the extra bench passed.
+The first ``out_valid`` and the register run's wait are not printed by the bench, so ``make latency`` measures them
+at the ports (section Drain latency below).
 
-Weaknesses and checks not run on the grade:
+============================================= ============================== ==============================
+Figure                                        Revision 2.0                   Revision 2.1
+============================================= ============================== ==============================
+twelve runs of the locked bench               pass (``g100-v1``)             pass (``g100-fn21``)
+``bench_frame_cycles``                        2,048 (``g100-v1``)            2,048 (``g100-fn21``)
+simulation time of the twelve runs            11.5 s                         9.7 s (``g100-fn21``)
+lines covered                                 99.61% (``g100-v1``)           99.57% (``g100-fn21``)
+branches covered                              98.30% (``g100-v1``)           98.43% (``g100-fn21``)
+mutants caught, all modules                   29 of 30 (``g100-v1``)         29 of 30 (``g100-fn21``)
+mutants caught, control logic                 18 of 20 (``g100-v1``)         17 of 20 (``g100-fn21``)
+survivors                                     3                              4
+first ``out_valid`` after the last transfer   T+24 (``g100-lat20``)          T+23 (``g100-lat21``)
+register run's wait for its first bin         5,694 of 6,000 cycles          5,694 of 6,000 cycles
+                                              (``g100-lat20``)               (``g100-lat21``)
+longest busy spell of the solver              176 cycles                     110 cycles (``g100-sw21``)
+============================================= ============================== ==============================
 
-* The ports do not show the alignment of a drop with the deeper estimator. Copies with the drop delay or the
-  solver's event delay of release 1.2 pass the drop alignment bench with the grade's port signatures, because the
-  bank's tag in the solver's accept covers them, and are caught only by the alignment assertions (section Drop
-  alignment). Those assertions also fire in the locked bench's ``marks`` run on both copies, seen in the four-state
-  simulator only, and the sign-off command's bench check was not run on the copies. That no input can tell the
-  copies apart at the ports is argued, not proved, and the assertions' rules rest on reasoning, not on a proof.
-* The function checks were repeated with the alignment assertions (``make g100-function`` on commit ``b5451ac``,
-  run ``g100-fn2``, 4 jobs, 11 min 35 s): the twelve runs and the extra bench passed, with 99.6% of lines, 98.3% of
-  branches, 29 of 30 mutants and 18 of 20 in control logic caught, and the same three survivors.
-* The register run passes with 5% of its idle limit to spare (5,690 of 6,000 cycles before its first bin).
-* The reset runs from random start states pass on the grade's copy at 10.0 ns (``make g100-make
-  TARGETS=check-resets``: 24 of 24, eight seeds of each reset).
-* The SRAM clock gate check passes on the grade's copy (``make g100-make TARGETS=check-sram-gate``), and its copy
-  with the enable stuck at 1 still ends with an error from the gate's assertion. Before its runs held the resets
-  from time zero (section SRAM clock gates), the RTL's own run failed on the first ``core_clk`` edge at 5.0 ns,
-  which the simulator took before the testbench's first reset. All eight assertions that the grade's RTL elaborates
-  fired there on unknown state, 29 messages in all, the gate's own among them. Run again without the hold
-  (``GATE_RESET=`` on the same command), the check fails in the same way.
+Run ``g100-fn2`` of revision 2.0 repeated ``g100-v1`` with the alignment assertions and gave the same figures.
+Revision 2.1's coverage and mutant figures equal those of the metal revision of release 1.2 (section Status bit 7
+in the metal revision). Four lines and six branches stay uncovered: the ``default`` arms of the solver's two state
+machines, the ``test_mode`` arms of the reset synchronizer and the register file, the estimator's guard for a
+snapshot select of 3, and the sequencer's choice when both banks are full.
+
+The four survivors are release 1.2's four, at the same lines. Three stand in release 1.2's units, and the fourth in
+the grade's sequencer, whose drain keeps release 1.2's ``band_first`` and ``correction_ready``:
+
+* ``u_solver.delay_drop_frame[12]`` stuck at 1 (bit 0 of the tag of a drop, ``sbf_solver.sv`` line 118)
+* bit 3 of the solver's pair queue write stuck at 1 (``sbf_solver.sv`` line 168)
+* ``u_output.u_corrector.step_valid`` without reset (``sbf_corrector.sv`` line 217)
+* ``u_output.band_first`` inverted (``g100/rtl/sbf_output.sv`` line 64)
+
+Revision 2.0's runs did not leave the last of them.
+
+Survivors
+~~~~~~~~~
+
+No better test was written, because none of the four can reach the ports through inputs that the interface
+defines. Each reason is given in the section Mutants and is argued, not proved. ``make survivor-watch`` counts,
+inside the grade's RTL, the cases that each mutant needs, over the nine runs of ``make latency`` and the drop
+alignment test. It fails if a run reaches a case in which a reason would not hold. Run ``g100-sw21`` (``make
+g100-make TARGETS=survivor-watch`` on commit ``ae98e58``, 31 s) passed:
+
+============================= =========================================== =========================================
+Survivor                      Case it needs                               Reached in ``g100-sw21``
+============================= =========================================== =========================================
+``band_first`` inverted       the drain at a position in band 1 to 3      never, in 720 band starts; each band's
+                              whose correction is not final               first read came at least 400 cycles after
+                                                                          its correction became final
+pair queue write bit 3        a push that leaves two entries waiting      never, in 1,015 pushes; the solver was
+                                                                          busy for 110 cycles at most
+drop tag bit 0                a drop with an even tag                     162 drops, all of a live bank, 65 of them
+                                                                          while the solver worked on the dropped
+                                                                          frame
+``step_valid`` without reset  a core reset released with no clock edge    never; every one of 28 resets held 34
+                              inside                                      edges or more
+============================= =========================================== =========================================
+
+A test cannot do better for any of them:
+
+* The drain reads the 512 bins of band 0 first, at most one a cycle, so it reaches band 1 at least 512 cycles
+  after a frame's last transfer. The last pair completes within 15 cycles of that transfer, and the solver took
+  at most 110 cycles for a pair and its chain in every run. No port sequence lets the drain overtake the solver.
+* Pairs of one frame complete 64 cycles apart at the closest and the next pair 448 cycles later, and a later
+  frame's first pair comes at least 512 transfers after its start. The queue therefore never holds two waiting
+  entries while the solver needs 110 cycles.
+* The drop tag bit is reached often. The mutant then leaves the dropped frame's bank live and lets its work run
+  on, but the next frame to start in that bank clears the bank and abandons the work before a frame in that bank
+  can complete, and the readback and status take no bank without a complete frame. The difference stays inside the
+  solver.
+* The core reset synchronizer asserts at once and releases after two ``core_clk`` edges, and ``step_valid[0]``
+  loads ``angle_valid``, which the reset holds at 0, at each of them. Only with ``test_mode`` at 1, two edges
+  after a reset without edges, and functional operation after it without a new reset, could the flop keep a
+  power-up 1. The interface allows ``test_mode`` at 1 only in scan test, which leaves every flop arbitrary, so a
+  functional reset must follow it.
+
+The target was seen to fail on a bad input. A copy of the grade's solver that pops the pair queue only with two
+entries waiting failed the ``workload`` run and the drop test with ``a survivor's case was reached`` (29 and 638
+pushes that left two entries waiting), although the locked bench passed on it. With no new test, the mutants group
+was not run again, and ``g100-fn21``'s figures stand.
+
+Drain latency
+~~~~~~~~~~~~~
+
+``make latency`` (``tests/tests.mk``) binds a port watch (``tests/sbf_latency_watch.sv``) into the locked testbench
+and runs its nine runs other than ``random_start`` in the four-state simulator, with the resets held from time zero
+(section SRAM clock gates). The watch counts each frame's transfers by the marks rules. For every frame whose
+output can start at once, because every earlier frame has been output whole, it gives the ``core_clk`` edge after
+which ``out_valid`` first rises, counted from the edge of the frame's last transfer (T). It also gives the longest
+wait for a transfer, counted as the bench's idle limit counts it. The target fails when a run fails, when no frame
+is timed, or when a frame is later than ``LATENCY_LIMIT`` (24).
+
+Run ``g100-lat21`` (``make g100-make TARGETS=latency`` on commit ``4bfff13``, 16 s) timed 102 frames, all at T+23,
+one cycle inside the limit. The register run waited 5,694 cycles for its first bin, 306 cycles (5.1%) inside the
+idle limit of 6,000, with its first transfer at 57,265 ns. Run ``g100-lat20``, the same target on revision 2.0's
+grade (its ``g100/rtl`` and design file of commit ``081e5ea``), gave T+24 in the ``workload`` and ``registers``
+runs and the same 5,694 cycles, because the register port is unchanged. Release 1.2 at 12.987 ns (``make
+latency``, the same two runs) also gives T+23, and its register run waits 5,360 cycles. With ``LATENCY_LIMIT=22``
+the grade's ``workload`` run failed with ``FAIL, T+23 to T+23 over 10 frames, beyond T+22``.
+
+RTL checks
+~~~~~~~~~~
+
+Run ``g100-own21`` (commit ``a530dbf``) made the three own checks of the RTL on the grade's copy:
+
+========================================== ====== ==============================================================
+Command                                    Result Logs
+========================================== ====== ==============================================================
+``make g100-make TARGETS=check-sram-gate`` pass   ``build/madrid_sbf_g100/sim/sram_gate/rtl.log``, ``stuck.log``
+``make g100-make TARGETS=check-resets``    pass   ``build/madrid_sbf_g100/sim/resets/KIND.SEED.log``
+``make g100-make TARGETS=check-control``   pass   ``build/madrid_sbf_g100/sim/control.log``
+========================================== ====== ==============================================================
+
+The RTL's run of the gate check gave no message from the gate's assertion, and the copy with the enable stuck at 1
+ended with exit 1 and 143,144 messages, as in revision 2.0. The reset runs passed 24 of 24 at 10.0 ns, eight seeds
+of each reset. Run without the hold (``GATE_RESET=`` on the same command), the gate check fails as before: at the
+first ``core_clk`` edge, 5.0 ns, seven assertions that the grade's RTL elaborates fired on unknown state, 28 messages
+in all, the gate's own among them. The control check uses its own testbench, whose clocks are fixed at 12.987 and
+40 ns, so it did not run at the grade's period.
+
+The output sequencer still asserts that each read of a band follows the one before it. A copy of the grade's
+sequencer that skips bin 101 fired the assertion in the ``workload`` run at 22,245 ns, before the bench found the
+wrong bin at 22,465 ns.
+
+Weaknesses and checks not run on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The four survivors are argued, not proved. ``make survivor-watch`` counts their cases only in the runs above.
+* ``make drop-probes`` fails on revision 2.1. Its delay edits name revision 2.0's estimator and solver, so they no
+  longer change anything, while its check of each edit passes because release 1.2's text already reads as the
+  edited line. Its copies ``estimator_delay`` and ``solver_delay`` are therefore the grade itself, and the target
+  fails on the missing alignment assertions and on ``solver_no_tag``, which passes with release 1.2's delays. CI
+  runs ``make drop-test``, which passed on commit ``ae98e58`` for release 1.2 and the grade.
+* The register run's margin is 306 cycles: a register access one ``reg_clk`` cycle longer in each phase would fail
+  it.
+* The latency and survivor watches run in the four-state simulator only, and neither times the ``random_start``
+  runs.
+* The control check did not run at 10.0 ns.
 
 Review findings
 ---------------
