@@ -38,6 +38,9 @@ if {[llength $corners] > 1} {
         }
         if {![llength $arrivals]} { return [list $ideal [list $ideal 0.0 0.0]] }
         set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+        if {[info exists ::port_mean_falling_edge] && $::port_mean_falling_edge} {
+            set mean [falling_edge_mean $clock $arrivals]
+        }
         set ranked [lsort -real -index 0 [lsort -index 1 [lmap item $arrivals {
             list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
         }]]]
@@ -48,6 +51,24 @@ if {[llength $corners] > 1} {
         puts [format "flow: %s port budgets from %s, %.3f ns off the mean of %.3f ns, outputs from %.3f and %.3f ns" \
             $clock $name [lindex $ranked 0 0] $mean $slow_late $fast_early]
         list [list -clock $clock -reference_pin $pin] [list $ideal $slow_late $fast_early]
+    }
+
+    # Sign-off's mean also counts the registers that the falling edge opens, at that edge's arrival, and a
+    # grade that sets port_mean_falling_edge counts them too. The reg_clk lockup latch alone moves the mean
+    # by 1 ps, enough to swap two registers that stand within a picosecond of the same distance from it.
+    proc falling_edge_mean {clock arrivals} {
+        set times [lmap item $arrivals { lindex $item 1 }]
+        set fall [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+        set counted 0
+        foreach pin [all_registers -fall_clock $clock -clock_pins] {
+            if {[string match *sram* [get_property [$pin instance] ref_name]]} continue
+            set arrival [get_property $pin arrival_max_fall]
+            if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+            lappend times [expr {$arrival - $fall}]
+            incr counted
+        }
+        puts "flow: $clock registers at the falling edge in the mean: $counted"
+        expr {[tcl::mathop::+ {*}$times] / [llength $times]}
     }
 }
 
