@@ -63,9 +63,10 @@ rel20, base 1.2 (3315f78)   sign-off     12.987      +0.582   0        +0.128   
 rel20, ECO 1.2              sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
 rel20, metal 1.2            sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
 rel20, grade                sign-off     10.0        +0.944   0        +0.128    0        0   664,432         release.rst
+g100-port, latch counted    routed       10.0        +0.943   0        +0.128    0        0   n/a             port_reference.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
 in ``eco_development.rst``. ``signoff.csv`` holds the main figures of the three configurations of release 1.2 from the
-run ``rec12`` and those of the grade from ``g100-rec2``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``, revision 1.2's in ``revision12.rst``, the 100 MHz grade's first pass in ``grade100.rst`` and its closing in ``revision20.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
+run ``rec12`` and those of the grade from ``g100-rec2``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``, revision 1.2's in ``revision12.rst``, the 100 MHz grade's first pass in ``grade100.rst``, its closing in ``revision20.rst`` and the reference register of its port budgets in ``port_reference.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
 in question not at all.
