@@ -70,109 +70,132 @@ check-sram-gate: $(SRAM_MODEL)
 	else echo "sram gate check: the copy with the enable stuck at 1 stopped on the assertion (exit $$stuck)"; fi; \
 	if [ $$failed = 0 ]; then echo "sram gate check: PASS"; else exit 1; fi
 
-# Drop alignment test (tests/sbf_drop_tb.sv): frames dropped at the cycles where a drop delay two cycles off
-# would change the estimator's sums or the solver's frame events. drop-test runs it on release 1.2's RTL and on
-# the grade's copy; drop-probes runs it on edited copies of the grade's RTL.
+# Drop alignment test (tests/sbf_drop_tb.sv): frames dropped at the cycles where a drop delay one or two cycles off
+# would act differently. Every run binds in the alignment assertions (tests/sbf_drop_alignment.sv). drop-test runs
+# it on release 1.2's RTL and on the grade's, and drop-probes on edited copies of the grade's RTL.
 DROP_DIR ?= $(SIM_DIR)/drop
 DROP_SEED ?= 1
 DROP_TIMEOUT ?= 900
+DROP_JOBS ?= 4
 DROP_BENCH := $(PROJECT_DIR)/tests/sbf_drop_tb.sv
+DROP_ALIGNMENT := $(PROJECT_DIR)/tests/sbf_drop_alignment.sv
 DROP_WATCH := $(PROJECT_DIR)/tests/sbf_drop_watch.sv
+DROP_EXTRA ?=
 DROP_G100_SRC = $(PROJECT_DIR)/$(G100_SRC)
+DROP_12_BENCH = $(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv
+DROP_G100_BENCH = $(DROP_G100_SRC)/model/sbf_model_pkg.sv $(DROP_G100_SRC)/tb/sbf_scene_pkg.sv
 
-# one run: DROP_RUN,NAME,PERIOD,DEFINES,RTL FILES,MODEL AND SCENES,MORE FILES
+# the alignment assertions' messages, by rule
+DROP_ORDER_MESSAGE := reached the sums ahead of a bin of its frame
+DROP_SUMS_MESSAGE := to the sums, where it must take\|arrived at the sums as
+DROP_SNAPSHOT_MESSAGE := sbf_solver: snapshot of bank
+DROP_EVENT_MESSAGE := to the solver, where it must take\|arrived at the solver as
+DROP_MESSAGES := $(DROP_ORDER_MESSAGE)\|$(DROP_SUMS_MESSAGE)\|$(DROP_SNAPSHOT_MESSAGE)\|$(DROP_EVENT_MESSAGE)
+
+# One run: DROP_RUN,NAME,PERIOD,DEFINES,RTL FILES,MODEL AND SCENES. A run passes only with BENCH PASS, no error
+# and the assertions' closing counts, which show that every drop was timed.
 DROP_RUN = printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(3)) $(addprefix -v ,$(CELL_MODELS)) $(4) \
-        $(PROJECT_DIR)/$(SRAM_MODEL) $(5) $(DROP_BENCH) $(6) > $(DROP_DIR)/$(1).f; \
+        $(PROJECT_DIR)/$(SRAM_MODEL) $(5) $(DROP_BENCH) $(DROP_ALIGNMENT) $(DROP_EXTRA) > $(DROP_DIR)/$(1).f; \
     timeout $(DROP_TIMEOUT) $(call SIM_RUN,$(DROP_DIR)/$(1).f,sbf_drop_tb,$(DROP_SEED)) +seed=$(DROP_SEED) \
         +period_ns=$(2) > $(DROP_DIR)/$(1).log 2>&1; \
     status=$$?; log=$(DROP_DIR)/$(1).log; \
-    if grep -q "^BENCH FAIL$$\|ERROR" $$log; then verdict="caught: $$(grep -m 1 'ERROR' $$log | sed 's/^.*ERROR:* //')"; \
+    if grep -q '^BENCH FAIL$$' $$log; then verdict="caught by the test: $$(grep -m 1 'ns\] ERROR' $$log | sed 's/^.*ERROR //')"; \
+    elif grep -q "$(DROP_MESSAGES)" $$log; then verdict="caught by the alignment assertions (exit $$status)"; \
+    elif grep -q '^ERROR' $$log; then verdict="caught by an assertion: $$(grep -m 1 '^ERROR' $$log | sed 's/^ERROR: *//')"; \
     elif [ $$status -ne 0 ]; then verdict="FAIL, did not run (exit $$status)"; \
     elif [ "$$(grep -c '^BENCH PASS$$' $$log)" != 1 ]; then verdict="FAIL, no verdict"; \
+    elif [ "$$(grep -c '^drop alignment: .*, [1-9][0-9]* \(drops timed\|snapshots checked\)' $$log)" != 3 ] \
+        || grep -q '^drop alignment: .*, [1-9][0-9]* untimed' $$log; then verdict="FAIL, the alignment assertions did not time every drop"; \
     else verdict=pass; fi; \
     echo "drop test: $(1): $$verdict ($$log)"; \
-    grep "^drop test: port signatures\|^drop watch:" $$log | sed 's/^/    /'; \
+    grep "^drop test: port signatures\|^drop watch:\|^drop alignment:" $$log | sed 's/^/    /'; \
     echo "$$verdict" > $(DROP_DIR)/$(1).verdict
 
-DROP_12_FILES = $(RTL_FILES) $(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv
-DROP_G100_BENCH = $(DROP_G100_SRC)/model/sbf_model_pkg.sv $(DROP_G100_SRC)/tb/sbf_scene_pkg.sv
-
-.PHONY: drop-test drop-probes
+.PHONY: drop-test drop-probes drop-run-release12 drop-run-g100
 drop-test: $(SRAM_MODEL) g100-source
 	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
-	@$(call DROP_RUN,release12,12.987,,$(RTL_FILES),$(PROJECT_DIR)/model/sbf_model_pkg.sv $(PROJECT_DIR)/tb/sbf_scene_pkg.sv,)
-	@$(call DROP_RUN,g100,$(G100_PERIOD),$(G100_DEFINES),$(G100_RTL_FILES),$(DROP_G100_BENCH),)
+	@$(MAKE) --no-print-directory -O -j 2 drop-run-release12 drop-run-g100
 	@failed=0; for run in release12 g100; do \
 	    [ "$$(cat $(DROP_DIR)/$$run.verdict)" = pass ] || failed=1; done; \
 	if [ $$failed = 0 ]; then echo "drop test: PASS"; else echo "drop test: FAIL"; exit 1; fi
 
-# Copies of the grade's RTL, each with one edit that must apply exactly once:
-#   estimator_delay  the estimator's drop delay of release 1.2 (two cycles short); its alignment assertion must
-#                    catch it
-#   solver_delay     the solver's event delay of release 1.2 (two cycles short); its snapshot assertion must
-#                    catch it
-#   solver_no_tag    solver_delay, and results accepted without the bank's tag; the test must catch it
-#   grade_no_tag     results accepted without the bank's tag, with the grade's delays
-#   drop_tag_bit     the surviving mutant: bit 0 of the fifth stage of the solver's drop tag stuck at 1
-#   queue_bit        the surviving mutant: every push also writes bit 1 of pair queue entry 3, with the pushed
-#                    pair's bit 1 at tail 3 and 0 elsewhere (the write's select stuck at 1)
-#   step_reset       the surviving mutant: the corrector's first step_valid without reset
-DROP_COPIES := estimator_delay solver_delay solver_no_tag grade_no_tag drop_tag_bit queue_bit step_reset
-DROP_ESTIMATOR_EDIT := s/localparam int DROP_DELAY = 10 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int DROP_DELAY = 10;/
-DROP_SOLVER_EDIT := s/localparam int EVENT_DELAY = 11 + sbf_grade_pkg::EST_ADDED_STAGES;/localparam int EVENT_DELAY = 11;/
+drop-run-release12:
+	@$(call DROP_RUN,release12,12.987,,$(RTL_FILES),$(DROP_12_BENCH))
+drop-run-g100:
+	@$(call DROP_RUN,g100,$(G100_PERIOD),$(G100_DEFINES),$(G100_RTL_FILES),$(DROP_G100_BENCH))
+drop-run-%:
+	@$(call DROP_RUN,$*,$(G100_PERIOD),$(G100_DEFINES),$(addprefix $(PROJECT_DIR)/$(DROP_DIR)/$*/,$(notdir $(G100_RTL_FILES))),$(DROP_G100_BENCH))
+
+# Copies of the grade's RTL, each with edits that must each find their text exactly once. These must fail, by the
+# test or by an alignment assertion:
+#   estimator_delay_N  the estimator's drop delay N instead of 10
+#   solver_delay_N     the solver's event delay N instead of 11
+#   solver_no_tag      solver_delay_9, and results accepted without the bank's tag; the test itself must catch it
+#   drop_tag_bit       a survivor of the sign-off mutants: bit 0 of the fifth stage of the solver's drop tag
+#                      stuck at 1
+# These are run and reported, and are argued to leave the ports as they are:
+#   grade_no_tag       results accepted without the bank's tag, with the grade's delays
+#   queue_bit          a survivor: every push also writes bit 1 of pair queue entry 3, with the pushed pair's bit 1
+#                      at tail 3 and 0 elsewhere (the write's select stuck at 1)
+#   step_reset         a survivor: the corrector's first step_valid without reset
+DROP_ESTIMATOR_DELAYS := 8 9 11 12
+DROP_SOLVER_DELAYS := 9 10 12 13
+DROP_CAUGHT := $(addprefix estimator_delay_,$(DROP_ESTIMATOR_DELAYS)) $(addprefix solver_delay_,$(DROP_SOLVER_DELAYS)) \
+    solver_no_tag drop_tag_bit
+DROP_ARGUED := grade_no_tag queue_bit step_reset
+DROP_COPIES := $(DROP_CAUGHT) $(DROP_ARGUED)
+
+DROP_ESTIMATOR_TEXT := localparam int DROP_DELAY = 10;
+DROP_SOLVER_TEXT := localparam int EVENT_DELAY = 11;
+DROP_TAG_TEXT := assign work_accepted = !work_abandoned && bank_live[work_bank] && (bank_tag[work_bank] == work_tag);
 DROP_TAG_EDIT := s/ \&\& (bank_tag\[work_bank\] == work_tag);/;/
+DROP_BIT_TEXT := delay_drop_frame <= {delay_drop_frame[EVENT_DELAY-2:0], {drop_bank, drop_tag}};
 DROP_BIT_EDIT := s/^\(    delay_drop_frame <= .*\)$$/\1\n    delay_drop_frame[4][0] <= 1'"'"'b1;/
+DROP_QUEUE_TEXT := queue_pair[queue_tail] <= queue_push_pair;
 DROP_QUEUE_EDIT := s/^\(        queue_pair\[queue_tail\] <= queue_push_pair;\)$$/\1\n        queue_pair[3][1] <= (queue_tail == 2'"'"'d3) \&\& queue_push_pair[1];/
-# the alignment assertions' messages
-DROP_ESTIMATOR_MESSAGE := sbf_estimator: drop of bank
-DROP_SOLVER_MESSAGE := sbf_solver: snapshot of bank
+DROP_STEP_TEXT := step_valid[0] <= 1'"'"'b0;
 DROP_STEP_EDIT := s/always_ff \@\(posedge clk or negedge rst_n\) begin\n\s*if \(!rst_n\) begin\n\s*step_valid\[0\] <= 1\x27b0;\n\s*end else begin\n(\s*step_valid\[0\] <= angle_valid;)\n\s*end\n/always_ff \@(posedge clk) begin\n$$1\n/
 
-# copy_edit,COPY,FILE,SED EDIT,TEXT THAT THE EDIT LEAVES
-DROP_COPY_EDIT = sed -i -e '$(3)' $(DROP_DIR)/$(1)/$(2) && \
-    if [ "$$(grep -c -F '$(4)' $(DROP_DIR)/$(1)/$(2))" != 1 ]; then echo "drop probes: FAIL, $(1) was not edited"; exit 1; fi
+# DROP_COPY_EDIT,COPY,FILE,EDIT,TEXT BEFORE,TEXT AFTER: the text before must be there once, and the text after
+# once the edit is made
+DROP_COPY_EDIT = file=$(DROP_DIR)/$(1)/$(2); \
+    if [ "$$(grep -c -F '$(4)' $$file)" != 1 ]; then echo "drop probes: FAIL, $(1): the text to edit is not in $(2) exactly once"; exit 1; fi; \
+    sed -i -e '$(3)' $$file; \
+    if [ "$$(grep -c -F '$(5)' $$file)" != 1 ]; then echo "drop probes: FAIL, $(1) was not edited exactly once"; exit 1; fi; \
+    echo "drop probes: $(1): edited $(2)"
 
 drop-probes: $(SRAM_MODEL) g100-source
 	rm -rf $(DROP_DIR) && mkdir -p $(DROP_DIR)
-	for copy in $(DROP_COPIES); do mkdir -p $(DROP_DIR)/$$copy && cp $(G100_RTL_FILES) $(DROP_DIR)/$$copy/; done
-	$(call DROP_COPY_EDIT,estimator_delay,sbf_estimator.sv,$(DROP_ESTIMATOR_EDIT),localparam int DROP_DELAY = 10;)
-	$(call DROP_COPY_EDIT,solver_delay,sbf_solver.sv,$(DROP_SOLVER_EDIT),localparam int EVENT_DELAY = 11;)
-	$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_SOLVER_EDIT),localparam int EVENT_DELAY = 11;)
-	$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
-	$(call DROP_COPY_EDIT,grade_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
-	$(call DROP_COPY_EDIT,drop_tag_bit,sbf_solver.sv,$(DROP_BIT_EDIT),delay_drop_frame[4][0] <= 1'"'"'b1;)
-	$(call DROP_COPY_EDIT,queue_bit,sbf_solver.sv,$(DROP_QUEUE_EDIT),queue_pair[3][1] <= (queue_tail == 2'"'"'d3) && queue_push_pair[1];)
-	perl -0pi -e '$(DROP_STEP_EDIT)' $(DROP_DIR)/step_reset/sbf_corrector.sv
-	@if grep -q "step_valid\[0\] <= 1'b0" $(DROP_DIR)/step_reset/sbf_corrector.sv; then \
-	    echo "drop probes: FAIL, step_reset was not edited"; exit 1; fi
-	@$(call DROP_RUN,g100,$(G100_PERIOD),$(G100_DEFINES),$(G100_RTL_FILES),$(DROP_G100_BENCH),$(DROP_WATCH))
-	@for copy in $(DROP_COPIES); do \
-	    files="$(addprefix $(PROJECT_DIR)/$(DROP_DIR)/COPY/,$(notdir $(G100_RTL_FILES)))"; \
-	    files=$$(echo "$$files" | sed "s|/COPY/|/$$copy/|g"); \
-	    $(MAKE) --no-print-directory drop-copy DROP_COPY=$$copy DROP_COPY_FILES="$$files"; \
-	done
-	@grade=$$(grep "^drop test: port signatures" $(DROP_DIR)/g100.log); failed=0; \
+	@for copy in $(DROP_COPIES); do mkdir -p $(DROP_DIR)/$$copy && cp $(G100_RTL_FILES) $(DROP_DIR)/$$copy/; done
+	@echo "drop probes: $(words $(DROP_COPIES)) copies of the grade's RTL in $(DROP_DIR)"
+	@$(foreach delay,$(DROP_ESTIMATOR_DELAYS),$(call DROP_COPY_EDIT,estimator_delay_$(delay),sbf_estimator.sv,s/$(DROP_ESTIMATOR_TEXT)/localparam int DROP_DELAY = $(delay);/,$(DROP_ESTIMATOR_TEXT),localparam int DROP_DELAY = $(delay););)
+	@$(foreach delay,$(DROP_SOLVER_DELAYS),$(call DROP_COPY_EDIT,solver_delay_$(delay),sbf_solver.sv,s/$(DROP_SOLVER_TEXT)/localparam int EVENT_DELAY = $(delay);/,$(DROP_SOLVER_TEXT),localparam int EVENT_DELAY = $(delay););)
+	@$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,s/$(DROP_SOLVER_TEXT)/localparam int EVENT_DELAY = 9;/,$(DROP_SOLVER_TEXT),localparam int EVENT_DELAY = 9;)
+	@$(call DROP_COPY_EDIT,solver_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),$(DROP_TAG_TEXT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
+	@$(call DROP_COPY_EDIT,grade_no_tag,sbf_solver.sv,$(DROP_TAG_EDIT),$(DROP_TAG_TEXT),assign work_accepted = !work_abandoned && bank_live[work_bank];)
+	@$(call DROP_COPY_EDIT,drop_tag_bit,sbf_solver.sv,$(DROP_BIT_EDIT),$(DROP_BIT_TEXT),delay_drop_frame[4][0] <= 1'"'"'b1;)
+	@$(call DROP_COPY_EDIT,queue_bit,sbf_solver.sv,$(DROP_QUEUE_EDIT),$(DROP_QUEUE_TEXT),queue_pair[3][1] <= (queue_tail == 2'"'"'d3) && queue_push_pair[1];)
+	@file=$(DROP_DIR)/step_reset/sbf_corrector.sv; \
+	if [ "$$(grep -c -F '$(DROP_STEP_TEXT)' $$file)" != 1 ]; then echo "drop probes: FAIL, step_reset: the text to edit is not in sbf_corrector.sv exactly once"; exit 1; fi; \
+	perl -0pi -e '$(DROP_STEP_EDIT)' $$file; \
+	if [ "$$(grep -c -F '$(DROP_STEP_TEXT)' $$file)" != 0 ]; then echo "drop probes: FAIL, step_reset was not edited"; exit 1; fi; \
+	echo "drop probes: step_reset: edited sbf_corrector.sv"
+	@$(MAKE) --no-print-directory -O -j $(DROP_JOBS) DROP_EXTRA=$(DROP_WATCH) drop-run-g100 $(addprefix drop-run-,$(DROP_COPIES))
+	@grade=$$(grep "^drop test: port signatures" $(DROP_DIR)/g100.log); failed=0; missed=; \
 	[ "$$(cat $(DROP_DIR)/g100.verdict)" = pass ] || { echo "drop probes: FAIL, the grade's RTL did not pass"; failed=1; }; \
+	echo "drop probes: copy                verdict                         ports                           messages: order, sums, snapshot, events"; \
 	for copy in $(DROP_COPIES); do \
 	    log=$(DROP_DIR)/$$copy.log; verdict=$$(cat $(DROP_DIR)/$$copy.verdict); \
-	    asserted=$$(grep -c "$(DROP_ESTIMATOR_MESSAGE)\|$(DROP_SOLVER_MESSAGE)" $$log); \
-	    ports=$$(if grep -q '^BENCH FAIL$$' $$log; then echo "the bench failed"; else echo "the bench passed"; fi); \
-	    case "$$verdict" in caught*) result="caught, $$asserted alignment assertion messages, $$ports";; pass) \
-	        if [ "$$(grep '^drop test: port signatures' $$log)" = "$$grade" ]; then \
-	            result="not caught, port signatures equal to the grade's"; \
-	        else result="not caught, port signatures differ from the grade's"; fi;; \
-	        *) result="$$verdict"; failed=1;; esac; \
-	    echo "drop probes: $$copy: $$result"; \
+	    case "$$verdict" in "caught by the test"*) result="caught by the test";; caught*) result="caught by an assertion";; \
+	        pass) result="not caught";; *) result="$$verdict"; failed=1;; esac; \
+	    if grep -q '^BENCH FAIL$$' $$log; then ports="the bench failed"; \
+	    elif ! grep -q "^drop test: port signatures" $$log; then ports="no signatures"; \
+	    elif [ "$$(grep '^drop test: port signatures' $$log)" = "$$grade" ]; then ports="signatures equal to the grade's"; \
+	    else ports="signatures differ from the grade's"; fi; \
+	    messages="$$(grep -c "$(DROP_ORDER_MESSAGE)" $$log), $$(grep -c "$(DROP_SUMS_MESSAGE)" $$log), $$(grep -c "$(DROP_SNAPSHOT_MESSAGE)" $$log), $$(grep -c "$(DROP_EVENT_MESSAGE)" $$log)"; \
+	    printf 'drop probes: %-19s %-31s %-31s %s\n' "$$copy" "$$result" "$$ports" "$$messages"; \
+	    case " $(DROP_CAUGHT) " in *" $$copy "*) case "$$result" in caught*) ;; *) missed="$$missed $$copy";; esac;; esac; \
 	done; \
-	case "$$(cat $(DROP_DIR)/solver_no_tag.verdict)" in caught*) ;; *) \
-	    echo "drop probes: FAIL, the test missed solver_no_tag"; failed=1;; esac; \
-	if ! grep -q "$(DROP_ESTIMATOR_MESSAGE)" $(DROP_DIR)/estimator_delay.log; then \
-	    echo "drop probes: FAIL, the estimator's alignment assertion missed estimator_delay"; failed=1; fi; \
-	if ! grep -q "$(DROP_SOLVER_MESSAGE)" $(DROP_DIR)/solver_delay.log; then \
-	    echo "drop probes: FAIL, the solver's snapshot assertion missed solver_delay"; failed=1; fi; \
-	test $$failed = 0
-
-# one edited copy, for drop-probes
-.PHONY: drop-copy
-drop-copy:
-	@$(call DROP_RUN,$(DROP_COPY),$(G100_PERIOD),$(G100_DEFINES),$(DROP_COPY_FILES),$(DROP_G100_BENCH),$(DROP_WATCH))
+	case "$$(cat $(DROP_DIR)/solver_no_tag.verdict)" in "caught by the test"*) ;; *) missed="$$missed solver_no_tag (by the test)";; esac; \
+	if [ -n "$$missed" ]; then echo "drop probes: FAIL, not caught:$$missed"; failed=1; fi; \
+	if [ $$failed = 0 ]; then echo "drop probes: PASS"; else echo "drop probes: FAIL"; exit 1; fi
