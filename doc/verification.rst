@@ -335,12 +335,15 @@ Drop alignment
 
 A drop travels down the estimator beside the bins and reaches the sums in the same cycle as a bin sent with it,
 and the solver holds frame events back one cycle longer, until the estimator has cleared the dropped frame's
-snapshot flags. In release 1.2 the two delays are 10 and 11 cycles. The grade's estimator is two stages deeper, so
-its delays are 12 and 13 cycles (Madrid-SBF specification, section Cycle budgets).
+snapshot flags. The writer sends a bin to the estimator and a drop to both units from the same register stage. In
+revision 2.1 the grade takes release 1.2's estimator and solver from its bit 7 copy, so the grade and release 1.2
+have the same two delays, 10 cycles in the estimator (``DROP_DELAY``) and 11 in the solver (``EVENT_DELAY``). A bin
+takes 9 cycles from the writer to the sums, and so does a drop. The grade of revision 2.0 had delays of 12 and 13.
 
 The drop alignment bench (``tests/sbf_drop_tb.sv``, top ``sbf_drop_tb``) drops frames at the cycles where a delay
-two cycles off would act differently. For each pair it takes the transfers of the pair's first and last bin from
-the hop order (specification, section Partner reads) and drops the frame a set number of cycles after one of them:
+one or two cycles off would act differently. For each pair it takes the transfers of the pair's first and last bin
+from the hop order (specification, section Partner reads) and drops the frame a set number of cycles after one of
+them:
 
 ============================== ============================================== ==============================
 Drop                           Placement                                      Cycles from the bin to the drop
@@ -356,10 +359,11 @@ then the next frame
 ============================== ============================================== ==============================
 
 After three frames of one transfer the next good frame has the dropped frame's bank and tag. The cases run for
-every pair of the orders 0,1,2,3, 1,0,2,3, 3,2,1,0 and 0,2,1,3, 134 cases in all. Order 1,0,2,3 completes pair 1
-64 cycles after pair 0, so its pair 1 drops meet the solver at work on pair 0. Order 3,2,1,0 completes pair 0 with
-the last transfer, so that pair has only its first-bin cases. Each dropped frame is followed by a good frame in
-the same bank, with its own random scene, order and threshold. ``out_ready`` is held high throughout.
+every pair of the orders 0,1,2,3, 1,0,2,3, 3,2,1,0 and 0,2,1,3, 134 cases and 239 drops in all. Order 1,0,2,3
+completes pair 1 64 cycles after pair 0, so its pair 1 drops meet the solver at work on pair 0. Order 3,2,1,0
+completes pair 0 with the last transfer, so that pair has only its first-bin cases. Each dropped frame is followed
+by a good frame in the same bank, with its own random scene, order and threshold. ``out_ready`` is held high
+throughout.
 
 The bench checks:
 
@@ -375,124 +379,172 @@ The bench checks:
 It also prints two signatures, one of ``in_ready`` and ``out_valid`` in every ``core_clk`` cycle and of the output
 bin and marks in every cycle with ``out_valid`` high, one of ``reg_ack`` and ``reg_rdata`` in every ``reg_clk``
 cycle. Two designs with different signatures differ at the ports, and equal signatures show the same ports in
-every cycle of the run unless the hash collides. The run simulates 4.47 ms at 10.0 ns (447,492 cycles) and took
-13 s in Verilator, beside the 11.5 s of the locked bench's twelve runs, so the two stay within the sign-off
-command's 40 s for all runs. ``make drop-test`` took 34 s for its two runs, compiles included.
-
-Running the test
-~~~~~~~~~~~~~~~~
-
-``make drop-test`` (``tests/tests.mk``, part of ``make ci``) runs the bench in the four-state simulator on release
-1.2's RTL at 12.987 ns and on the grade's copy at 10.0 ns, and fails unless both end with ``BENCH PASS`` and no
-error. The bench is also an extra bench of both sign-off configurations, so the sign-off command's coverage and
-mutants checks run it. Its ``bench`` check runs only the twelve runs of the design file, and no extra bench counts
-at a release.
-
-``make drop-probes`` makes edited copies of the grade's RTL in ``build/madrid_sbf/sim/drop`` and runs the bench on
-each. The watch module ``tests/sbf_drop_watch.sv`` is bound into these runs only. It counts the pairs that the
-estimator completes and the snapshots that the solver takes, abandons after a drop or start, or refuses because
-its bank is no longer live with the work's tag. The target fails if the grade's copy fails, if a copy does not run
-to a verdict, if the bench misses the copy ``solver_no_tag``, or if the estimator's or the solver's alignment
-assertion stays silent on the copy with release 1.2's delay in that unit.
+every cycle of the run unless the hash collides. The scenes come from ``$urandom``, so the signatures of one design
+differ between the four-state simulator and Verilator. The run simulates 4.47 ms at 10.0 ns (447,492 cycles).
 
 Alignment assertions
 ~~~~~~~~~~~~~~~~~~~~
 
-Two assertions in the grade's RTL state the alignment, so that any bench stops on a copy whose delays are off.
-Synthesis ignores them, and the sign-off command's mutants check reads the RTL without them.
+The RTL of release 1.2 must not change, so the assertions are bound in from ``tests/sbf_drop_alignment.sv``: one
+module into ``sbf_estimator``, one into ``sbf_solver`` and one into ``madrid_sbf``, which compares the two units.
+They read the units' own registers and never the delay parameters, so an edit of a delay moves what they check and
+not what they check it against. Synthesis never reads the file, and ``rtl`` and ``g100`` are unchanged, so neither
+the netlists of release 1.2 nor the grade's can move.
 
-========== ========================================================= =============================================
-Unit       Rule                                                      Message
-========== ========================================================= =============================================
-estimator  When a drop reaches the sums (``sum_drop``), no stage     ``sbf_estimator: drop of bank B tag T reached
-           ahead of the sums, from the first alignment register to   the sums ahead of a bin of its frame``
-           the index stage, holds a bin with the drop's bank and tag
-solver     Every snapshot that the solver takes (``copy``) is of a   ``sbf_solver: snapshot of bank B tag T taken
-           bank that is live with the snapshot's tag                 after its frame's drop or the bank's next
-                                                                     start``
-========== ========================================================= =============================================
+========= ============================================================= ===============================================
+Rule      Check                                                         Message
+========= ============================================================= ===============================================
+order     When a drop reaches the sums (``sum_drop``), no stage from    ``sbf_estimator: drop of bank B tag T reached
+          the first alignment register to the product stage holds a     the sums ahead of a bin of its frame``
+          bin with the drop's bank and tag
+sums      Every drop reaches the sums (``sum_drop``) as many cycles     ``sbf_estimator: drop of bank B tag T took N
+          after it leaves the writer (``drop_valid``) as the first bin  cycles from the writer to the sums, where it
+          took from ``est_valid`` to ``addend_valid``, with the same    must take 9``
+          bank and tag
+snapshot  Every snapshot that the solver takes (``copy``) is of a bank  ``sbf_solver: snapshot of bank B tag T taken
+          that is live with the snapshot's tag                          after its frame's drop or the bank's next
+                                                                        start``
+events    Every drop event in the solver (``event_drop``) comes in the  ``sbf_solver: drop of bank B tag T took N cycles
+          cycle after the same drop cleared the estimator's snapshots   from the estimator's snapshots to the solver,
+          (``snapshot_drop``), with the same bank and tag               where it must take 1``
+========= ============================================================= ===============================================
 
-The estimator's rule holds in the grade because a bin still ahead of the sums was sent after the drop, and a later
-frame with the same bank and tag sends its first bin to the estimator at least 512 transfers after its start. The
-solver's rule holds because a snapshot completes at least 512 transfers after its frame's start event, and the bank
-leaves that tag only at the frame's drop event or the bank's next start. The solver's rule is stricter than the
-alignment alone, because it also fires on a snapshot taken before its frame's start event has reached the solver.
-Both arguments are reasoning, checked only by the runs below.
+The order and snapshot rules are those of revision 2.0, rewritten for release 1.2's stages. They hold because a bin
+still ahead of the sums was sent after the drop, and a later frame with the same bank and tag sends its first bin
+to the estimator at least 512 transfers after its start, and because a snapshot completes at least 512 transfers
+after its frame's start event while the bank leaves that tag only at the frame's drop event or the bank's next
+start. Both arguments are reasoning, checked only by the runs below. The order rule cannot see a drop one cycle
+early, because a drop leaves the writer at least one cycle after the last bin of its frame and a bin in the addend
+stage is summed before a drop of the same cycle.
 
-The grade's netlist is unchanged by the assertions. ``make g100-synth THREADS=8`` gave a ``synth.v`` with SHA-256
-``fceefb182847f15a...`` on commit ``55bdcbe`` and on commit ``eb1d5c5``, which adds the assertions.
+The sums and events rules state the alignment exactly, and they are stricter than the ports need. The sums rule
+takes its reference from the first bin after reset and applies it to every drop. That every bin takes the same 9
+cycles holds by structure, because each stage's valid flag is the one before it registered, with no stall, but it
+is not checked bin by bin. The events rule times the drop event alone. The solver delays its start and done events
+in the same way, so an edit of ``EVENT_DELAY`` moves all three, but an edit of one of them alone is not checked.
+
+Each module prints a closing count (``drop alignment: ...``), and ``make drop-test`` fails a run in which any drop
+went untimed, so a run without the assertions cannot pass. In Verilator the first message ends the run.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+``make drop-test`` (``tests/tests.mk``, part of ``make ci``) runs the bench with the assertions bound in, in the
+four-state simulator, on release 1.2's RTL at 12.987 ns and on the grade's copy at 10.0 ns, side by side. It fails
+unless both end with ``BENCH PASS`` and no error, and every drop was timed. The bench is also an extra bench of
+both sign-off configurations, so the sign-off command's coverage and mutants checks run it. The grade's
+configuration lists the assertions with it, and release 1.2's does not. The sign-off command's ``bench`` check runs
+only the twelve runs of the design file, and no extra bench counts at a release.
+
+``make drop-probes`` makes edited copies of the grade's RTL, the files of its design file with the bit 7 copies of
+the other units, in ``build/madrid_sbf/sim/drop``. Each edit must find its text exactly once, or the target stops
+before any run. It then runs the bench on the grade and on every copy, four at a time, with the watch module
+``tests/sbf_drop_watch.sv`` bound in too. The watch counts the pairs that the estimator completes and the snapshots
+that the solver takes, abandons after a drop or start, or refuses because its bank is no longer live with the
+work's tag.
+
+======================= =================================================================== ==================
+Copy                    Edit                                                                Required
+======================= =================================================================== ==================
+``estimator_delay_N``   the estimator's drop delay N (8, 9, 11 and 12) instead of 10        caught
+``solver_delay_N``      the solver's event delay N (9, 10, 12 and 13) instead of 11         caught
+``solver_no_tag``       event delay 9, and results accepted without the bank's tag          caught by the test
+``drop_tag_bit``        bit 0 of the fifth stage of the solver's drop tag stuck at 1        caught
+``grade_no_tag``        results accepted without the bank's tag, with the grade's delays    reported
+``queue_bit``           every push also writes bit 1 of pair queue entry 3, with the        reported
+                        pushed pair's bit 1 at tail 3 and 0 elsewhere
+``step_reset``          the corrector's first ``step_valid`` without reset                  reported
+======================= =================================================================== ==================
+
+A copy is caught when the bench fails or any assertion fires. The target prints a line for each copy with its
+verdict, whether its port signatures equal the grade's, and the number of messages of each rule. It fails if the
+grade does not pass, if a copy does not run to a verdict, if a copy that must be caught passes, or if
+``solver_no_tag`` gets past the bench itself. The last three copies, the tag term of the solver's accept and two
+survivors of the sign-off command's mutants (section Mutants), are argued to leave the ports as they are. They run
+so that a change in what they give is seen.
 
 Results
 ~~~~~~~
 
-``make drop-test`` and ``make drop-probes`` on commit ``db71096`` (seed 1):
+``make drop-test`` on commit ``302a23c`` passed in 16.0 s, compiles included. Both runs timed 239 drops at the sums
+and at the solver and checked 590 snapshots, with no message. Release 1.2 gave port signatures ``e75dbb8f`` and
+``cd17edfc`` over 447,429 cycles, and the grade ``9018d10f`` and ``75b2cc19`` over 447,492 cycles, the same as
+without the assertions. The assertions therefore hold on release 1.2 as well.
 
-=============================================== ============================= ======================================
-Copy                                            Result                        Inside (pairs completed, snapshots
-                                                                              taken, abandoned, refused, solver busy)
-=============================================== ============================= ======================================
-release 1.2's RTL at 12.987 ns                  pass                          not counted
-grade at 10.0 ns                                pass, no assertion message    639, 590, 85, 0, 97,989 cycles
-estimator with the drop delay of 1.2 (10)       caught by the estimator's     628, 543, 38, 0, 90,434 cycles
-                                                assertion (47 messages), port
-                                                signatures equal to the
-                                                grade's
-solver with the event delay of 1.2 (11)         caught by the solver's        639, 590, 76, 9, 97,989 cycles
-                                                assertion (29 messages), port
-                                                signatures equal to the
-                                                grade's
-solver with the event delay of 1.2 and its      caught by the solver's        not counted
-results accepted without the bank's tag         assertion (1 message) and by
-(``solver_no_tag``)                             the bench: good frame 3 bin
-                                                512, expected f704f99c,
-                                                received fe0b0d36
-grade with its results accepted without the     pass, signatures equal to the 639, 590, 85, 0, 97,989 cycles
-bank's tag (``grade_no_tag``)                   grade's
-=============================================== ============================= ======================================
+``make drop-probes`` on the same commit (seed 1, 10.0 ns, four runs at a time) passed in 52.2 s:
 
-The two delay copies still end with ``BENCH PASS``, and the assertion messages alone fail them. With the RTL of
-commit ``55bdcbe``, which has no alignment assertions, and the ``drop-probes`` of commit ``db71096``, both copies
-passed and the target failed on its two assertion checks.
+====================== ==================== ============== ====================== ==============================
+Copy                   Verdict              Port           Messages (order,       Inside (snapshots taken,
+                                            signatures     sums, snapshot,        abandoned, refused, solver
+                                                           events)                busy)
+====================== ==================== ============== ====================== ==============================
+grade                  pass                                0, 0, 0, 0             590, 85, 0, 58,459 cycles
+``estimator_delay_8``  caught by assertions the grade's    47, 239, 0, 239        543, 38, 0, 54,053 cycles
+``estimator_delay_9``  caught by assertions the grade's    0, 239, 0, 239         561, 56, 0, 55,751 cycles
+``estimator_delay_11`` caught by assertions the grade's    0, 239, 0, 239         610, 105, 0, 60,319 cycles
+``estimator_delay_12`` caught by assertions the grade's    0, 239, 9, 239         619, 105, 9, 61,156 cycles
+``solver_delay_9``     caught by assertions the grade's    0, 0, 29, 239          590, 76, 9, 58,459 cycles
+``solver_delay_10``    caught by assertions the grade's    0, 0, 0, 239           as the grade
+``solver_delay_12``    caught by assertions the grade's    0, 0, 0, 239           as the grade
+``solver_delay_13``    caught by assertions the grade's    0, 0, 0, 239           as the grade
+``solver_no_tag``      caught by the test   bench failed   0, 0, 1, 3             not counted
+``drop_tag_bit``       caught by assertions the grade's    0, 0, 0, 124           as the grade
+``grade_no_tag``       not caught           the grade's    0, 0, 0, 0             as the grade
+``queue_bit``          not caught           the grade's    0, 0, 0, 0             as the grade
+``step_reset``         not caught           the grade's    0, 0, 0, 0             as the grade
+====================== ==================== ============== ====================== ==============================
 
-The locked bench's twelve runs were also run on the two delay copies in the four-state simulator (seed 1, 10.0 ns,
-resets held from time zero), outside any target. Only the run ``marks`` fires the assertions: 12 estimator messages
-and 1 solver message. The other runs are silent on both copies, and ``random_start +reset=core`` stopped on its
-watchdog on the grade's own RTL too in this set-up, so that run says nothing about the copies.
+Every delay copy ends with ``BENCH PASS`` and the grade's signatures, so none of them is caught through the ports,
+and the sums and events rules catch all eight on every drop. The rules of revision 2.0 catch three of them, each
+two cycles off:
 
-Neither delay copy can be caught through the ports. The copies take other paths inside, which the assertions see,
-but every path ends in the same outputs:
+* An estimator drop two cycles early overtakes the last bin of its frame when the drop comes one transfer after
+  the pair's last bin, which the order rule sees 47 times. It clears the sums before the pair's last bin, where the
+  grade clears the snapshot just after it, so the solver takes 47 fewer snapshots of dropped frames. One cycle
+  early, the drop meets the last bin at the sums and the snapshot is never set, 29 fewer snapshots.
+* An estimator drop late by one leaves a dropped frame's snapshot valid one cycle longer. The solver takes 20 more
+  of them and abandons all of them. Late by two, it takes 29 more, 9 of them after the drop event, which the
+  snapshot rule sees, and their results are refused because the bank is no longer live.
+* A solver event two cycles early lets the solver take a dropped frame's snapshot after the event, which the
+  snapshot rule sees 29 times. The solver abandons 9 fewer pieces of work than the grade and refuses 9 results,
+  because it accepts a result only for a bank that is live with the work's tag. How the 29 snapshots split beyond
+  that was not counted. One cycle early, or late by one or two, the solver takes and abandons the same snapshots
+  as the grade, and only the events rule sees the copy.
 
-* An early drop in the estimator overtakes only the last one or two bins of its own frame, whose bank and tag no
-  other live pair has. It clears the sums before the pair's last bin, where the grade clears the snapshot just
-  after it, so the solver takes 47 fewer snapshots of dropped frames and is busy 7,555 fewer cycles. None of those
-  snapshots gives a result that is used.
-* An early event in the solver lets it take a dropped frame's snapshot one cycle after the event, when the pair's
-  last bin came three cycles before the drop, and that work is never abandoned. The solver accepts a result only
-  for a bank that is live with the work's tag, and the drop or the next frame's start has changed both, so the nine
-  results are refused. Abandoned work also runs to its end, so the solver is busy for the same cycles. The
-  solver's assertion fired 29 times in that run, and how those snapshots split between the abandoned and the
-  refused work was not counted.
+The event delay matters at the ports only without the bank's tag in the accept. The copy ``solver_no_tag`` fails in
+the third case (order 0,1,2,3, pair 0, the next frame's start three transfers after the pair's last bin): good
+frame 3, bin 512, expected ``f704f99c``, received ``fe0b0d36``. The dropped frame's pair 0 is taken into the good
+frame's bank and band 1 gets the wrong correction. The copy ``grade_no_tag``, with the same accept and the grade's
+delays, passes with the grade's signatures and counts, and no result was refused by the tag alone, so with the
+grade's delays the alignment alone guards the bank.
 
-The event delay matters only without the bank's tag in the accept. The copy ``solver_no_tag`` fails in the third
-case (order 0,1,2,3, pair 0, the next frame's start three transfers after the pair's last bin): the dropped frame's
-pair 0 is taken into the good frame's bank and band 1 gets the wrong correction. The copy ``grade_no_tag``, with
-the same accept and the grade's delays, passes with the grade's signatures and counts, so with the grade's delays
-the alignment alone also guards the bank. The grade's delays are therefore right but not needed for correct
-ports, which rests on the reasoning above and on the 134 cases, not on a proof.
+The events rule also catches ``drop_tag_bit``, on each of the 124 drops with an even tag, where the drop event
+reaches the solver with an odd one. It is the mutant ``u_solver.delay_drop_frame[12]`` of the section Mutants, so
+the grade's sign-off mutants check, whose extra bench now carries the rule, should catch it when it is drawn. That
+run was not made. Release 1.2's sign-off configuration runs the drop bench without the assertions, so there the
+mutant stays a survivor. The other two survivors pass with the grade's signatures and counts.
 
-The three surviving mutants (section Mutants) also pass with signatures equal to the grade's and the same counts
-inside. The copies are made by hand: ``drop_tag_bit`` holds bit 0 of the fifth stage's tag at 1, ``queue_bit``
-writes the pushed pair's bit 1 into bit 1 of queue entry 3 at tail 3 and 0 at other tails on every push, and
-``step_reset`` takes the reset off the corrector's first ``step_valid``. The drop tag bit leaves work or a bank's state that a drop with an even tag should clear, but the next
-frame's start in that bank clears them, and it follows every drop. The pair queue never holds two waiting entries
-in these cases either, and ``step_valid`` holds 0 from the first edge in reset. Their reasons in the section
-Mutants stand, and they stay listed.
+The target fails as it should. With ``DROP_ESTIMATOR_TEXT`` set to a text that the estimator does not hold, it
+stopped before any run, and with ``grade_no_tag`` added to the copies that must be caught, it failed on that copy
+(``FAIL, not caught: grade_no_tag``). ``make drop-test`` with ``DROP_ALIGNMENT=`` (no assertions) failed both runs
+because no drop was timed. In Verilator (``--binary --timing``, built by hand), the copies ``estimator_delay_9`` and
+``solver_delay_10`` stopped at 27.6 us, on their first sums and events message.
 
-The sign-off command's lock, design, bench, coverage and mutants checks on release 1.2's configuration with the
-extra bench (``signoff run signoff/madrid_sbf.toml -j 3 --only lock,design,bench,coverage,mutants`` on the bench
-of commit ``eea8c3f`` and the configuration of commit ``6801090``) passed in 841 s: 29 of 30 mutants and 17 of 20 in control logic caught, the same four survivors as
-before (section Mutants). The extra bench caught none of them. A whole CI run with the test (``.ci/run`` in a
-fresh clone of commit ``55bdcbe`` with an empty ``HOME``) took 11 min 50 s, against 9 to 10 minutes before.
+The sign-off run of lock, design and bench on the grade with the assertions in the extra bench (``signoff run
+signoff/madrid_sbf_g100.toml -j 4 --only lock,design,bench`` on commit ``302a23c``) passed, with 8.95 s of
+simulation for the twelve runs. That check does not run the extra bench. The same run with coverage added, whose
+check builds the extra bench in Verilator, passed too. The drop bench timed 239 drops there and took 10.3 s, and all
+runs together covered 99.6% of lines and 98.4% of branches. With the twelve runs the drop bench stays within the
+sign-off command's 40 s for all runs. The mutants check was not run.
+
+What is argued and not proved:
+
+* That no input tells the one-cycle copies from the grade at the ports. They differ inside, and the sums and events
+  rules are stricter than the ports need.
+* That the order and snapshot rules hold at the grade's delays for every input, and that every bin takes as long
+  to the sums as the first one.
+* That the 134 cases reach every placement of a drop where a delay off by one or two matters.
+* That ``grade_no_tag``, ``queue_bit`` and ``step_reset`` change no port (section Mutants for the last two).
 
 The 100 MHz grade
 -----------------
@@ -515,17 +567,18 @@ Four checks are new in the grade's RTL:
 * The output sequencer asserts that each read of a band follows the one before it, which the corrector's phase
   ramp relies on. A copy of the sequencer that skips bin 101 stopped the workload run on the assertion at 22,245 ns.
 * The corrector asserts that a band starts at bin 0 or 64.
-* The estimator asserts that a drop reaches the sums behind every bin of its frame, and the solver that it takes a
-  snapshot only while its bank is live with the snapshot's tag (section Drop alignment).
+* The estimator asserted that a drop reaches the sums behind every bin of its frame, and the solver that it takes a
+  snapshot only while its bank is live with the snapshot's tag. Since revision 2.1 the grade has release 1.2's
+  estimator and solver, and these rules and two exact ones are bound into them by the drop alignment bench
+  (section Drop alignment).
 
 Weaknesses and checks not run on the grade:
 
-* The ports do not show the alignment of a drop with the deeper estimator. Copies with the drop delay or the
-  solver's event delay of release 1.2 pass the drop alignment bench with the grade's port signatures, because the
-  bank's tag in the solver's accept covers them, and are caught only by the alignment assertions (section Drop
-  alignment). Those assertions also fire in the locked bench's ``marks`` run on both copies, seen in the four-state
-  simulator only, and the sign-off command's bench check was not run on the copies. That no input can tell the
-  copies apart at the ports is argued, not proved, and the assertions' rules rest on reasoning, not on a proof.
+* The ports do not show the alignment of a drop. Copies with either delay one or two cycles off pass the drop
+  alignment bench with the grade's port signatures, and are caught only by the alignment assertions (section Drop
+  alignment). In revision 2.1 the assertions are bound into the drop alignment bench alone, so the locked bench's
+  twelve runs and the sign-off command's bench check do not carry them. That no input can tell the copies apart
+  at the ports is argued, not proved.
 * The function checks were repeated with the alignment assertions (``make g100-function`` on commit ``b5451ac``,
   run ``g100-fn2``, 4 jobs, 11 min 35 s): the twelve runs and the extra bench passed, with 99.6% of lines, 98.3% of
   branches, 29 of 30 mutants and 18 of 20 in control logic caught, and the same three survivors.
