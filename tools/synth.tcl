@@ -35,7 +35,10 @@ link_design $top
 # The constraints source the signoff helper and, for a grade, the shared interface constraints.
 read_sdc -read_dir /opt/signoff -read_dir $::env(PROJECT_DIR)/constraints $::env(FUNC_SDC)
 
-synthesize -stages $out/stages
+# a grade's own options of the build, such as its effort or goal
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} { set options $::env(SYNTH_OPTIONS) }
+synthesize -stages $out/stages {*}$options
 
 # cells by unit
 report_cell_usage > $out/cell_usage.txt
