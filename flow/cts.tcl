@@ -63,6 +63,13 @@ foreach clock_port {core_clk reg_clk} {
     }
 }
 
+# Bring the taps' trees to one mean arrival, where the stage asks for it.
+if {[info exists clock_tap_balance]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    source $::env(PROJECT_DIR)/scripts/clock_tap_balance.tcl
+}
+
 # Delay reg_clk's tree to the mean arrival of core_clk's with a chain of buffers at its root. In the shift
 # mode both clocks come from one source, and a reg_clk tree 1.6 ns shorter made every path between the
 # clocks miss hold there by as much, while the reset ports' paths could not take the delay in the

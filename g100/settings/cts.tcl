@@ -16,3 +16,10 @@ set gate_copy_sizes {
 # Each tap buffer drives only the root buffer of its tree beside it. As clkbuf_16 the 32 taps drew 43 uW
 # each and loaded the trunk nets, whose far ends reached 0.68 ns of slew at the slow corner.
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+
+# The trunk's six buffers reach their taps 1.09 to 1.41 ns after the port at the slow corner, and the taps'
+# trees end 0.44 ns apart on average, which put 0.25 to 0.45 ns of skew on the worst paths of several
+# classes. Delay buffers between each early tap and its tree bring its mean arrival to the latest tap's.
+set clock_tap_balance 0.05
+set clock_tap_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_tap_delay_limit 3
