@@ -34,6 +34,8 @@ SDC_DIR ?= constraints
 GRADE_SETTINGS ?=
 # a floorplan whose signal pins a grade takes, pin for pin
 PIN_REFERENCE ?=
+# a grade's own options of the synthesis build
+SYNTH_OPTIONS ?=
 CONSTRAINTS := $(wildcard constraints/*.sdc) $(if $(filter-out constraints,$(SDC_DIR)),$(wildcard $(SDC_DIR)/*.sdc))
 GRADE_SETTINGS_FILES := $(if $(GRADE_SETTINGS),$(wildcard $(GRADE_SETTINGS)/*.tcl))
 # and2_0 next to an o21ai_0 or a fill cell broke npc.2 in the first routed GDS, with and without a free site
@@ -46,7 +48,7 @@ LEFS := $(TECH_LEF),$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF)
 
 export PDK_ROOT
 export DESIGN THREADS CORE_PERIOD PROJECT_DIR PLATFORM_DIR SLOW_LIB FAST_LIB TYPICAL_LIB SRAM_LIB SRAM_LEF TECH_LEF RTL_FILES DONT_USE
-export RTL_DEFINES SDC_DIR PIN_REFERENCE
+export RTL_DEFINES SDC_DIR PIN_REFERENCE SYNTH_OPTIONS
 ifneq ($(GRADE_SETTINGS),)
 export GRADE_SETTINGS := $(PROJECT_DIR)/$(GRADE_SETTINGS)
 endif
@@ -90,7 +92,7 @@ $(STAMPS)/sram_lef: FORCE
 	@scripts/stamp.sh $@ $(SRAM_LEF) "EDIT=$(SRAM_LEF_EDIT)" $(SRAM_LEF_KIT)
 $(STAMPS)/synth: $(SRAM_LIB) FORCE
 	@scripts/stamp.sh $@ $(BUILD)/synth.v THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD) "DONT_USE=$(DONT_USE)" tools/synth.tcl \
-	    $(if $(RTL_DEFINES),"RTL_DEFINES=$(RTL_DEFINES)") \
+	    $(if $(RTL_DEFINES),"RTL_DEFINES=$(RTL_DEFINES)") $(if $(SYNTH_OPTIONS),"SYNTH_OPTIONS=$(SYNTH_OPTIONS)") \
 	    $(TECH_LEF) \
 	    $(RTL_FILES) $(CONSTRAINTS) $(SLOW_LIB) $(SRAM_LIB)
 $(STAMPS)/floorplan: $(BUILD)/synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
@@ -106,10 +108,10 @@ $(STAMPS)/timing: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/3_place.odb FORCE
 $(STAMPS)/cts: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/4_cts.odb $(STAGE_RUN) $(BUILD)/3_place.odb flow/cts.tcl flow/hold_shift.tcl flow/settings/floorplan.tcl \
 	    flow/settings/place.tcl flow/settings/cts.tcl scripts/clock_gate_split.tcl scripts/clock_trunk.tcl \
-	    scripts/clock_insertion.tcl $(FLOW_REPAIR_HOOK)
+	    scripts/clock_tap_balance.tcl scripts/clock_insertion.tcl $(FLOW_REPAIR_HOOK)
 $(STAMPS)/groute: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/5_groute.odb $(STAGE_RUN) $(BUILD)/4_cts.odb flow/groute.tcl flow/settings/floorplan.tcl \
-	    flow/settings/cts.tcl flow/settings/groute.tcl
+	    flow/settings/cts.tcl flow/settings/groute.tcl scripts/size_down.tcl
 $(STAMPS)/route: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/5_groute.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/5_route.odb $(STAGE_RUN) $(BUILD)/5_groute.odb flow/route.tcl flow/settings/floorplan.tcl \
 	    flow/settings/groute.tcl flow/settings/route.tcl

@@ -41,6 +41,9 @@ repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Size down cells with slack to spare, where the stage asks for it.
+if {[info exists size_down_slack]} { source $::env(PROJECT_DIR)/scripts/size_down.tcl }
 close_strips
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement

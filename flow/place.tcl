@@ -44,6 +44,7 @@ close_strips
 set_placement_padding -masters $tie_master -left 1 -right 1
 set place_args [list -density $place_density -pad_left 0 -pad_right 0]
 if {$routability_driven} { lappend place_args -routability_driven }
+if {[info exists placement_repair_overflow]} { lappend place_args -keep_resize_below_overflow $placement_repair_overflow }
 set started [clock seconds]
 if {$timing_driven && [catch {global_placement -timing_driven {*}$place_args} message]} {
     puts "flow: timing-driven global placement failed ($message), placing without timing"

@@ -5,6 +5,7 @@ G100_SRC := $(G100_BUILD)/src
 G100_STAMPS := $(G100_BUILD)/stamps
 G100_PERIOD := 10.0
 G100_DESIGN := g100/design.json
+G100_SETTINGS ?= g100/settings
 # The grade's RTL files, in the order of its design file
 G100_RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; \
     print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(G100_DESIGN)))
@@ -49,9 +50,9 @@ G100_PIN_REFERENCE := $(BUILD)/2_floorplan.def
 $(G100_PIN_REFERENCE): $(BUILD)/2_floorplan.odb
 G100_MAKE = $(MAKE) PIN_REFERENCE=$(PROJECT_DIR)/$(G100_PIN_REFERENCE) BUILD=$(G100_BUILD) ECO_BUILD=$(G100_BUILD)/nested_eco METAL_BUILD=$(G100_BUILD)/nested_metal \
     G100_BUILD=$(G100_BUILD)/nested_g100 CORE_PERIOD=$(G100_PERIOD) REPAIR_PERIOD=$(G100_REPAIR_PERIOD) \
-    SDC_DIR=constraints/g100 GRADE_SETTINGS=g100/settings RTL_DEFINES="$(G100_DEFINES)" RTL_FILES="$(G100_RTL_FILES)" \
+    SDC_DIR=constraints/g100 GRADE_SETTINGS=$(G100_SETTINGS) RTL_DEFINES="$(G100_DEFINES)" RTL_FILES="$(G100_RTL_FILES)" \
     PLACED_UTILIZATION=$(G100_PLACED_UTILIZATION) SIGNOFF_OUT=build/signoff/g100 SRAM_POWER_MW=6.25 \
-    BENCH_FILES="$(G100_BENCH_FILES)" BENCH_PERIOD=$(G100_PERIOD)
+    BENCH_FILES="$(G100_BENCH_FILES)" BENCH_PERIOD=$(G100_PERIOD) SYNTH_OPTIONS="$(G100_SYNTH_OPTIONS)"
 
 .PHONY: g100-synth g100-place g100-route
 g100-synth: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
@@ -107,7 +108,7 @@ g100-signoff: g100
 .PHONY: check-footprint check-footprint-probe
 G100_LEF := $(G100_BUILD)/views/$(DESIGN).lef
 FOOTPRINT_REPORT := $(G100_BUILD)/reports/check_footprint.txt
-$(G100_LEF): $(G100_SRC)/applied FORCE
+$(G100_LEF): $(G100_SRC)/applied $(G100_PIN_REFERENCE) FORCE
 	$(G100_MAKE) views
 check-footprint: $(VIEWS)/$(DESIGN).lef $(G100_LEF) scripts/check_footprint.py
 	mkdir -p $(dir $(FOOTPRINT_REPORT))
