@@ -16,3 +16,14 @@ set gate_copy_sizes {
 # Each tap buffer drives only the root buffer of its tree beside it. As clkbuf_16 the 32 taps drew 43 uW
 # each and loaded the trunk nets, whose far ends reached 0.68 ns of slew at the slow corner.
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+
+# Room for one spare flop on the leaves beside each spare group. A spare sdfrtp_1 clock pin (2.44 fF) and 60 um
+# of wire at the estimate's 0.3 fF per um come to 0.020 pF, so a leaf with a clock pin or its gate within 60 um of
+# a spare flop is beside the group, and one further away would need more than the room. The copies of a gate carry
+# one enable, so of each gate only the copy nearest to the group keeps the room, and its load with the room stays
+# within its master's limit. The layout stage measures from cell centres before legalization and repair move the
+# registers (13 um for one in a hundred), so it reaches spare_leaf_margin further and gives the room to every copy
+# within that margin of the nearest.
+set spare_leaf_room 0.020
+set spare_leaf_reach 60
+set spare_leaf_margin 10
