@@ -142,3 +142,23 @@ g100-early: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 .PHONY: g100-make
 g100-make: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) $(TARGETS)
+
+# Clock leaves beside each spare group on the final layout and its typical corner's wires: load, clock-pin slew
+# and the slew with a spare flop's room more, from the typical library's tables. SPARE_LEAF_ROOM (pF) and
+# SPARE_LEAF_REACH (um) replace the grade's settings for a trial.
+.PHONY: g100-spare-leaves
+SPARE_LEAF_TABLE := $(G100_BUILD)/reports/spare_leaves.tsv
+SPARE_LEAF_REPORT := $(G100_BUILD)/reports/spare_leaves.txt
+SPARE_LEAF_BAR := 0.150
+g100-spare-leaves: $(G100_BUILD)/final.odb $(G100_BUILD)/final_typical.spef scripts/spare_leaves.tcl scripts/spare_leaves.py
+	mkdir -p $(G100_BUILD)/reports
+	rm -f $(SPARE_LEAF_TABLE) $(SPARE_LEAF_REPORT)
+	SPARE_LEAF_TABLE=$(PROJECT_DIR)/$(SPARE_LEAF_TABLE) CORE_PERIOD=$(G100_PERIOD) SDC_DIR=constraints/g100 \
+	    GRADE_SETTINGS=g100/settings BUILD_DIR=$(PROJECT_DIR)/$(G100_BUILD) \
+	    SRAM_LIB=$(PROJECT_DIR)/$(G100_BUILD)/lib/$(notdir $(SRAM_LIB)) SRAM_LEF=$(PROJECT_DIR)/$(G100_BUILD)/lib/$(notdir $(SRAM_LEF)) \
+	    $(if $(SPARE_LEAF_ROOM),SPARE_LEAF_ROOM=$(SPARE_LEAF_ROOM)) $(if $(SPARE_LEAF_REACH),SPARE_LEAF_REACH=$(SPARE_LEAF_REACH)) \
+	    $(call LAYOUT_RUN,scripts/spare_leaves.tcl,$(G100_BUILD)/spare_leaves.log) > /dev/null || \
+	    { tail -20 $(G100_BUILD)/spare_leaves.log; exit 1; }
+	grep "spare leaves:" $(G100_BUILD)/spare_leaves.log
+	python3 scripts/spare_leaves.py --liberty $(TYPICAL_LIB) --bar $(SPARE_LEAF_BAR) $(SPARE_LEAF_TABLE) \
+	    > $(SPARE_LEAF_REPORT); status=$$?; cat $(SPARE_LEAF_REPORT); exit $$status
