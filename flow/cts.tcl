@@ -23,6 +23,12 @@ source $::env(PROJECT_DIR)/scripts/clock_gate_split.tcl
 source $::env(PROJECT_DIR)/scripts/clock_trunk.tcl
 detailed_placement
 
+# Repeat each trunk net whose taps lie far from its buffer, where the stage asks for it: a buffer at the centre
+# of its taps drives them, and the trunk's long wire carries one load.
+if {[info exists clock_trunk_repeat_distance]} {
+    source $::env(PROJECT_DIR)/scripts/clock_trunk_repeat.tcl
+}
+
 # Build the trees below the taps and on reg_clk, with each leaf cluster size in turn until one is within
 # the target, and rebuild the best if none is. Every sink of these trees is a gate or a leaf driver one
 # cell above its registers, so the trees are balanced at their sinks and not behind them.

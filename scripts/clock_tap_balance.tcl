@@ -1,39 +1,17 @@
 # Tap balance
 
-# Each tap's tree is built on its own, so the taps' trees differ by the trunk's wire and the tree's depth.
-# Delay buffers between an early tap and its tree bring its mean sink arrival up to the latest tap's,
-# within clock_tap_balance. The clock must be propagated with placement parasitics.
-proc tap_sink_pins {net} {
-    set pins {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match *clkbuf* $master] || [string match *dlclkp* $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-                }
-            } else {
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $pins
-}
-
-proc tap_mean_arrival {tap} {
-    set arrivals {}
-    foreach name [tap_sink_pins [[$tap findITerm X] getNet]] {
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { error "tap balance: no arrival at $name" }
-        lappend arrivals $arrival
-    }
-    if {![llength $arrivals]} { error "tap balance: [$tap getName] has no sinks" }
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+# Each tap's tree is built on its own, so the trunk's wires and buffers reach the trees at different times.
+# Delay buffers between an early tap and its tree bring the arrival at the tree's root up to the latest
+# tap's, within clock_tap_balance. The clock must be propagated with placement parasitics.
+# Return the arrival at the input of a tap's tree: the root buffer that the tree builder put on the tap's
+# net, behind any delay buffers already inserted.
+proc tap_root_arrival {tap} {
+    set number [string range [$tap getName] [string length clock_tap_] end]
+    set root [get_pins -quiet clkbuf_0_core_clk_tap_$number/A]
+    if {[llength $root] != 1} { error "tap balance: no root buffer behind [$tap getName]" }
+    set arrival [get_property $root arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { error "tap balance: no arrival at the root of [$tap getName]" }
+    return $arrival
 }
 
 # measure the taps
@@ -41,10 +19,10 @@ set taps {}
 foreach inst [$block getInsts] {
     if {[string match clock_tap_* [$inst getName]]} { lappend taps $inst }
 }
-foreach tap $taps { set tap_mean([$tap getName]) [tap_mean_arrival $tap] }
-set target [tcl::mathfunc::max {*}[lmap tap $taps { set tap_mean([$tap getName]) }]]
-set spread [expr {$target - [tcl::mathfunc::min {*}[lmap tap $taps { set tap_mean([$tap getName]) }]]}]
-puts [format "tap balance: %d taps, mean arrivals spread over %.3f ns, latest %.3f ns" [llength $taps] $spread $target]
+foreach tap $taps { set tap_root([$tap getName]) [tap_root_arrival $tap] }
+set target [tcl::mathfunc::max {*}[lmap tap $taps { set tap_root([$tap getName]) }]]
+set spread [expr {$target - [tcl::mathfunc::min {*}[lmap tap $taps { set tap_root([$tap getName]) }]]}]
+puts [format "tap balance: %d taps, root arrivals spread over %.3f ns, latest %.3f ns" [llength $taps] $spread $target]
 
 # Remove a delay buffer and give its loads back to its input net.
 proc remove_tap_delay {buffer} {
@@ -64,12 +42,12 @@ proc remove_tap_delay {buffer} {
 # each buffer also lightens its trunk's load.
 set added 0
 for {set pass 0} {$pass < $clock_tap_delay_limit} {incr pass} {
-    foreach tap $taps { set tap_mean([$tap getName]) [tap_mean_arrival $tap] }
-    set target [tcl::mathfunc::max {*}[lmap tap $taps { set tap_mean([$tap getName]) }]]
+    foreach tap $taps { set tap_root([$tap getName]) [tap_root_arrival $tap] }
+    set target [tcl::mathfunc::max {*}[lmap tap $taps { set tap_root([$tap getName]) }]]
     set changed 0
     foreach tap $taps {
         set name [$tap getName]
-        if {$target - $tap_mean($name) <= $clock_tap_balance} continue
+        if {$target - $tap_root($name) <= $clock_tap_balance} continue
         set net [[$tap findITerm X] getNet]
         lassign [$tap getLocation] x y
         unset_dont_touch [get_cells $name]
@@ -79,11 +57,11 @@ for {set pass 0} {$pass < $clock_tap_delay_limit} {incr pass} {
         set_dont_touch [get_cells $name]
         set buffer [$block findInst [get_full_name $inserted]]
         if {$buffer eq "NULL"} { error "tap balance: the delay buffer of $name was not found" }
-        set best [list [expr {$target - $tap_mean($name)}] ""]
+        set best [list [expr {$target - $tap_root($name)}] ""]
         foreach cell $clock_tap_delay_cells {
             $buffer swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
-            set error [expr {abs($target - [tap_mean_arrival $tap])}]
+            set error [expr {abs($target - [tap_root_arrival $tap])}]
             if {$error < [lindex $best 0]} { set best [list $error $cell] }
         }
         if {[lindex $best 1] eq ""} {
@@ -100,10 +78,10 @@ for {set pass 0} {$pass < $clock_tap_delay_limit} {incr pass} {
     if {!$changed} break
 }
 foreach tap $taps {
-    set tap_mean([$tap getName]) [tap_mean_arrival $tap]
-    puts [format "tap balance: %s mean arrival %.3f ns" [$tap getName] $tap_mean([$tap getName])]
+    set tap_root([$tap getName]) [tap_root_arrival $tap]
+    puts [format "tap balance: %s root arrival %.3f ns" [$tap getName] $tap_root([$tap getName])]
 }
 set_dont_touch [get_cells $clock_cells]
-set spread [expr {[tcl::mathfunc::max {*}[lmap tap $taps { set tap_mean([$tap getName]) }]] - \
-    [tcl::mathfunc::min {*}[lmap tap $taps { set tap_mean([$tap getName]) }]]}]
-puts [format "tap balance: %d delay buffers, mean arrivals now spread over %.3f ns" $added $spread]
+set spread [expr {[tcl::mathfunc::max {*}[lmap tap $taps { set tap_root([$tap getName]) }]] - \
+    [tcl::mathfunc::min {*}[lmap tap $taps { set tap_root([$tap getName]) }]]}]
+puts [format "tap balance: %d delay buffers, root arrivals now spread over %.3f ns" $added $spread]

@@ -2,7 +2,7 @@
 
 # Repair sizes cells up for the worst paths of a class, and many of them end on paths with slack to spare.
 # Each logic cell whose output has more than size_down_slack of setup slack takes the next smaller size of
-# its kind. Cells whose output then falls under size_down_keep, or whose output slew passes
+# its kind. Buffers and inverters keep their size, since repair placed them for slew and load. Cells whose output then falls under size_down_keep, or whose output slew passes
 # size_down_slew, take their size back, until no cell falls under it. Hold is repaired afterwards.
 set block [ord::get_db_block]
 
@@ -55,7 +55,7 @@ set changed {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] || [$inst isFixed]} continue
     set name [[$inst getMaster] getName]
-    if {[regexp {clk|dlclkp|dlygate|tapvpwrvgnd|fill|decap|conb|diode} $name]} continue
+    if {[regexp {clk|dlclkp|dlygate|tapvpwrvgnd|fill|decap|conb|diode|__buf_|__inv_} $name]} continue
     set master [smaller_master $name]
     if {$master eq ""} continue
     set pin [output_pin $inst]
