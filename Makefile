@@ -108,7 +108,7 @@ $(STAMPS)/timing: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/3_place.odb FORCE
 $(STAMPS)/cts: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/3_place.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/4_cts.odb $(STAGE_RUN) $(BUILD)/3_place.odb flow/cts.tcl flow/hold_shift.tcl flow/settings/floorplan.tcl \
 	    flow/settings/place.tcl flow/settings/cts.tcl scripts/clock_gate_split.tcl scripts/clock_trunk.tcl \
-	    scripts/clock_tap_balance.tcl scripts/clock_trunk_repeat.tcl scripts/clock_insertion.tcl $(FLOW_REPAIR_HOOK)
+	    scripts/clock_trunk_repeat.tcl scripts/clock_insertion.tcl $(FLOW_REPAIR_HOOK)
 $(STAMPS)/groute: $(SRAM_LIB) $(SRAM_LEF) $(BUILD)/4_cts.odb FORCE
 	@scripts/stamp.sh $@ $(BUILD)/5_groute.odb $(STAGE_RUN) $(BUILD)/4_cts.odb flow/groute.tcl flow/settings/floorplan.tcl \
 	    flow/settings/cts.tcl flow/settings/groute.tcl scripts/size_down.tcl

@@ -28,9 +28,14 @@ set spare_leaf_room 0.020
 set spare_leaf_reach 60
 set spare_leaf_margin 10
 
-# The trunk's six buffers reach their taps 1.09 to 1.41 ns after the port at the slow corner, and the taps'
-# trees end 0.44 ns apart on average, which put 0.25 to 0.45 ns of skew on the worst paths of several
-# classes. Delay buffers between each early tap and its tree bring its mean arrival to the latest tap's.
-set clock_tap_balance 0.05
-set clock_tap_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set clock_tap_delay_limit 3
+# In base 1.2's outline the far taps of the west trunk read 0.77 ns of slew at ss on a routed layout (g21-f1),
+# over the 0.75 ns limit, because each trunk net runs up to 1.4 mm to its last tap. A trunk whose farthest tap
+# lies more than 900 um from its buffer gets a repeater at the centre of its taps, which leaves the long wire
+# one load. A rule of double width and spacing on the trunk nets was tried first and gave 0.85 ns (g21-f2),
+# because the wider wire's capacitance outweighed its lower resistance.
+set clock_trunk_repeat_distance 900
+set clock_trunk_repeater sky130_fd_sc_hd__clkbuf_16
+
+# The trees are balanced through the gate copies and leaf drivers to the registers. Balanced at those sinks
+# alone, the copies' own delays (0.39 to 0.50 ns at ss with their loads) stood between the registers of one tree.
+set clock_balance_behind_sinks 1
