@@ -34,15 +34,13 @@ if {[info exists clock_trunk_repeat_distance]} {
 # cell above its registers, so the trees are balanced at their sinks and not behind them.
 source $::env(PROJECT_DIR)/scripts/clock_insertion.tcl
 set tree_nets [concat $tap_nets reg_clk]
-# A stage may balance the trees through the gates and leaf drivers to the registers instead.
-set insertion_args [expr {[info exists clock_balance_behind_sinks] && $clock_balance_behind_sinks ? {} : {-no_insertion_delay}}]
 set trials $reports/insertion_cts_trials.txt
 file delete $trials
 set best ""
 set started [clock seconds]
 foreach cluster $clock_sink_clusters {
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-        -sink_clustering_size $cluster -apply_ndr $clock_ndr -clk_nets $tree_nets {*}$insertion_args
+        -sink_clustering_size $cluster -apply_ndr $clock_ndr -clk_nets $tree_nets -no_insertion_delay
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set latest [report_insertion $trials "leaves$cluster" $insertion_limit]
@@ -53,7 +51,7 @@ foreach cluster $clock_sink_clusters {
 if {$cluster != [lindex $best 0]} {
     set cluster [lindex $best 0]
     clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-        -sink_clustering_size $cluster -apply_ndr $clock_ndr -clk_nets $tree_nets {*}$insertion_args
+        -sink_clustering_size $cluster -apply_ndr $clock_ndr -clk_nets $tree_nets -no_insertion_delay
 }
 puts [format "flow: clock tree with leaf clusters of %d, latest arrival %.3f ns, took %d s" $cluster [lindex $best 1] \
     [expr {[clock seconds] - $started}]]

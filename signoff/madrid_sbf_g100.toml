@@ -27,7 +27,7 @@ sdc = ["constraints/g100/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
-# The power goal of the grade (100 mW at 10.0 ns) is in its limits.
+# The power goal of the grade (95.0 mW at 10.0 ns) and its die goal are in its limits.
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -35,7 +35,3 @@ set spare_leaf_margin 10
 # because the wider wire's capacitance outweighed its lower resistance.
 set clock_trunk_repeat_distance 900
 set clock_trunk_repeater sky130_fd_sc_hd__clkbuf_16
-
-# The trees are balanced through the gate copies and leaf drivers to the registers. Balanced at those sinks
-# alone, the copies' own delays (0.39 to 0.50 ns at ss with their loads) stood between the registers of one tree.
-set clock_balance_behind_sinks 1

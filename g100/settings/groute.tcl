@@ -7,3 +7,7 @@
 set size_down_slack 0.8
 set size_down_keep 0.6
 set size_down_slew 0.5
+
+# Repair slew on the global routes 35% under the limit rather than 30%. A layout in base 1.2's outline missed the
+# 0.75 ns limit by 2 ps on two nets whose detailed routes ran a third longer than their global routes (g21-c3).
+set slew_margin 35
