@@ -142,3 +142,31 @@ DR-24 serious  ``out_ready`` has 3.35 ns and reaches about 25  a skid register a
 The same review found no failing case for the solver at two cycles a step, for the clock and mode entries, the
 port budgets, the SRAM power figure or the goals of the grade's limits, and could not show whether the 100 mW goal
 passes. The grade's first sign-off run answers that (``runs/grade100.rst``).
+
+The review of the plan of revision 2.1, the grade in release 1.2's footprint, gave four cases.
+
+===== ======== =============================================== ============================================ ===============================================
+Id    Severity Failing case                                    Fix                                          Covered by
+===== ======== =============================================== ============================================ ===============================================
+DR-25 serious  The start RTL routes at about 45.8% by base     the estimator, solver and scale stages of    the own utilization check (``make
+               1.2's growth from placed to routed, and the     revision 2.0 are left out; a routed trial    check-layout``) and the routed classes on the
+               registered ``out_ready`` and the spares add     of the start RTL sizes the levers: sizing    trial ``g21-t1`` and the signed-off layout
+               0.35 points; any 2.0 stage brought back costs   down on slack, repair and clock buffers,     (``runs/revision21.rst``)
+               0.6 to 3.1 placed points                        gate copies, synthesis
+DR-26 serious  The flow's later sessions take                  the flow counts the ``reg_clk`` lockup       ``make check-ports`` on the grade passes on
+               ``held_addr[2]`` as the ``reg_clk`` reference   latch in the mean arrival at its falling     every port; the three 1.2 final DEF checksums
+               where sign-off takes ``held_wdata[0]``, and     edge, as sign-off does, in the grade's own   are unchanged (``runs/port_reference.rst``)
+               the ports differ by 33.4 ps against 20 ps       settings
+DR-27 serious  The grade's limits of release 2.0 (3.88 mm2,    the grade's locked limits change with 2.1;   the ``goals`` items of the grade's sign-off
+               100 mW) and those of 2.1 (3.69 mm2, 95.0 mW)    release 2.0's grade is judged by its final   read 95.0 mW and 3,690,000 um2; release 2.0
+               cannot both hold under one name                 DEF checksum                                 rebuilt from its commit (``runs/revision21.rst``)
+DR-28 serious  A gate sized to its load leaves a spare flop    the leaves beside each spare group keep 20   ``make g100-spare-leaves`` on the grade's final
+               about 10 fF of room below 150 ps at tt, so a    fF of room: the nearest copies of each gate  layout: each such leaf with 20 fF more, from the
+               later metal-only change could not clock it      within 60 um (and 10 um of margin) are cut   typical Liberty's tables, under 150 ps
+                                                               and sized for their load and the room
+===== ======== =============================================== ============================================ ===============================================
+
+The same review found no failing case for the die, the channel, the logic budget at 10.0 ns, the drain's cycle
+count (T+23 with two scale stages), the output credits, the solver's 93 cycles a pair, the register run's idle
+limit, hold, insertion, IR drop, the port budgets, the 1.2 builds' sources, or the drop, reset and scan cases of the
+unchanged function.

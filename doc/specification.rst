@@ -340,7 +340,8 @@ Revision 2.0: the 100 MHz grade
 A second product samples its front end at 100 MHz, and the grade ``madrid_sbf_g100`` serves it: the same block,
 signed off at 10.0 ns from RTL as a new set of masks. Ports, pins and pin sides, the eight macros, the floorplan's
 topology, the clocks and modes, the eight scan chains, full clock gating and the spare mix stay as in release 1.2.
-The function is that of metal 1.2, status bit 7 included.
+The function is that of metal 1.2, status bit 7 included. This section describes the grade of release 2.0, whose
+layout and units revision 2.1 replaces (section Revision 2.1).
 
 ============ ================================ ======== ==========================================================
 Revision     Configuration                    Period   Start
@@ -442,3 +443,93 @@ channel grows in steps that keep the north macros' top edges within 1.5 um above
 the centre gap takes the rest. The routed layouts of release 1.2 read 45.1% where the placed ones read 41.0%, so the placed grade is
 sized for 40.9%. The spare groups stand on two lines at a quarter and three quarters of the channel height and beside
 the grade's own clusters of control and configuration registers.
+
+Revision 2.1: the grade in release 1.2's footprint
+--------------------------------------------------
+
+Revision 2.1 puts the 100 MHz grade into base 1.2's footprint, pin for pin, so that a chip can take either grade in
+the same slot with no change at its top level. It is a new set of masks made from RTL, which recovers area and power
+from the grade of revision 2.0. The configuration, build folder and make targets of the grade keep their names, and
+the grade of revision 2.1 replaces that of revision 2.0. The three revisions of release 1.2 stay bit for bit.
+
+Footprint
+~~~~~~~~~
+
+================= ===================================================================================================
+Item              Grade of revision 2.1
+================= ===================================================================================================
+die               3,014.38 x 1,224.00 um (3,689,601 um2), base 1.2's
+signal pins       base 1.2's: same name, direction, layer, shape and place
+supply pins       base 1.2's, the met5 stripe ends at the west and east edges
+macros            base 1.2's places and orientations
+power grid        base 1.2's
+spare cells       288 in 18 groups at base 1.2's places
+================= ===================================================================================================
+
+The grade keeps the floorplan settings of the base, so its die, macros, rows and power grid come from the same
+values. Signal pins are placed by the layout tool for each netlist, and at the grade's first floorplan 127 of the 139
+pins differed from the base's. The grade therefore reads every signal pin's layer and rectangle from base 1.2's
+floorplan database and places it there; a pin that either side lacks stops the floorplan. ``make check-footprint``
+compares the grade's LEF with base 1.2's: the size, and every pin's name, direction, use, layer and rectangles.
+
+RTL
+~~~
+
+The grade starts from the RTL of metal 1.2 (status bit 7) and keeps two units of its own in ``g100/rtl``, beside
+the package ``sbf_grade_pkg``:
+
+* the register port, which starts an access from ``reg_req`` itself, so that the testbench's register run stays
+  within its idle limit of 6,000 cycles at 10.0 ns;
+* the output sequencer, with ``out_ready`` registered behind a skid register at the east edge.
+
+The estimator's three-stage products and addend stage, the solver's two-cycle steps and the third stage of the scale
+multiply of revision 2.0 are left out. The grade takes release 1.2's estimator, solver and corrector from its bit 7
+copy, with their drop delays of 10 and 11 cycles. Their timing at 10.0 ns then rests on synthesis, placement, the
+clock tree and sizing (section Area and timing below).
+
+The drain is back to release 1.2's depth. With the last transfer at edge T, ``frame_done`` is registered at T+1,
+the first read issues at T+2, the corrector takes 20 cycles, and the first ``out_valid`` rises at T+23, one cycle
+inside the limit of 24. The output register and the skid register take the word as it leaves the corrector, so the
+registered ``out_ready`` adds no cycle to the drain. A credit is held from the read issue until its word enters the
+output register or the skid register, plus one cycle for the registered count: 20 corrector cycles and 2, 22 in
+all, and the queue holds 22 words. The drain therefore takes one bin a cycle with ``out_ready`` high, and a frame
+drains in 1,856 cycles as in release 1.2.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the register nearest the mean clock arrival. Sign-off takes that mean over every register
+of the clock at its active edge, ``reg_clk``'s scan lockup latch on the falling edge included. The grade's flow
+counts the latch in the mean as well (``port_mean_falling_edge``), so that it takes the same reference register
+as sign-off and its port slacks agree with sign-off's within 20 ps.
+
+Area and timing
+~~~~~~~~~~~~~~~
+
+In base 1.2's outline one point of utilization is 13,674 um2 of free core (1,367,443 um2 outside the macros). The
+RTL of release 1.2 synthesized for 10.0 ns holds more logic than at 12.987 ns, so the grade's area comes back by
+these settings of its own:
+
+* synthesis at high effort (``G100_SYNTH_OPTIONS``), which gave 42,323 cells against 45,860 at the default effort;
+* timing-driven placement without the buffers of its own repair passes, which the placement's repair then adds
+  where the slack and slew still need them;
+* sizing down on the global routes: a logic cell whose output has 0.8 ns of setup slack takes the next smaller
+  size of its kind, and takes its size back if its output then falls under the slack kept or passes 0.5 ns of
+  slew (``scripts/size_down.tcl``).
+
+Setup must hold at ss at 10.0 ns with 5% derate and 0.4 ns of uncertainty, as in revision 2.0.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps revision 2.0's structure: clock gate copies sized to their load, clkbuf_8 taps, and a hand-built
+trunk of three buffers a side at the foot of the centre gap. In base 1.2's outline each trunk net also gets a
+repeater at the centre of its taps, because the far taps reached 0.77 ns of slew at ss on minimum-width wire 1.4 mm
+long, over the 0.75 ns limit. Clock-pin slew stays within 140 ps at tt.
+
+A later metal-only change must be able to clock a spare flop from a leaf beside its group, and the base layers
+cannot resize that leaf's gate. Of each clock gate, the copies nearest to a spare group, within 60 um of a spare
+flop and 10 um more for the moves of legalization and repair, keep 20 fF of room: one spare flop's clock pin
+(2.44 fF) and 60 um of wire. Such a copy is cut to 18 fF below its size's limit and sized for its load plus the
+room. ``make g100-spare-leaves`` lists those leaves with their load and the slew that 20 fF more would give, read
+from the typical Liberty's tables, and fails on 150 ps or more.
