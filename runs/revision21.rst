@@ -1,0 +1,227 @@
+Revision 2.1: the grade in release 1.2's footprint
+===================================================
+
+Revision 2.1 puts the 100 MHz grade into base 1.2's outline, pin for pin, from the RTL of metal 1.2 with the grade's
+register port and registered ``out_ready`` (Madrid-SBF specification, section Revision 2.1). This record gives the
+trials that sized the area levers, the clock tree work, and the function and own checks of the new grade. Run
+names start with ``g21``. Trials were built with ``make g100`` in build folders of their own, at 4 threads unless
+the table says otherwise.
+
+Footprint
+---------
+
+The grade now keeps base 1.2's floorplan settings, so its die (3,014.38 x 1,224.00 um), macros, rows and power grid
+come from the same values. The signal pins were the one difference: ``place_pins`` lays them out for each
+netlist, and at the grade's first floorplan 127 of the 139 pins of the DEF differed from base 1.2's. The floorplan
+now reads every signal pin's layer and rectangle from base 1.2's floorplan DEF (``scripts/reference_pins.tcl``),
+and after that no pin of the two floorplans differs. Base 1.2's floorplan database, rebuilt with the changed script,
+has its former checksum.
+
+``make check-footprint`` compares the grade's LEF with base 1.2's: the size, and each pin's name, direction, use,
+layer and rectangles. Its probe (``make check-footprint-probe``) moves ``in_valid`` by one met3 track (0.68 um) in a
+copy of the base's LEF, and the check fails on that pin alone::
+
+    difference: pin in_valid PORT: met3 RECT 0 663.87 0.8 664.17 in the reference, met3 RECT 0 664.55 0.8 664.85 checked, moved by 0 0.68 um
+    footprint check: 139 pins in both compared, 1 difference in 1 pin
+    footprint check: FAIL
+    footprint probe: PASS, the check failed on the moved copy and named in_valid alone
+
+Against the 2.0 grade's LEF it fails with 323 differences in 138 pins and the size.
+
+Start RTL
+---------
+
+``g100/rtl`` keeps ``sbf_grade_pkg.sv``, the register port and the output sequencer. The grade's estimator, solver,
+corrector, CORDIC, divider and their parts are removed, so the grade takes release 1.2's from its bit 7 copy. The
+package now gives only the corrector's 20 cycles and the registered ``out_ready``, with 22 credits and a queue of
+22 words.
+
+Routed trial of the start RTL
+-----------------------------
+
+Run ``g21-t1`` (commit ``67745fa``, 8 threads) laid the start RTL out in the footprint with release 1.2's spare
+groups, revision 2.0's clock tree (gate copies sized by load, clkbuf_8 taps) and synthesis at the default effort.
+Cell area by kind, from its DEFs (utilization over the 1,367,443 um2 of free core):
+
+================ ========================= =========================
+Kind             Placed (um2)              Routed (um2)
+================ ========================= =========================
+logic            513,878                   521,622
+repair buffers   42,865                    51,287
+clock buffers    0                         6,287
+clock gates      3,153                     34,832
+spare cells      2,500                     2,500
+taps             22,459                    22,459
+total            584,855 (42.77%)          638,987 (46.73%)
+================ ========================= =========================
+
+Setup at ss was +0.514 ns on the routed layout by the flow's own timing, hold +0.127 ns. Placed timing by class
+(ideal clocks) and routed timing by class (extracted slow corner, propagated clocks), with the skew of each
+class's worst path (launch latency less capture latency, so a positive skew costs slack):
+
+============================= ====== ====== ======
+Class                         Placed Routed Skew
+============================= ====== ====== ======
+estimator lag products        +0.688 +0.601 +0.292
+estimator cross-spectrum      +0.899 +0.713 +0.270
+estimator accumulators        +0.875 +0.687 +0.442
+estimator weights and indexes +0.721 +0.672 +0.240
+estimator magnitudes          +0.718 +0.865 +0.222
+corrector scale multiply      +0.839 +0.514 +0.343
+corrector rotation steps      +0.777 +0.636 +0.256
+corrector gain multiplier     +0.955 +0.794 +0.279
+corrector ramp and angle      +0.787 +0.769 +0.512
+solver CORDIC                 +0.864 +0.734 +0.252
+solver divider                +0.887 +1.192 +0.226
+solver, other                 +0.948 +0.653 n/a
+============================= ====== ====== ======
+
+At 46.73% the trial was 1.23 points over the band's top, and the tree's skew cost every class of the datapath 0.22
+to 0.51 ns on its worst path.
+
+Area levers
+-----------
+
+Each lever was judged on a placement or a routed trial of the same netlist. The figures are cell area with taps and
+spares, as utilization of the free core.
+
+====================================================== ========== ====================== ========================
+Trial                                                  Run        Placed                 Routed, setup at ss
+====================================================== ========== ====================== ========================
+start RTL, revision 2.0's tree                         g21-t1     42.77%                 46.73%, +0.514 ns
+synthesis goal ``area``                                g21-e2     43.3%                  not routed
+timing-driven placement without its own buffers        g21-e3     42.5%                  not routed
+and synthesis at high effort                           g21-e1n    42.07%                 45.61%, +0.290 ns
+====================================================== ========== ====================== ========================
+
+* Synthesis at high effort gave 42,323 cells and 2,720,825 um2 with the macros, against 45,860 cells and 2,731,970
+  um2 at the default effort. Effort ``max`` gave the same netlist, and goal ``area`` took 500 um2 off the estimate
+  and none off the placement.
+* Timing-driven placement kept the buffers and sizes of its repair passes, about 35,000 um2 in ``g21-t1`` (its
+  message GPL-0107). Without them the placement's own repair added what the slew and slack needed.
+* Sizing down on the global routes (``scripts/size_down.tcl``) took 9,000 um2 off the global routes of ``g21-e1``
+  with 0.4 ns kept, 7,000 um2 with 0.7 ns kept (``g21-r4``), and about 5,000 um2 in the layouts below with 0.6 ns
+  kept and buffers left alone. With 0.4 ns kept, the routes of the changed nets took up to 0.3 ns of it
+  (``g21-r0``: +0.399 ns after sizing, +0.079 ns after the incremental route).
+* Larger gate copies (limits 12.5, 24 and 42 fF against 11.5, 22 and 38 fF) took 2,800 um2 of gates off
+  (``g21-t3b``), but its layout missed the slew limit on a solver net (0.756 ns).
+
+Clock tree
+----------
+
+The trunk's six buffers reach their 32 taps 1.09 to 1.41 ns after the port at ss, and the trees below the taps are
+built one by one. The worst path of most classes launched 0.25 to 0.45 ns after it captured. The following were
+tried on the same netlist and placement (runs at 4 threads; the flow gives the same layout at 8). All carry the
+room on the spare leaves and sizing down on the global routes unless the row says otherwise.
+
+=================================================================== ======== ======================== =============================
+Tree                                                                Run      Routed setup at ss       Result
+=================================================================== ======== ======================== =============================
+tap balance by mean sink arrival, no spare room, no sizing down     g21-e1   +0.487 ns (46.01%)       clean
+tap balance by mean sink arrival, 8 threads                         g21-f1   +0.152 ns                far taps 0.773 ns of slew
+and a double-width rule on the trunk nets                           g21-f2   +0.005 ns                far taps 0.85 ns of slew
+revision 2.0's tree                                                 g21-c1   −0.087 ns (45.70%)       solver net 0.752 ns of slew
+trunk repeaters                                                     g21-c3   +0.318 ns (45.92%)       writer net 0.752 ns of slew
+trunk repeaters and tap balance by root arrival                     g21-c2   −0.139 ns (45.93%)       clean
+trunk repeaters, trees balanced behind their sinks                  g21-e5   +0.251 ns (46.03%)       clean, 96.72 mW
+and tap balance by root arrival                                     g21-e6   +0.136 ns                clean
+=================================================================== ======== ======================== =============================
+
+* The far taps of the west trunk sit 1.9 mm of wire from its buffer. A repeater at the centre of each trunk's taps
+  leaves the long wire one load, and no tap came near the slew limit again. A rule of double width and spacing
+  on the trunk nets made it worse: the wider wire's capacitance outweighed its lower resistance.
+* Delay buffers after the early taps equalized the taps' mean sink arrivals (0.48 to 0.16 ns) or their roots'
+  arrivals (0.40 to 0.16 ns), but the estimates of the clock tree stage did not hold on the global routes, where
+  neighbouring roots ended up to 0.45 ns apart. Routed setup came out worse in each pair of runs, so the tap
+  balance was removed.
+* Balancing the trees through the gate copies to the registers took 1,850 clock buffers against 1,263 and drew 14.60
+  mW in the clock buffers against 10.85 (``g21-e5`` against ``g21-e1n``, sign-off ``--only power,slack``).
+* On every layout the worst path of each datapath class still launched 0.25 to 0.47 ns late. The spread lies within
+  each tap's tree: the gate copies' delays range from about 0.39 to 0.50 ns at ss with their loads.
+
+Chosen layout
+-------------
+
+The grade's settings for revision 2.1 are those of run ``g21-p2``: synthesis at high effort, timing-driven
+placement without its own buffers, revision 2.0's tree with a repeater on each trunk net and room on the spare
+leaves, slew repaired 35% under the limit on the global routes, and sizing down with 0.6 ns kept. A slew margin of
+30% missed the slew limit by 2 ps on two nets whose detailed routes ran a third longer than their global routes
+(``g21-c3``). The flow gives the same final DEF at 4 and at 8 threads (``g21-e5`` and ``g21-f5``, ``4b152c2f``).
+
+================ ========================= =========================
+Kind             Placed (um2)              Routed (um2)
+================ ========================= =========================
+logic            515,715                   513,252
+repair buffers   29,824                    50,072
+clock buffers    0                         6,501
+clock gates      3,153                     37,756
+spare cells      2,500                     2,500
+taps             22,459                    22,459
+total            573,650 (41.95%)          632,540 (46.26%)
+================ ========================= =========================
+
+Against the start trial ``g21-t1`` the logic is 8,370 um2 smaller and the repair buffers 1,215 um2, while the room
+on the spare leaves added 174 gate copies and sized 228 gates and copies up (2,924 um2 of gates more).
+
+Utilization band
+----------------
+
+The band is 45.0 ± 0.5%, and the grade misses it. Its best routed figure was 45.61% (``g21-e1n``, without the room
+on the spare leaves, which the design review asks for, DR-28), and the signed-off layout reads 46.26%. The levers
+that were tried, each on a routed trial:
+
+#. synthesis at high effort (and ``max``, which gave the same netlist), and goal ``area``;
+#. timing-driven placement without the buffers of its own repair passes;
+#. sizing down on slack on the global routes, 0.4 to 0.7 ns kept;
+#. larger gate copies.
+
+What limits it is the logic of release 1.2's RTL synthesized for 10.0 ns: 511,000 to 516,000 um2 of logic against
+497,246 um2 in base 1.2 at 12.987 ns, about one point of utilization, while the outline is base 1.2's and no pipeline
+stage of revision 2.0 can come back. Sizing down beyond 0.6 ns kept lost up to 0.3 ns of setup to the routes of the
+changed nets, and larger gate copies met the slew limit on a solver net.
+
+Room on the spare leaves
+------------------------
+
+Of each clock gate, the copies nearest to a spare group, within 60 um of a spare flop and 10 um more, keep 20 fF of
+room (DR-28). On the signed-off layout the room took 174 copies more and sized 228 gates and copies up.
+``make g100-spare-leaves`` lists 144 rows of 134 leaves, the nearest of each gate or clock within 60 um of the 18
+spare groups and the nearest ``core_clk`` leaf of each group, with their load and the slew that 20 fF more would
+give, read from the typical Liberty's output transition tables::
+
+    spare leaves: 144 rows of 134 leaves, the nearest of each gate or clock within 60 um of 18 spare groups and the nearest core_clk leaf of each
+    spare leaves: worst with room 137.6 ps on u_solver.u_phase._01_ (control), bar 150 ps
+    spare leaves: PASS
+
+On the trial before the change (``g21-t1``) the same report failed on 67 of 139 leaves, the worst at 311.3 ps on an
+sdlclkp_1 copy of the corrector, and with the room raised to 30 fF it failed on 14 leaves (184.1 ps). The full table
+is ``reports/spare_leaves.txt`` of the build.
+
+Function of the 2.1 RTL
+-----------------------
+
+The RTL of the grade is frozen at commit ``a530dbf``. Run ``g100-fn21`` (``make g100-function`` on that commit, 4
+jobs, 11 min 49 s) passed the sign-off command's lock, design, bench, coverage and mutants checks: all twelve runs
+of the locked bench and the drop alignment bench, 2,048 cycles a frame, 99.57% of lines and 98.43% of branches, 29
+of 30 mutants and 17 of 20 in control logic, the figures of metal 1.2. The first ``out_valid`` follows a frame's last
+transfer by 23 cycles in all 102 timed frames (``make latency``, run ``g100-lat21``), and the register run waits
+5,694 of its 6,000 cycles before its first bin. The four survivors are release 1.2's: a bit of the solver's drop tag
+delay, the solver's pair queue write, ``step_valid`` without reset and ``band_first`` inverted. ``make
+survivor-watch`` (run ``g100-sw21``) counts the cases each one needs over the bench's runs and the drop test, and
+none of them is reached by an input that the interface allows (argued, ``doc/verification.rst``).
+
+The SRAM clock gate check passed, and its copy with the enable stuck at 1 failed with 143,144 messages. The reset
+runs from random start states passed 24 of 24 at 10.0 ns. The four-state control check passed, at the 12.987 ns
+clock of its testbench.
+
+The drop alignment test passes on release 1.2 and on the grade (239 drops timed, 590 snapshots checked). Its
+assertions now sit in a bind file (``tests/sbf_drop_alignment.sv``), since the grade's own estimator and solver are
+gone. ``make drop-probes`` makes eight copies of the grade's RTL with the estimator's drop delay at 8, 9, 11 and 12
+cycles and the solver's event delay at 9, 10, 12 and 13 cycles (10 and 11 in the RTL). Every copy fails, each on an
+assertion, and none at the ports.
+
+Port correlation
+----------------
+
+With the ``reg_clk`` lockup latch counted in the mean arrival (``runs/port_reference.rst``), the grade's flow and
+sign-off take the same reference register. The figures of the signed-off layout are in section Sign-off below.
