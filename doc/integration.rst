@@ -27,8 +27,12 @@ and the connections of spare cells, so the pins, the abstract's outline and the 
 three. The metal revision's function differs in status bit 7, which reads 0 in the other two. Take every view of one revision from that revision's folder, because the netlists,
 parasitics, timing models and insertion delays differ.
 
-The 100 MHz grade of revision 2.0 is a block of its own, with a larger outline, ``core_clk`` at 10.0 ns and its
-own clock tree. It is described in section 100 MHz grade below.
+The 100 MHz grade of revision 2.1 is rebuilt from RTL with ``core_clk`` at 10.0 ns and has base 1.2's outline and
+pins, so your top level can take either block in the same slot. ``make check-footprint`` finds its abstract (LEF)
+equal to base 1.2's in size and in every pin's name, direction, use, layer and rectangles. The timing models
+(Liberty, at 10.0 ns), the parasitics (SPEF) and the power differ, and each SRAM is taken as 6.25 mW at 100 MHz
+against 5 mW at 80 MHz. Both cells are named ``madrid_sbf``, so a top level holds one of the two. The grade is
+described in section 100 MHz grade below.
 
 Pins
 ----
@@ -141,27 +145,33 @@ not modelled beyond that figure.
 -------------
 
 ``madrid_sbf_g100`` is the block rebuilt from RTL for ``core_clk`` at 10.0 ns, with the function of the metal
-revision. Its pins, pin edges and layers, supply nets and met5 pitch are those of release 1.2, and so are the cell
-name (``madrid_sbf``) and the names of the view files. Its outline, clock tree, netlist and timing are its own.
-``make g100`` writes its GDS to ``build/madrid_sbf_g100/final.gds`` and its views to
+revision. In revision 2.1 its die, signal pins, supply pins, macros and power grid are those of base 1.2, and so are
+the cell name (``madrid_sbf``) and the names of the view files. Its clock tree, netlist, timing and power are its
+own. ``make g100`` writes its GDS to ``build/madrid_sbf_g100/final.gds`` and its views to
 ``build/madrid_sbf_g100/views``. Take every view from that folder. Because the cell and library names are the
 same as release 1.2's, a top level can hold only one of the two.
 
-The grade has the same 137 signal pins on the same edges as release 1.2. The die is 3,041.06 x 1,272.96 um, with a
-channel of 391.72 um and a centre gap of 130.82 um, so every pin has moved.
+The grade's figures in this section come from the views of run ``g21-rec``, the grade's record build of commit
+``9df3ea0``, and those of release 1.2 from run ``rel12``, unless another run is named.
 
-============== ============================================ ============================================
-Edge           Metal 1.2                                    Grade
-============== ============================================ ============================================
-west (met3)    36 pins, y 576.98 to 736.78 um               36 pins, y 511.70 to 666.74 um
-east (met3)    36 pins, y 523.94 to 702.10 um               36 pins, y 567.46 to 619.14 um
-south (met2)   65 pins, x 1,460.27 to 1,553.65 um           65 pins, x 1,460.27 to 1,580.33 um
-============== ============================================ ============================================
+Footprint
+~~~~~~~~~
 
-The positions are pin centres from the abstracts of run ``rel12`` (metal 1.2) and run ``g100-rec2`` (the grade), as
-are all figures of release 1.2 and the grade in this section unless another run is named. The south pins lie in the
-130.82 um centre gap. The grade's outline, macros and pins are the same as in its first pass ``g100-p2``, so a top
-level planned with that abstract needs no change of pins.
+The die is 3,014.38 x 1,224.00 um, as in base 1.2. The 137 signal pins have base 1.2's names, directions, layers
+and rectangles on the edges given in section Pins, and the south pins lie in base 1.2's centre gap of 104.14 um
+between macro columns 1 and 2. The supply pins are base 1.2's 88 shapes on ``vccd1`` and 90 on ``vssd1`` at the
+met5 stripe ends, and the macros stand at base 1.2's places. A top level planned for base 1.2 therefore takes the
+grade in the same slot with no change of pins or grid.
+
+``make check-footprint`` compares the grade's abstract with base 1.2's. It checks the size and every pin's name,
+direction, use, layer and rectangles, and fails on any difference. On the abstract of run ``g21-rec`` against base
+1.2's of run ``rel20`` it compared 139 pins and 315 ports and found none. The pins' antenna figures and the
+obstructions are not compared, because they follow the routing inside each block. Take them from the grade's own
+abstract when you check the antennas of your top level.
+
+What differs lies inside the outline. The timing models are made at 10.0 ns, and the parasitics, the netlist and
+the insertion delays are the grade's own. The power is higher, and each SRAM is taken as 6.25 mW at 100 MHz against
+5 mW at 80 MHz in release 1.2 (section Power and supplies below).
 
 Clocks and ports
 ~~~~~~~~~~~~~~~~
@@ -187,63 +197,67 @@ register port                                         18.0 ns      18.0 ns
 crossings between the clocks, reset ports (max delay) 12.5 ns      10.0 ns
 ===================================================== ============ ============
 
-The timing models changed with the grade's pipelines. The worst figures of the slow models (ss, 1.60 V, 100 C) are
-given below. A setup time is measured at the block's pins, so the insertion delay of its clock tree is already
-taken into it. Each figure is the table's value at zero input slew and, for an output, at the smallest load of
-the table. A setup time is the larger of those for rising and falling data, and a clock-to-output time is that
-of the rising output. The reset ports are not counted.
+The worst figures of the slow models (ss, 1.60 V, 100 C) are given below. A setup time is measured at the block's
+pins, so the insertion delay of its clock tree is already taken into it. Each figure is the table's value at zero
+input slew and, for an output, at the smallest load of the table. A setup time is the larger of those for rising
+and falling data, and a clock-to-output time is that of the rising output. The reset ports are not counted.
 
 ============================= ====================== ======================
 Slow model                    Metal 1.2              Grade
 ============================= ====================== ======================
-setup, ``in_*``               2.324 ns               1.329 ns
-setup, ``out_ready``          2.210 ns               0.037 ns
-setup, ``reg_*`` inputs       −0.754 ns              0.303 ns
-clock to ``in_ready``         4.390 ns               4.699 ns
-clock to ``out_*``            3.380 ns               3.230 ns
-clock to ``reg_*`` outputs    4.544 ns               4.329 ns
-clock to ``scan_out``         3.372 ns               3.850 ns
+setup, ``in_*``               2.324 ns               1.125 ns
+setup, ``out_ready``          2.210 ns               0.193 ns
+setup, ``reg_*`` inputs       −0.754 ns              0.094 ns
+clock to ``in_ready``         4.390 ns               4.901 ns
+clock to ``out_*``            3.380 ns               3.554 ns
+clock to ``reg_*`` outputs    4.544 ns               4.537 ns
+clock to ``scan_out``         3.372 ns               3.943 ns
 ============================= ====================== ======================
 
-The falling output of the grade is later than the rising one at ``in_ready`` (4.755 ns), at ``out_eof`` (3.256 ns)
-and at ``reg_rdata[2]`` (4.445 ns). Read the falling arcs from the model itself if your budget needs them.
+In the grade no falling output is later than the worst rising output of its group, so the figures above hold for
+both edges. In metal 1.2's slow model, as rebuilt in run ``rel20``, the falling output is later at ``out_valid``
+(3.488 ns), ``reg_rdata[9]`` (4.579 ns) and ``scan_out[1]`` (3.467 ns). A top level that may take either block
+must meet the later figure of the two at each port.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The grade's insertion delay by clock pin group in the functional mode is given below, from its own
 ``insertion_delay.txt``. The shift mode gives the same arrivals, except that its port group holds
-the 830 pins of every port path in shift.
+the 811 pins of every port path in shift.
 
 ================= ====== ================ ========== ==========
 Group             Pins   ss (ns)          tt latest  ff latest
 ================= ====== ================ ========== ==========
-top               6      2.104 to 2.199   1.212      0.800
-``u_estimator``   5,788  1.939 to 2.501   1.371      0.904
-``u_output``      2,332  2.006 to 2.660   1.468      0.966
-``u_solver``      2,184  1.973 to 2.495   1.373      0.901
-``u_writer``      197    2.008 to 2.322   1.275      0.842
-``u_store``       352    2.025 to 2.286   1.255      0.823
-``u_regfile``     374    2.015 to 2.253   1.238      0.814
-``u_regport``     45     2.146 to 2.301   1.250      0.822
-SRAM ``clk0``     8      2.105 to 2.390   1.327      0.872
-port paths        137    2.074 to 2.460   1.357      0.893
+top               6      2.282 to 2.465   1.355      0.900
+``u_estimator``   4,566  2.221 to 2.930   1.619      1.063
+``u_output``      2,169  2.176 to 2.781   1.547      1.025
+``u_solver``      1,877  2.201 to 2.744   1.527      1.011
+``u_writer``      197    2.282 to 2.683   1.493      0.986
+``u_store``       352    2.255 to 2.707   1.489      0.972
+``u_regfile``     374    2.280 to 2.511   1.402      0.919
+``u_regport``     45     2.427 to 2.576   1.394      0.919
+SRAM ``clk0``     8      2.651 to 2.785   1.547      1.017
+port paths        137    2.282 to 2.750   1.514      0.995
 ================= ====== ================ ========== ==========
 
-These arrivals are those of run ``g100-rec2``, whose clock tree has sized gate copies and clkbuf_8 taps. The latest
-arrival is 2.660 ns at ss against 2.555 ns in metal 1.2, within the 3.5 ns limit.
+The grade's tree has sized gate copies, clkbuf_8 taps and a repeater on each trunk net, and the leaves beside the
+spare groups keep room for a spare flop. The latest arrival is 2.930 ns at ss against 2.555 ns in metal 1.2,
+within the 3.5 ns limit. Balance the top's tree against the table of the block that you place, because the two
+differ.
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-The sign-off power of the grade is 96.35 mW in run ``g100-rec2``, the workload's power at 100 MHz with each SRAM
-taken as 6.25 mW, which is 50.00 mW of the total. The specification's limit is 100 mW. Metal 1.2 drew 75.35 mW at 80 MHz
-with 5 mW for each SRAM. The SRAM figure is an estimate, as in release 1.2.
+The sign-off power of the grade is 94.77 mW, the workload's power at 100 MHz with each SRAM taken as 6.25 mW,
+which is 50.00 mW of the total. The figure is from run ``g21-p2``, whose final DEF has the same checksum as that of
+``g21-rec``. The grade's goal is 95.0 mW. Metal 1.2 drew 75.35 mW at 80 MHz with 5 mW for each SRAM. The SRAM
+figure is an estimate, as in release 1.2.
 
-The supplies are ``vccd1`` and ``vssd1``, with the same met5 stripes, pitch and offset as release 1.2. The taller die
-gives 92 supply pin shapes on ``vccd1`` and 94 on ``vssd1`` at the west and east stripe ends, against 88 and 90 in
-release 1.2. The static drop inside the block is 0.33% on both rails at that power (0.33% and 0.34% at the 98.09 mW of run
-``g100-p2``).
+The supplies are ``vccd1`` and ``vssd1`` on base 1.2's met5 stripes, with the same 88 pin shapes on ``vccd1`` and
+90 on ``vssd1``, so your grid meets either block at the same stripe ends. The static drop has not yet been run on
+this layout. The grade of revision 2.0 read 0.33% on both rails at 96.35 mW, with the same stripes on its taller
+die.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -251,15 +265,17 @@ Views of the grade
 The grade's views hold the same files as release 1.2's, written by the same steps at the grade's periods.
 
 ============================ ================================== ==================================
-View                         Metal 1.2 (run ``rel12``)          Grade (run ``g100-rec2``)
+View                         Metal 1.2 (run ``rel12``)          Grade (run ``g21-rec``)
 ============================ ================================== ==================================
-GDS and abstract outline     3,014.38 x 1,224.00 um             3,041.06 x 1,272.96 um
-netlist                      178,855 instances, 8 SRAMs         202,853 instances, 8 SRAMs
-parasitics, each corner      55,230 nets                        60,963 nets
+GDS and abstract outline     3,014.38 x 1,224.00 um             3,014.38 x 1,224.00 um
+abstract pins                137 signal pins, 88 and 90 supply  base 1.2's (``make check-footprint``)
+                             pin shapes
+netlist                      178,855 instances, 8 SRAMs         174,278 instances, 8 SRAMs
+parasitics, each corner      55,230 nets                        55,780 nets
 timing models                137 pins, 74 setup and 70 hold     the same pins and arcs
                              arcs
 ``core_clk`` in ``func.sdc`` 12.5 ns                            10.0 ns
 ============================ ================================== ==================================
 
-``make g100-make TARGETS=check-views`` checks the grade's views against its layout, and it passed on the views
-of ``g100-rec2`` among that run's own checks.
+``make g100-make TARGETS=check-views`` checks the grade's views against its layout, and it passes on the views of
+``g21-rec`` with all six corners and modes of the insertion table.
