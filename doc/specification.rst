@@ -519,6 +519,10 @@ these settings of its own:
 
 Setup must hold at ss at 10.0 ns with 5% derate and 0.4 ns of uncertainty, as in revision 2.0.
 
+These settings do not bring the grade into the band of 45.0 ± 0.5%. Its routed layout holds 632,540 um2 of cells,
+spares and taps, 46.26%, against 494,862 um2 of logic in base 1.2 at 12.987 ns and 513,252 um2 in the grade. The
+levers that were tried and what limits them are given in the run record of revision 2.1.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -175,8 +175,8 @@ that were tried, each on a routed trial:
 #. sizing down on slack on the global routes, 0.4 to 0.7 ns kept;
 #. larger gate copies.
 
-What limits it is the logic of release 1.2's RTL synthesized for 10.0 ns: 511,000 to 516,000 um2 of logic against
-497,246 um2 in base 1.2 at 12.987 ns, about one point of utilization, while the outline is base 1.2's and no pipeline
+What limits it is the logic of release 1.2's RTL synthesized for 10.0 ns: 513,252 um2 of routed logic against
+494,862 um2 in base 1.2 at 12.987 ns, 1.3 points of utilization, while the outline is base 1.2's and no pipeline
 stage of revision 2.0 can come back. Sizing down beyond 0.6 ns kept lost up to 0.3 ns of setup to the routes of the
 changed nets, and larger gate copies met the slew limit on a solver net.
 
