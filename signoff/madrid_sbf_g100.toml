@@ -72,11 +72,12 @@ name = ["u_store.u_sram*.u_macro/addr0*", "u_store.u_sram*.u_macro/wmask0*"]
 reason = "the SRAM view was characterized only up to 40 ps of input slew and sets that as the pins' limit, which no cell meets from the channel; each address pin has its own driver beside it, and the layout holds these pins to 0.1 ns (measured by the flow's own check)"
 
 # Frames dropped one to six cycles after a pair's first or last bin, where a drop delay one or two cycles off
-# changes what the estimator sums or what the solver takes, with the alignment assertions bound into the estimator
-# and solver (Madrid-SBF verification, section Drop alignment)
+# changes what the estimator sums or what the solver takes (Madrid-SBF verification, section Drop alignment). The
+# alignment assertions stay out of this bench, because the mutants check's build of it could not resolve their
+# bind's references from the top into u_estimator and u_solver; make drop-test runs them.
 [[extra_bench]]
 top = "sbf_drop_tb"
 files = ["build/madrid_sbf_g100/src/model/sbf_model_pkg.sv", "build/madrid_sbf_g100/src/tb/sbf_scene_pkg.sv",
-         "tests/sbf_drop_tb.sv", "tests/sbf_drop_alignment.sv"]
+         "tests/sbf_drop_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
