@@ -235,9 +235,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 # floorplan and scan targets of the placed design
 # The placed design is held to 45% less the growth from placement to routing, which was 4.0 to 5.0 points.
 PLACED_UTILIZATION ?= 40.5
+# a utilization miss that a configuration lists as open, with its reason; empty for release 1.2
+UTILIZATION_OPEN ?=
 PLACED_UTILIZATION_POINTS ?= 1.0
 check: $(BUILD)/3_place.def
 	CHECK_UTILIZATION_TARGET=$(PLACED_UTILIZATION) CHECK_UTILIZATION_POINTS=$(PLACED_UTILIZATION_POINTS) \
+	    CHECK_UTILIZATION_OPEN="$(UTILIZATION_OPEN)" \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 picture: $(REPORTS)/placed.png $(REPORTS)/congestion.png $(REPORTS)/routed.png $(REPORTS)/units.png
@@ -310,6 +313,7 @@ check-views: $(INSERTION_TABLE) scripts/check_views.py | $(REPORTS)
 # (b, c) utilization, macros, pin sides and scan chains of the final layout
 check-layout: $(BUILD)/final.def
 	CHECK_DEF=$(PROJECT_DIR)/$(BUILD)/final.def CHECK_UTILIZATION_TARGET=45.0 CHECK_UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
+	    CHECK_UTILIZATION_OPEN="$(UTILIZATION_OPEN)" \
 	    $(call OPENROAD_RUN,$(THREADS),scripts/check_floorplan.tcl) > $(REPORTS)/check_layout.log 2>&1; \
 	    status=$$?; grep -E "FAIL|rules|utilization|chain lengths" $(REPORTS)/check_layout.log; exit $$status
 

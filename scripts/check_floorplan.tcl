@@ -39,8 +39,14 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
 set target $::env(CHECK_UTILIZATION_TARGET)
 set points $::env(CHECK_UTILIZATION_POINTS)
-rule [expr {abs($utilization - $target) <= $points}] \
-    [format "utilization %.1f%% within %s points of %s%%" $utilization $points $target]
+# A miss that the configuration lists as open is printed as open with its reason and not counted.
+set text [format "utilization %.1f%% within %s points of %s%%" $utilization $points $target]
+set open [expr {[info exists ::env(CHECK_UTILIZATION_OPEN)] ? $::env(CHECK_UTILIZATION_OPEN) : ""}]
+if {abs($utilization - $target) > $points && $open ne ""} {
+    puts "check: OPEN  $text, listed open: $open"
+} else {
+    rule [expr {abs($utilization - $target) <= $points}] $text
+}
 
 # macros: slot, orientation, inset, gaps and keep-out
 rule [expr {[llength $macros] == 8}] "[llength $macros] SRAM macros"
