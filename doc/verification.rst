@@ -432,9 +432,12 @@ Running the test
 ``make drop-test`` (``tests/tests.mk``, part of ``make ci``) runs the bench with the assertions bound in, in the
 four-state simulator, on release 1.2's RTL at 12.987 ns and on the grade's copy at 10.0 ns, side by side. It fails
 unless both end with ``BENCH PASS`` and no error, and every drop was timed. The bench is also an extra bench of
-both sign-off configurations, so the sign-off command's coverage and mutants checks run it. The grade's
-configuration lists the assertions with it, and release 1.2's does not. The sign-off command's ``bench`` check runs
-only the twelve runs of the design file, and no extra bench counts at a release.
+both sign-off configurations, so the sign-off command's coverage and mutants checks run it, without the
+assertions. The grade's configuration listed them with it for a time, and the mutants check of the grade's record
+run failed to build that bench: Verilator could not resolve the bind's references from the top into
+``u_estimator`` and ``u_solver``. The assertions therefore run in ``make drop-test`` and ``make drop-probes`` alone.
+The sign-off command's ``bench`` check runs only the twelve runs of the design file, and no extra bench counts at a
+release.
 
 ``make drop-probes`` makes edited copies of the grade's RTL, the files of its design file with the bit 7 copies of
 the other units, in ``build/madrid_sbf/sim/drop``. Each edit must find its text exactly once, or the target stops
@@ -520,9 +523,8 @@ grade's delays the alignment alone guards the bank.
 
 The events rule also catches ``drop_tag_bit``, on each of the 124 drops with an even tag, where the drop event
 reaches the solver with an odd one. It is the mutant ``u_solver.delay_drop_frame[12]`` of the section Mutants, so
-the grade's sign-off mutants check, whose extra bench now carries the rule, should catch it when it is drawn. That
-run was not made. Release 1.2's sign-off configuration runs the drop bench without the assertions, so there the
-mutant stays a survivor. The other two survivors pass with the grade's signatures and counts.
+the sign-off command's mutants check, whose extra bench runs without the assertions, does not catch it, and it
+stays a survivor in both configurations. The other two survivors pass with the grade's signatures and counts.
 
 The target fails as it should. With ``DROP_ESTIMATOR_TEXT`` set to a text that the estimator does not hold, it
 stopped before any run, and with ``grade_no_tag`` added to the copies that must be caught, it failed on that copy
@@ -558,8 +560,8 @@ In revision 2.1 the grade keeps two units of its own: the register port, which s
 and the output sequencer, with ``out_ready`` registered behind a skid register. The estimator, solver and corrector
 are release 1.2's again, taken from the bit 7 copy. The drop delays are therefore 10 and 11 cycles as in release 1.2.
 The corrector's band start assertion went with revision 2.0's units. The drop alignment assertions are now bound into
-release 1.2's estimator and solver by the drop alignment bench, which runs as an extra bench of the grade's
-configuration (section Drop alignment).
+release 1.2's estimator and solver by the drop alignment bench in ``make drop-test`` and ``make drop-probes``
+(section Drop alignment).
 
 Function checks
 ~~~~~~~~~~~~~~~
