@@ -225,3 +225,22 @@ Port correlation
 
 With the ``reg_clk`` lockup latch counted in the mean arrival (``runs/port_reference.rst``), the grade's flow and
 sign-off take the same reference register. The figures of the signed-off layout are in section Sign-off below.
+
+Release 2.0 rebuilt
+-------------------
+
+Run ``r20b`` built release 2.0's commit ``3315f78`` with ``make g100 THREADS=8`` in a fresh clone with an empty build
+folder. Its grade's final DEF has the checksum of release 2.0, ``df9d907c3d08b32c``. Release 2.0's grade was signed
+off against the limits of its commit (die at most 3,880,000 um2, at most 100 mW), which its release record keeps.
+
+Release 1.2 unchanged
+---------------------
+
+The flow's common scripts changed for the grade (the floorplan's pins, the placement, the clock tree stage, the
+global route stage and the port reference), each behind a setting that only the grade makes. Run ``v12`` built the
+base, ECO and metal revisions of release 1.2 with these scripts at commit ``fd3d341`` (``make metal THREADS=8`` on
+copies of release 2.0's builds, 10 min 33 s), and every stage ran again because its scripts' content changed. The
+final DEFs kept their checksums: base ``c6955cd77f201b5a``, ECO ``99efaf8ea479a3a7`` and metal ``9b43b32a389ca3fd``.
+The later scripts differ from ``fd3d341`` only in branches that the grade's settings take (the removal of the tap
+balance, the slew margin and the utilization note), and the release run of revision 2.1 builds all four revisions
+again.
