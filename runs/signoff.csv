@@ -29,19 +29,19 @@ madrid_sbf_eco,timed_endpoints,43820
 madrid_sbf_eco,touched_instances,2
 madrid_sbf_eco,wire_length_um,2.28633e+06
 madrid_sbf_g100,bench_frame_cycles,2048
-madrid_sbf_g100,cell_area_um2,664432
-madrid_sbf_g100,core_area_um2,3.82422e+06
-madrid_sbf_g100,die_area_um2,3.87115e+06
-madrid_sbf_g100,excepted_endpoints,222
+madrid_sbf_g100,cell_area_um2,610081
+madrid_sbf_g100,core_area_um2,3.64375e+06
+madrid_sbf_g100,die_area_um2,3.6896e+06
+madrid_sbf_g100,excepted_endpoints,242
 madrid_sbf_g100,exceptions,10
-madrid_sbf_g100,hold_slack_ns,0.128475
+madrid_sbf_g100,hold_slack_ns,0.120209
 madrid_sbf_g100,max_delays_ns,10
 madrid_sbf_g100,period_ns,10
-madrid_sbf_g100,power_mw,96.3456
-madrid_sbf_g100,setup_slack_ns,0.943694
-madrid_sbf_g100,synth_cells,47753
-madrid_sbf_g100,timed_endpoints,51062
-madrid_sbf_g100,wire_length_um,2.36269e+06
+madrid_sbf_g100,power_mw,94.7647
+madrid_sbf_g100,setup_slack_ns,0.452762
+madrid_sbf_g100,synth_cells,42315
+madrid_sbf_g100,timed_endpoints,44086
+madrid_sbf_g100,wire_length_um,2.3878e+06
 madrid_sbf_metal,bench_frame_cycles,2048
 madrid_sbf_metal,cell_area_um2,593995
 madrid_sbf_metal,core_area_um2,3.64375e+06
