@@ -64,9 +64,15 @@ rel20, ECO 1.2              sign-off     12.5        +0.258   0        +0.128   
 rel20, metal 1.2            sign-off     12.5        +0.258   0        +0.128    0        0   593,995         release.rst
 rel20, grade                sign-off     10.0        +0.944   0        +0.128    0        0   664,432         release.rst
 g100-port, latch counted    routed       10.0        +0.943   0        +0.128    0        0   n/a             port_reference.rst
+g21-t1, start RTL           routed       10.0        +0.514   0        +0.127    0        0   638,987 (flow)  revision21.rst
+g21-e1n, synthesis effort   sign-off     10.0        +0.290   0        +0.134    n/a      n/a 623,742 (flow)  revision21.rst
+g21-e5, trees behind sinks  sign-off     10.0        +0.252   0        +0.136    n/a      n/a 629,424 (flow)  revision21.rst
+g21-p2, slew margin 35%     routed       10.0        +0.452   0        +0.111    0        0   632,540 (flow)  revision21.rst
+g21-rec, --record (a89623d) sign-off     10.0        +0.453   0        +0.120    0        0   610,081         revision21.rst
+r20b, release 2.0 rebuilt   routed       10.0        n/a      n/a      n/a       0        n/a n/a             revision21.rst
 =========================== ============ =========== ======== ======== ========= ======== === =============== =====================
 
 The model check against a floating-point stitch is recorded in ``model_check.rst``, and the ECO's development runs
 in ``eco_development.rst``. ``signoff.csv`` holds the main figures of the three configurations of release 1.2 from the
-run ``rec12`` and those of the grade from ``g100-rec2``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``, revision 1.2's in ``revision12.rst``, the 100 MHz grade's first pass in ``grade100.rst``, its closing in ``revision20.rst`` and the reference register of its port budgets in ``port_reference.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
+run ``rec12`` and those of the grade from ``g21-rec``, written by the sign-off command itself. Revision 1.1's runs are recorded in ``power_recovery.rst``, revision 1.2's in ``revision12.rst``, the 100 MHz grade's first pass in ``grade100.rst``, its closing in ``revision20.rst``, the reference register of its port budgets in ``port_reference.rst`` and revision 2.1 in ``revision21.rst``. Rows marked n/a were partial runs (``--only``) that measured the figure
 in question not at all.
