@@ -62,7 +62,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place timing cts groute route final gds views picture equiv check clean FORCE \
     signoff ci-flow own-checks check-insertion check-views check-layout check-sram-slew check-scan check-control \
-    check-ports power-parts clock-spread sram-margins check-spares
+    check-ports power-parts clock-spread sram-margins check-spares utilization-probe
 all: gds picture
 
 $(BUILD) $(REPORTS) $(BUILD)/lib $(dir $(SRAM_LIB)):
@@ -235,12 +235,13 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 # floorplan and scan targets of the placed design
 # The placed design is held to 45% less the growth from placement to routing, which was 4.0 to 5.0 points.
 PLACED_UTILIZATION ?= 40.5
-# a utilization miss that a configuration lists as open, with its reason; empty for release 1.2
-UTILIZATION_OPEN ?=
+# the key of a pending row that lists a utilization miss with its figures and tolerance; empty for release 1.2
+UTILIZATION_PENDING ?=
+PENDING ?= signoff/pending
 PLACED_UTILIZATION_POINTS ?= 1.0
 check: $(BUILD)/3_place.def
 	CHECK_UTILIZATION_TARGET=$(PLACED_UTILIZATION) CHECK_UTILIZATION_POINTS=$(PLACED_UTILIZATION_POINTS) \
-	    CHECK_UTILIZATION_OPEN="$(UTILIZATION_OPEN)" \
+	    CHECK_UTILIZATION_STAGE=placed CHECK_UTILIZATION_PENDING="$(UTILIZATION_PENDING)" CHECK_PENDING=$(PROJECT_DIR)/$(PENDING) \
 	    openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
 picture: $(REPORTS)/placed.png $(REPORTS)/congestion.png $(REPORTS)/routed.png $(REPORTS)/units.png
@@ -313,9 +314,18 @@ check-views: $(INSERTION_TABLE) scripts/check_views.py | $(REPORTS)
 # (b, c) utilization, macros, pin sides and scan chains of the final layout
 check-layout: $(BUILD)/final.def
 	CHECK_DEF=$(PROJECT_DIR)/$(BUILD)/final.def CHECK_UTILIZATION_TARGET=45.0 CHECK_UTILIZATION_POINTS=$(UTILIZATION_POINTS) \
-	    CHECK_UTILIZATION_OPEN="$(UTILIZATION_OPEN)" \
+	    CHECK_UTILIZATION_STAGE=routed CHECK_UTILIZATION_PENDING="$(UTILIZATION_PENDING)" CHECK_PENDING=$(PROJECT_DIR)/$(PENDING) \
 	    $(call OPENROAD_RUN,$(THREADS),scripts/check_floorplan.tcl) > $(REPORTS)/check_layout.log 2>&1; \
-	    status=$$?; grep -E "FAIL|rules|utilization|chain lengths" $(REPORTS)/check_layout.log; exit $$status
+	    status=$$?; grep -E "FAIL|rules|utilization|note|chain lengths" $(REPORTS)/check_layout.log; exit $$status
+
+# the routed utilization rule on copies of the final layout against the pending row that lists the miss: it must
+# fail without the row, past the row's tolerance, below the band and on a row that it cannot read, and pass within
+# the tolerance
+UTILIZATION_PROBE_DIR := $(BUILD)/utilization_probe
+utilization-probe: $(BUILD)/final.def scripts/check_floorplan.tcl scripts/utilization_probe.tcl scripts/utilization_probe.sh
+	@test -n "$(UTILIZATION_PENDING)" || { echo "utilization probe: FAIL, no pending key (UTILIZATION_PENDING)"; exit 1; }
+	scripts/utilization_probe.sh $(UTILIZATION_PENDING) $(PROJECT_DIR)/$(PENDING) $(PROJECT_DIR)/$(BUILD)/final.def \
+	    $(UTILIZATION_PROBE_DIR) $(THREADS) 45.0 $(UTILIZATION_POINTS)
 
 # (d) SRAM address slew at the slow corner
 check-sram-slew: $(VIEWS)/$(DESIGN).lef

@@ -45,16 +45,16 @@ g100-function: $(G100_SRC)/applied
 # files as these.
 G100_REPAIR_PERIOD := 10.0
 G100_PLACED_UTILIZATION := 40.5
-# The grade misses the utilization band in base 1.2's outline after the levers of its run record (46.26% routed,
-# 41.95% placed). The utilization checks print the miss as open and do not fail on it.
-G100_UTILIZATION_OPEN := grade 2.1 in base 1.2's outline, 46.26% routed after the levers of runs/revision21.rst
+# The grade misses the utilization band in base 1.2's outline. The miss is the row of this key in the pending list,
+# with its placed and routed figures and a tolerance, and the utilization checks hold the grade to it.
+G100_UTILIZATION_PENDING := g100-utilization
 # The grade takes its signal pins from base 1.2's floorplan, built first in the base's folder.
 G100_PIN_REFERENCE := $(BUILD)/2_floorplan.def
 $(G100_PIN_REFERENCE): $(BUILD)/2_floorplan.odb
 G100_MAKE = $(MAKE) PIN_REFERENCE=$(PROJECT_DIR)/$(G100_PIN_REFERENCE) BUILD=$(G100_BUILD) ECO_BUILD=$(G100_BUILD)/nested_eco METAL_BUILD=$(G100_BUILD)/nested_metal \
     G100_BUILD=$(G100_BUILD)/nested_g100 CORE_PERIOD=$(G100_PERIOD) REPAIR_PERIOD=$(G100_REPAIR_PERIOD) \
     SDC_DIR=constraints/g100 GRADE_SETTINGS=$(G100_SETTINGS) RTL_DEFINES="$(G100_DEFINES)" RTL_FILES="$(G100_RTL_FILES)" \
-    PLACED_UTILIZATION=$(G100_PLACED_UTILIZATION) UTILIZATION_OPEN="$(G100_UTILIZATION_OPEN)" SIGNOFF_OUT=build/signoff/g100 SRAM_POWER_MW=6.25 \
+    PLACED_UTILIZATION=$(G100_PLACED_UTILIZATION) UTILIZATION_PENDING=$(G100_UTILIZATION_PENDING) SIGNOFF_OUT=build/signoff/g100 SRAM_POWER_MW=6.25 \
     BENCH_FILES="$(G100_BENCH_FILES)" BENCH_PERIOD=$(G100_PERIOD) SYNTH_OPTIONS="$(G100_SYNTH_OPTIONS)"
 
 .PHONY: g100-synth g100-place g100-route
@@ -141,6 +141,11 @@ check-footprint-probe: $(VIEWS)/$(DESIGN).lef scripts/check_footprint.py scripts
 g100-early: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
 	$(G100_MAKE) place
 	signoff run signoff/madrid_sbf_g100.toml --early $(G100_BUILD)/3_place.def --out build/signoff/g100_early
+
+# the grade's routed utilization rule against its pending row, on copies of its final layout
+.PHONY: g100-utilization-probe
+g100-utilization-probe: $(G100_SRC)/applied $(G100_PIN_REFERENCE)
+	$(G100_MAKE) utilization-probe
 
 # any base target on the grade's folder: make g100-make TARGETS="check-layout picture"
 .PHONY: g100-make

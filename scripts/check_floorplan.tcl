@@ -39,13 +39,42 @@ set free [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
 set target $::env(CHECK_UTILIZATION_TARGET)
 set points $::env(CHECK_UTILIZATION_POINTS)
-# A miss that the configuration lists as open is printed as open with its reason and not counted.
-set text [format "utilization %.1f%% within %s points of %s%%" $utilization $points $target]
-set open [expr {[info exists ::env(CHECK_UTILIZATION_OPEN)] ? $::env(CHECK_UTILIZATION_OPEN) : ""}]
-if {abs($utilization - $target) > $points && $open ne ""} {
-    puts "check: OPEN  $text, listed open: $open"
+set low [expr {$target - $points}]
+set high [expr {$target + $points}]
+# A design that misses the band holds a row of its own in the pending list, under the key that CHECK_UTILIZATION_PENDING
+# names, with its figure at this stage ("46.26% routed") and a tolerance ("tolerance 0.25 points"). The rule then
+# fails below the band and above the listed figure by more than the tolerance. Without such a row it fails outside the
+# band. A row that lacks either figure fails the rule.
+set key [expr {[info exists ::env(CHECK_UTILIZATION_PENDING)] ? $::env(CHECK_UTILIZATION_PENDING) : ""}]
+set stage [expr {[info exists ::env(CHECK_UTILIZATION_STAGE)] ? $::env(CHECK_UTILIZATION_STAGE) : ""}]
+set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "$project/signoff/pending"}]
+set band [format "utilization %.2f%%%s, band %s ± %s%%" $utilization [expr {$stage eq "" ? "" : " $stage"}] $target $points]
+set rows {}
+if {$key ne "" && [file exists $pending]} {
+    set channel [open $pending]
+    foreach line [split [read $channel] "\n"] {
+        if {[lindex [split [string trim $line]] 0] eq $key} { lappend rows $line }
+    }
+    close $channel
+}
+if {$key eq "" || [llength $rows] == 0} {
+    set note [expr {$key eq "" ? "" : ", no pending row $key in $pending"}]
+    rule [expr {$utilization >= $low && $utilization <= $high}] "$band$note"
+} elseif {$stage eq ""} {
+    rule 0 "$band, pending row $key not read: no stage given (CHECK_UTILIZATION_STAGE)"
+} elseif {[llength $rows] > 1} {
+    rule 0 "$band, [llength $rows] pending rows $key, one expected"
+} elseif {![regexp "(\\d+(?:\\.\\d+)?)% $stage" [lindex $rows 0] -> listed] ||
+          ![regexp {tolerance (\d+(?:\.\d+)?) points} [lindex $rows 0] -> tolerance]} {
+    rule 0 "$band, pending row $key unread: it must give \"N% $stage\" and \"tolerance N points\""
 } else {
-    rule [expr {abs($utilization - $target) <= $points}] $text
+    set top [expr {$listed + $tolerance}]
+    rule [expr {$utilization >= $low && $utilization <= $top}] \
+        [format "%s, miss listed in pending row %s: not below %.2f%% and at most %.2f%% (%s%% and %s points)" \
+             $band $key $low $top $listed $tolerance]
+    if {$utilization >= $low && $utilization <= $high} {
+        puts "check: note  the figure is within the band, and pending row $key can go"
+    }
 }
 
 # macros: slot, orientation, inset, gaps and keep-out
