@@ -31,8 +31,8 @@ The 100 MHz grade of revision 2.1 is rebuilt from RTL with ``core_clk`` at 10.0 
 pins, so your top level can take either block in the same slot. ``make check-footprint`` finds its abstract (LEF)
 equal to base 1.2's in size and in every pin's name, direction, use, layer and rectangles. The timing models
 (Liberty, at 10.0 ns), the parasitics (SPEF) and the power differ, and each SRAM is taken as 6.25 mW at 100 MHz
-against 5 mW at 80 MHz. Both cells are named ``madrid_sbf``, so a top level holds one of the two. The grade is
-described in section 100 MHz grade below.
+against 5 mW at 80 MHz. Both cells are named ``madrid_sbf``, so a top level holds one of the two. The grade,
+which is not signed off, is described in section 100 MHz grade below.
 
 Pins
 ----
@@ -150,6 +150,10 @@ the cell name (``madrid_sbf``) and the names of the view files. Its clock tree, 
 own. ``make g100`` writes its GDS to ``build/madrid_sbf_g100/final.gds`` and its views to
 ``build/madrid_sbf_g100/views``. Take every view from that folder. Because the cell and library names are the
 same as release 1.2's, a top level can hold only one of the two.
+
+Revision 2.1 of the grade is not signed off while its utilization miss stands in the pending list: 46.26% of the
+core outside the macros routed, against the band of 45.0 ± 0.5%. The sign-off command passed it (run ``g21-rec``)
+and every other own check of the grade passed. Its views are those of that layout.
 
 The grade's figures in this section come from the views of run ``g21-rec``, the grade's record build of commit
 ``9df3ea0``, and those of release 1.2 from run ``rel12``, unless another run is named.

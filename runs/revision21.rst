@@ -180,6 +180,52 @@ What limits it is the logic of release 1.2's RTL synthesized for 10.0 ns: 513,25
 stage of revision 2.0 can come back. Sizing down beyond 0.6 ns kept lost up to 0.3 ns of setup to the routes of the
 changed nets, and larger gate copies met the slew limit on a solver net.
 
+Utilization rule
+----------------
+
+Until the band is met, the miss stands as the row ``g100-utilization`` of ``signoff/pending``: 46.26% routed and
+41.95% placed, the figures of ``g21-rec``, with a tolerance of 0.25 points and its cause. Given the row's key, the
+grade's placed and routed utilization checks fail below the band and more than the tolerance above the row's
+figure; without the row they fail outside the band, and a row without the stage's figure or the tolerance fails.
+
+The grade was built anew with ``make g100-make TARGETS=check-layout THREADS=8`` in a new build folder at commit
+``fd4ebd6``, and its final DEF has ``g21-rec``'s checksum, ``5a57c689cb6589ff``. A draft of the new check script
+ran at the end of that build, on the routed DEF, before the grade's make passed it the row's key, and failed on the
+band alone, make exiting 2::
+
+    check: FAIL  utilization 46.26% placed, band 45.0 ± 0.5%
+    check: 1 rules failed
+
+The word "placed" was the draft's default stage; at commit ``d2c0e70`` no stage is assumed, and a key without one
+fails.
+At commit ``d2c0e70`` on the same build (run ``g21-u1``, ``make g100-make TARGETS="check check-layout"``) both
+checks pass with the row::
+
+    check: pass  utilization 41.95% placed, band 40.5 ± 1.0%, miss listed in pending row g100-utilization: not below 39.50% and at most 42.20% (41.95% and 0.25 points)
+    check: pass  utilization 46.26% routed, band 45.0 ± 0.5%, miss listed in pending row g100-utilization: not below 44.50% and at most 46.51% (46.26% and 0.25 points)
+
+Run ``g21-u2`` (``make g100-utilization-probe THREADS=8`` at commit ``d2c0e70``, 2 minutes) ran the routed rule on
+five cases. Each copy of the final DEF adds ``nand4_4`` cells at one cell's place, or deletes logic gates, and the
+flops, buffers, clock cells and spares stay, so every other rule of the check passes on each copy:
+
+============= ================================================ ================ ==================================
+Case          Input                                            Utilization      Result
+============= ================================================ ================ ==================================
+no row        final DEF, pending list without the row          46.26%           FAIL, outside the band
+over          227 cells added, with the row                    46.61%           FAIL, over 46.51%
+within        83 cells added, with the row                     46.39%           pass
+below         4,180 logic gates deleted, with the row          44.40%           FAIL, under 44.50%
+row unread    final DEF, the row without its tolerance         46.26%           FAIL, row unread
+============= ================================================ ================ ==================================
+
+In each failing case the utilization rule was the only failed rule and the check exited 1::
+
+    no_row: check: FAIL  utilization 46.26% routed, band 45.0 ± 0.5%, no pending row g100-utilization in build/madrid_sbf_g100/utilization_probe/pending_without_row
+    over: check: FAIL  utilization 46.61% routed, band 45.0 ± 0.5%, miss listed in pending row g100-utilization: not below 44.50% and at most 46.51% (46.26% and 0.25 points)
+    utilization probe: PASS, the rule failed without the row, over the row's tolerance, below the band and on an unread row
+
+The probe was not run on the placed rule, which shares the code with the stage's figure from the row.
+
 Room on the spare leaves
 ------------------------
 
@@ -272,9 +318,8 @@ spare leaves with 20 fF more at tt              137.6 ps worst (own)
 
 The clock arrival spread grew from revision 2.0's 0.720 ns; three quarters of its variance lies between the port
 and the taps, in the trunks and their repeaters. Make's exit status of that run was 2, from the routed utilization
-check (``check: FAIL  utilization 46.3% within 0.5 points of 45.0%``), every other own check passing. The check
-has since printed the miss as open (commit ``d84e2d3``), and ``make g100-checks check-footprint`` on the same build
-at that commit passed (exit status 0, 8 minutes). The picture shows the signed-off layout (``g100_21.png``): the estimator in blue at the
+check (``check: FAIL  utilization 46.3% within 0.5 points of 45.0%``), every other own check passing. The miss now
+stands as a pending row (section Utilization rule), and revision 2.1 is not signed off while it stands. The picture shows the signed-off layout (``g100_21.png``): the estimator in blue at the
 west and in the middle of the channel, the solver orange, the output and corrector purple in the east.
 
 .. image:: g100_21.png
