@@ -43,9 +43,9 @@ in functional operation.
 Input stream
 ------------
 
-A bin is transferred at a rising edge of ``core_clk`` where ``in_valid`` and ``in_ready`` are both high. The front end
-must hold ``in_i``, ``in_q``, ``in_sof`` and ``in_sob`` stable while ``in_valid`` is high and ``in_ready`` is low. It may
-lower ``in_valid`` between any two bins.
+A bin is transferred at a rising edge of ``core_clk`` where ``in_valid`` and ``in_ready`` are both high. Once the front
+end raises ``in_valid``, it keeps it high, and ``in_i``, ``in_q``, ``in_sof`` and ``in_sob`` stable, until the bin is
+taken. It may lower ``in_valid`` between any two bins.
 
 A frame is 2,048 transfers: four slots of 512 bins. Transfer ``k`` of a frame (0 to 2,047) is bin ``k mod 512`` of slot
 ``k / 512``. ``in_sof`` must be 1 on transfer 0 and 0 on every other transfer. ``in_sob`` must be 1 on transfers 0, 512,
@@ -62,9 +62,10 @@ transfer with ``in_sof`` = 0 between frames  marks error: the bin is discarded
 transfer 2,047 with correct marks            the frame is complete, counted and queued for output
 ============================================ ============================================================================
 
-Every marks error sets status bit 0. After a dropped frame the block discards bins until the next transfer with
-``in_sof`` and ``in_sob`` both 1. A dropped frame gives no output, leaves the readback registers and the completed frame
-count unchanged, and does not disturb the output, the offsets or the flags of any complete frame before or after it.
+Every marks error sets status bit 0. After a dropped frame the block is between frames: it discards every bin, each a
+marks error, until the next transfer with ``in_sof`` and ``in_sob`` both 1. A dropped frame gives no output, leaves the
+readback registers and the completed frame count unchanged, and does not disturb the output, the offsets or the flags of
+any complete frame before or after it.
 
 ``in_ready`` is low while the core is in reset. Between frames it is low while the bank that the next frame needs is
 still being read out, which only happens when the range transform has held ``out_ready`` low. Within a frame it is
@@ -91,9 +92,9 @@ Output bins     Band         Input bins     Count
 =============== ============ ============== ============
 
 Frames are output in the order in which they completed. The first bin of a frame appears at most 24 cycles after its
-last input transfer, provided the previous frame's output has ended. Within a frame ``out_valid`` may fall for a few
-cycles at a band boundary if that band's correction is not ready yet. With ``out_ready`` high throughout, output frames
-follow one another every 2,048 cycles.
+last input transfer or after the previous frame's last output transfer, whichever is later. Within a frame ``out_valid``
+falls only at a band boundary, for a few cycles, if that band's correction is not ready yet. With ``out_ready`` high
+throughout, output frames follow one another every 2,048 cycles.
 
 Register port
 -------------
@@ -107,11 +108,11 @@ The register port is a four-phase handshake timed on ``reg_clk``:
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host may raise ``reg_req`` again in the next cycle after ``reg_ack`` is seen low.
 
-An access takes about ten ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. The block never raises ``reg_ack`` while
-either clock domain is in reset. A request that is high when both resets have ended is served, as if it had been raised
-in the first cycle after the last reset ended. If the core is reset while ``reg_ack`` is high, ``reg_ack`` falls within
-one ``reg_clk`` cycle; a host that still holds ``reg_req`` high when the core reset ends starts a new access with the
-same address and data.
+An access takes six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and six from ``reg_req`` low to ``reg_ack`` low
+(five each in the 100 MHz grade). The block never raises ``reg_ack`` while either clock domain is in reset. A request
+that is high when both resets have ended is served, as if it had been raised in the first cycle after the last reset
+ended. If the core is reset while ``reg_ack`` is high, ``reg_ack`` falls within one ``reg_clk`` cycle; a host that still
+holds ``reg_req`` high when the core reset ends starts a new access with the same address and data.
 
 Registers
 ---------
@@ -144,8 +145,8 @@ Hop order. A write whose four fields are not a permutation of 0, 1, 2 and 3 is r
 and status bit 1 is set. Bits 15 to 8 of the write data are ignored.
 
 Status bits. Each bit is set by its event and cleared by writing 1 to it. An event in the same cycle as the clearing
-write wins, so the bit stays set. Bits 2 to 5 are set when a pair is solved, so a pair of a frame that is dropped
-later may or may not have set them.
+write wins, so the bit stays set. Bits 2 to 5 are set for a frame once it is complete and its three bands are final, at
+most 130 ``core_clk`` cycles after its last transfer, so a dropped frame never sets them.
 
 ===== ==================== ================================================================================
 Bit   Name                 Set when
@@ -168,11 +169,13 @@ low. After a core reset ``in_ready`` is low during the reset and for three cycle
 cycles never set the bit, so a front end may hold ``in_valid`` high through a reset. A register port reset
 keeps the bit.
 
+Frame count. It moves two ``core_clk`` cycles after the frame's last transfer.
+
 Offset readback. When a frame is complete and all three of its pairs are solved, the nine pair results and the frame's
-count are copied, in one core cycle, into a live set. A read of 0x10 copies the live set into a shadow set and returns
-the shadow's 0x10. Reads of 0x11 to 0x19 return the shadow set without copying. A sweep that reads 0x10 first and then
-0x11 to 0x19 therefore always shows one frame, whatever the core does in between. For pair ``p`` (0 to 2), between
-band ``p`` and band ``p + 1``:
+count are copied, in one core cycle and at most 120 ``core_clk`` cycles after the frame's last transfer, into a live
+set. A read of 0x10 copies the live set into a shadow set and returns the shadow's 0x10. Reads of 0x11 to 0x19 return
+the shadow set without copying. A sweep that reads 0x10 first and then 0x11 to 0x19 therefore always shows one frame,
+whatever the core does in between. For pair ``p`` (0 to 2), between band ``p`` and band ``p + 1``:
 
 ========== ===============================================================================================
 Register   Contents
@@ -196,7 +199,9 @@ read of 0x10 in the cycle of a live-set copy                returns either the o
 read of 0x11 to 0x19 after 0x10                             the shadow set, never a mix of two frames
 frame count read during a frame's completion                the old or the new count; the order is free
 request during either reset                                 no acknowledge until both resets have ended
-core reset during an access                                 ``reg_ack`` falls; a write may or may not have landed
+core reset during an access                                 ``reg_ack`` falls and every register takes its reset
+                                                            value; a request still held when the reset ends is
+                                                            served again
 register port reset during an access                        the core completes a write it has started, whole
 =========================================================== ======================================================
 

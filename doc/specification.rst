@@ -165,8 +165,14 @@ band ``b + 1``. The final flags of a bank clear when a frame starts filling it.
 
 Why this is right. If band ``b`` bin ``n`` carries the error ``G⁻¹ exp(i(φ(b) + σ(b) n))`` against the true spectrum,
 then ``C[j]`` has the phase ``φ(b) + 448 σ(b) − φ(b+1) + (σ(b) − σ(b+1)) j``, so ``a0`` estimates the first three terms
-and ``e`` the slope difference. The model is checked against a floating-point stitch of a scene with a different
-phase, delay and gain in each band.
+and ``e`` the slope difference. The model is checked against a floating-point stitch of scenes with a different phase,
+delay and gain in each band. On six point scatterers of peak 11,000 with noise of 20 a component and threshold 1,000,
+the check holds bands 1 to 3 within 4° of phase, 0.006°/bin of slope (2.7° across a band's 448 bins) and 0.2 dB (2.3%)
+of gain, with the output error 24 dB below the signal, at ``LAG_COUNT`` 2 and 3; at ``LAG_COUNT`` 1 within 10°,
+0.015°/bin (6.7° across the band) and 0.2 dB, with the output error 16 dB below. At ``LAG_COUNT`` 2 it holds the same
+scene without noise or in reversed hop order, a scene whose overlap weights differ 100:1 and a weak scene at threshold 0
+to the same limits. No accuracy is stated for other scenes: the slope moves in steps of 2^-16 / d turn a bin, d the
+longest spacing, and the chain carries its error across 448 bins a band.
 
 Corrector arithmetic
 --------------------

@@ -108,8 +108,10 @@ A status read is compared with the events that the bench has seen. A bit must be
 300 ns after the clearing write was acknowledged and more than 300 ns before the read was requested. It must be clear
 when no event for it happened after 300 ns before the clearing write was requested. In between, either value is
 accepted. The events are a marks error (bit 0), a refused hop order (bit 1), and the flags that the model gives for a
-complete frame (bits 2 to 6), which must be set once the frame's last bin has been output. Bits 2 to 5 may also be set
-by a dropped frame or by a frame still in progress. Undefined bits must read 0.
+complete frame (bits 2 to 6), which must be set once the frame's last bin has been output. The bench also accepts bits 2
+to 5 while a frame is in progress, and from a frame dropped less than 5 µs before the bit's clearing write, although the
+interface (section Registers) sets them only for a complete frame: there the check is looser than the interface.
+Undefined bits must read 0.
 
 A readback sweep reads 0x10 and then 0x11 to 0x19. The frame shown at 0x19 must be the last complete frame, or the one
 before it while the live set is being copied, and the nine values must equal the model's phase, bits 23 to 8 of the

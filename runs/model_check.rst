@@ -36,9 +36,10 @@ You build and run the check with Verilator on two cores:
        model/sbf_model_pkg.sv tests/sbf_model_check.sv -Mdir build/model/obj_check
    build/model/obj_check/Vsbf_model_check
 
-The figures below were run with Verilator 5.046 on the working tree before the first commit. The package also
-passes ``verilator --lint-only -Wall``, and the check built with the simulator named in ``tools/`` prints the same
-output line for line. Every line of a result starts with ``PASS`` or ``FAIL``, and the last line gives the verdict.
+The figures below were run with Verilator 5.046 on the working tree before the first commit, and the check printed the
+same figures at commit ``fd4ebd6``. The package also passes ``verilator --lint-only -Wall``, and the check built with
+the simulator named in ``tools/`` prints the same output line for line. Every line of a result starts with ``PASS`` or
+``FAIL``, and the last line gives the verdict.
 
 Pass limits
 -----------
@@ -103,12 +104,13 @@ The unweighted centroid passes every scene but the weighted one, so that scene i
 Findings on the specification
 -----------------------------
 
-Slope resolution. The lag angle is a 16-bit angle from a CORDIC whose rounded arctangent table leaves up to about
-3.4 LSB of error. At ``LAG_COUNT`` = 2 the slope is that angle divided by 4, so it moves in steps of 64 LSB of
-2⁻²⁴ turn a bin and is off by up to about 0.005°/bin. The chain carries the slope over 448 bins for each band, so the
-phase error grows along the chain. In the noise-free scatterer scene band 3 is 2.5° off and its output error is
-−25.4 dB, against −40.3 dB for band 1. With ``LAG_COUNT`` = 3 the same scene gives −36.9 dB overall. The model follows
-the specification here. The specification states no stitch accuracy, so the testbench limits must allow for this.
+Slope resolution. The lag angle is a 16-bit angle from a CORDIC whose rounded arctangent table leaves up to about 3.4
+LSB of error. At ``LAG_COUNT`` = 2 the slope is that angle divided by 4, so it moves in steps of 64 LSB of 2⁻²⁴ turn a
+bin and is off by up to about 0.005°/bin. The chain carries the slope over 448 bins for each band, so the phase error
+grows along the chain. In the noise-free scatterer scene band 3 is 2.5° off and its output error is −25.4 dB, against
+−40.3 dB for band 1. With ``LAG_COUNT`` = 3 the same scene gives −36.9 dB overall. The model follows the specification
+here. The specification gives the check's limits for each ``LAG_COUNT`` and the scenes they hold for (section Correction
+chain), and no accuracy for other scenes.
 
 Status bit 3 on an empty cross sum. The solver steps set only bit 2 when ``X`` is zero and skip the slope step, but
 the interface sets bit 3 for an empty lag sum "in a pair with gated bins". With threshold 0 and band 2 bins 0 to 63
