@@ -224,7 +224,12 @@ In each failing case the utilization rule was the only failed rule and the check
     over: check: FAIL  utilization 46.61% routed, band 45.0 ± 0.5%, miss listed in pending row g100-utilization: not below 44.50% and at most 46.51% (46.26% and 0.25 points)
     utilization probe: PASS, the rule failed without the row, over the row's tolerance, below the band and on an unread row
 
-The probe was not run on the placed rule, which shares the code with the stage's figure from the row.
+On the placed rule only the case without the row was run, at commit ``6c5402e`` on the same build (``make
+g100-make TARGETS=check PENDING=build/pending_without_row``, an empty pending list), and it failed with make exiting
+2::
+
+    check: FAIL  utilization 41.95% placed, band 40.5 ± 1.0%, no pending row g100-utilization in /work/main/build/pending_without_row
+    check: 1 rules failed
 
 Room on the spare leaves
 ------------------------
