@@ -165,14 +165,24 @@ band ``b + 1``. The final flags of a bank clear when a frame starts filling it.
 
 Why this is right. If band ``b`` bin ``n`` carries the error ``G⁻¹ exp(i(φ(b) + σ(b) n))`` against the true spectrum,
 then ``C[j]`` has the phase ``φ(b) + 448 σ(b) − φ(b+1) + (σ(b) − σ(b+1)) j``, so ``a0`` estimates the first three terms
-and ``e`` the slope difference. The model is checked against a floating-point stitch of scenes with a different phase,
-delay and gain in each band. On six point scatterers of peak 11,000 with noise of 20 a component and threshold 1,000,
-the check holds bands 1 to 3 within 4° of phase, 0.006°/bin of slope (2.7° across a band's 448 bins) and 0.2 dB (2.3%)
-of gain, with the output error 24 dB below the signal, at ``LAG_COUNT`` 2 and 3; at ``LAG_COUNT`` 1 within 10°,
-0.015°/bin (6.7° across the band) and 0.2 dB, with the output error 16 dB below. At ``LAG_COUNT`` 2 it holds the same
-scene without noise or in reversed hop order, a scene whose overlap weights differ 100:1 and a weak scene at threshold 0
-to the same limits. No accuracy is stated for other scenes: the slope moves in steps of 2^-16 / d turn a bin, d the
-longest spacing, and the chain carries its error across 448 bins a band.
+and ``e`` the slope difference.
+
+Accuracy. The sections Estimator arithmetic to Corrector arithmetic fix the arithmetic of the stitch bit for bit; no
+accuracy of the stitch is specified. The accuracy depends on the scene and on the phase, delay and gain mismatch
+between the bands, for which no range is given. Two properties of the arithmetic govern it:
+
+* ``p``, the angle of the cross sum, is the phase at the weighted centroid only while ``C[j]`` turns little across
+  the gated bins. A slope difference ``s`` between neighbouring bands turns ``C[j]`` by about 64 ``s`` across the
+  overlap, and ``p`` then departs from the phase at the centroid by an amount that depends on how the scene's
+  strength falls in the gated bins. That error passes into ``a0`` and along the chain to every later band.
+* The slope moves in steps of 2^-16 / d turn a bin, ``d`` the longest spacing with entries, and the chain carries
+  each band's slope error across its 448 bins to the next band.
+
+The model check against a floating-point stitch runs the model on one draw of each of its scenes, with the same band
+errors in each: bands 1 to 3 at 40°, −100° and 150° of phase, 2.5, −1.5 and 3.5°/bin of slope (neighbours differ by up
+to 5°/bin) and gains of 0.7, 1.3 and 0.9. Its limits and figures belong to those draws and are not an accuracy of the
+stitch. Its run record (Model check against a floating-point stitch) gives them, and also other draws of its scatterer
+scene with the same band errors, most of which miss its phase limit (section Other draws of the scatterer scene).
 
 Corrector arithmetic
 --------------------

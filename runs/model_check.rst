@@ -44,9 +44,11 @@ the simulator named in ``tools/`` prints the same output line for line. Every li
 Pass limits
 -----------
 
-A correct stitch at ``LAG_COUNT`` = 2 is limited by the slope resolution of the solver (see the findings below), so
-the limits are set about twice the worst figure of a correct model. At ``LAG_COUNT`` = 1 the phase and slope limits
-are 2.5 times wider and the output limit 8 dB looser. Every scene must also leave all flags clear.
+On the check's own draws the model at ``LAG_COUNT`` = 2 is limited by the slope resolution of the solver (see the
+findings below), and the limits are set about twice the worst figure of the model on those draws. At ``LAG_COUNT`` = 1
+the phase and slope limits are 2.5 times wider and the output limit 8 dB looser. Every scene must also leave all flags
+clear. The limits belong to these draws and are not an accuracy of the stitch, which the specification does not give
+(section Correction chain); other draws of the scatterer scene miss them (section Other draws of the scatterer scene).
 
 ============================================ ============
 Quantity                                     Limit
@@ -101,6 +103,79 @@ centroid with unit weights                       FAIL, weighted centroid only   
 
 The unweighted centroid passes every scene but the weighted one, so that scene is needed to catch it.
 
+Other draws of the scatterer scene
+----------------------------------
+
+The figures above are those of one draw of each scene. To see how far they hold for other scenes of the same kind, the
+check was run on 45 other draws of its scatterer scene: the seed ``32'hC0FFEE01`` of ``make_scatterers`` was replaced
+by ``32'h00000001`` to ``32'h0000002B``, ``32'h12345678`` and ``32'hABCDEF01``, and nothing else of the check or the
+model changed. The same 45 draws were then run with smaller band slopes. ``scripts/model_check_draws.sh`` runs the
+draws and prints the tables below; run ``mc-draws`` took them on the model and check of commit ``33ec63d`` with
+Verilator 5.046, seven draws at a time, about 3 minutes a set:
+
+.. code-block:: sh
+
+   S="00000001 00000002 00000003 12345678 ABCDEF01 $(seq 4 43 | xargs printf '%08X ')"
+   scripts/model_check_draws.sh build/model/draws 7 $S
+   SLOPES="0.0, 0.5, -0.5, 0.5" scripts/model_check_draws.sh build/model/draws_small 7 $S
+   SLOPES="0.0, 0.0, 0.0, 0.0" scripts/model_check_draws.sh build/model/draws_zero 7 $S
+
+With the check's band errors (slopes 0, 2.5, −1.5 and 3.5°/bin, so neighbours differ by 2.5, −4.0 and 5.0°/bin):
+
+============================ ========= =================================== ======= =========== ====== ==========
+Run of the scatterer scene   Within    Draws missing phase, slope, gain,   φ (deg) σ (deg/bin) G (dB) Error (dB)
+                             limits    error, junction max, junction RMS
+============================ ========= =================================== ======= =========== ====== ==========
+``LAG_COUNT`` 2              15 of 45  30, 0, 0, 25, 29, 26                126.7   0.00464     0.075  −1.1
+2, without noise             14 of 45  31, 0, 0, 24, 30, 26                127.6   0.00464     0.073  −1.0
+2, order 3,2,1,0             15 of 45  30, 0, 0, 25, 29, 26                126.7   0.00464     0.075  −1.1
+``LAG_COUNT`` 1              23 of 45  21, 1, 0, 18, 20, 18                129.1   0.01733     0.075  −1.0
+``LAG_COUNT`` 3              17 of 45  28, 0, 0, 24, 27, 24                124.0   0.00085     0.075  −1.2
+============================ ========= =================================== ======= =========== ====== ==========
+
+The figure columns give the worst draw. The median phase error of bands 1 to 3 is 8.8° at ``LAG_COUNT`` 2, 9.6° at 1
+and 8.4° at 3. The whole check passed on 11 of the 45 draws, and the hop orders gave identical results in all 45. At
+``LAG_COUNT`` 2 the first five seeds gave:
+
+============== ======= =========== ====== ==========
+Seed           φ (deg) σ (deg/bin) G (dB) Error (dB)
+============== ======= =========== ====== ==========
+``00000001``   42.570  0.00311     0.012  −8.6
+``00000002``   3.259   0.00311     0.062  −28.5
+``00000003``   2.188   0.00311     0.032  −30.1
+``12345678``   92.618  0.00464     0.013  −3.0
+``ABCDEF01``   46.910  0.00311     0.075  −8.1
+============== ======= =========== ====== ==========
+
+With the same phases and gains and smaller slopes, the same 45 draws of the scatterer scene:
+
+======================== ========================= ========= ======= =========== ====== ==========
+Band slopes (deg/bin)    Run of the scatterer      Within    φ (deg) σ (deg/bin) G (dB) Error (dB)
+                         scene                     limits
+======================== ========================= ========= ======= =========== ====== ==========
+0, 0.5, −0.5, 0.5        ``LAG_COUNT`` 2           45 of 45  0.4     0.00012     0.088  −45.2
+                         ``LAG_COUNT`` 1           45 of 45  2.7     0.00562     0.088  −32.7
+                         ``LAG_COUNT`` 3           45 of 45  1.0     0.00125     0.088  −38.6
+0, 0, 0, 0               ``LAG_COUNT`` 2           45 of 45  0.1     0.00275     0.098  −42.3
+                         ``LAG_COUNT`` 1           45 of 45  0.0     0.00000     0.098  −44.1
+                         ``LAG_COUNT`` 3           45 of 45  0.0     0.00000     0.098  −44.1
+======================== ========================= ========= ======= =========== ====== ==========
+
+The runs without noise and in reversed order were within the limits in all 45 draws of both sets too. With slopes 0,
+0.5, −0.5 and 0.5°/bin the whole check failed in every draw, on its weak scene alone, whose one draw does not change
+with the seed: phase 4.695°, slope 0.00836°/bin and output error −23.2 dB against 4°, 0.006°/bin and −24 dB. With
+zero slopes the whole check passed in every draw.
+
+So the misses come from the slope differences between neighbouring bands, and they are in the phase: slope and gain
+stayed within the limits in every draw but one slope at ``LAG_COUNT`` 1. With the check's band errors the
+cross-spectrum of pairs 0 to 2 turns by about 160°, 256° and 320° across the 64 overlap bins. The angle of the cross
+sum is then not the phase at the weighted centroid, and how far it is off depends on where the scatterers put their
+strength in the gated bins; the error of ``a0`` passes along the chain. That is the reading of the solver's
+arithmetic, and these runs agree with it; the error of ``p`` was not measured apart from the chain. The committed draw
+is one of those that pass. The weighted and weak scenes were not drawn again, and no range of phase or gain mismatch
+other than the check's was run. The specification therefore states no accuracy of the stitch (section Correction
+chain).
+
 Findings on the specification
 -----------------------------
 
@@ -109,8 +184,7 @@ LSB of error. At ``LAG_COUNT`` = 2 the slope is that angle divided by 4, so it m
 bin and is off by up to about 0.005°/bin. The chain carries the slope over 448 bins for each band, so the phase error
 grows along the chain. In the noise-free scatterer scene band 3 is 2.5° off and its output error is −25.4 dB, against
 −40.3 dB for band 1. With ``LAG_COUNT`` = 3 the same scene gives −36.9 dB overall. The model follows the specification
-here. The specification gives the check's limits for each ``LAG_COUNT`` and the scenes they hold for (section Correction
-chain), and no accuracy for other scenes.
+here, and the specification states no accuracy of the stitch (section Correction chain).
 
 Status bit 3 on an empty cross sum. The solver steps set only bit 2 when ``X`` is zero and skip the slope step, but
 the interface sets bit 3 for an empty lag sum "in a pair with gated bins". With threshold 0 and band 2 bins 0 to 63
@@ -135,4 +209,6 @@ Not checked
 -----------
 
 The check does not compare the model with the RTL, which the top-level testbench does. The status flags were tried
-only on the directed cases above, outside the committed check. Each scene uses one seed.
+only on the directed cases above, outside the committed check. The committed check draws each scene once. Other draws
+were run of the scatterer scene alone (section Other draws of the scatterer scene), with the check's band errors and
+with two sets of smaller slopes; the weighted and weak scenes were not drawn again.

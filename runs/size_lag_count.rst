@@ -23,6 +23,7 @@ total           31,229    35,673    40,715
 
 Each spacing adds one conjugate multiplier and its two 40-bit accumulators to the estimator, about 4,500 cells, and a
 CORDIC run to the solver. LAG_COUNT = 3 comes nearest the planned 39,000 instances (1,715 over, against 3,327 under at
-2), so the design is set to 3. The model check also shows the stitch gaining from the third spacing (output error
-−36.9 dB against −32.8 dB at 2, see the model check record). The 16-bit sample history of the estimator grows from 4
-to 16 entries with it.
+2), so the design is set to 3. On the model check's own draw of its scatterer scene the output error is −36.9 dB at 3
+against −32.8 dB at 2, but that is one draw: over the other draws of the model check record (section Other draws of
+the scatterer scene) the third spacing is not better in every draw, and the choice rests on the cell count alone. The
+16-bit sample history of the estimator grows from 4 to 16 entries with it.
