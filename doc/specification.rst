@@ -182,7 +182,7 @@ The model check against a floating-point stitch runs the model on one draw of ea
 errors in each: bands 1 to 3 at 40°, −100° and 150° of phase, 2.5, −1.5 and 3.5°/bin of slope (neighbours differ by up
 to 5°/bin) and gains of 0.7, 1.3 and 0.9. Its limits and figures belong to those draws and are not an accuracy of the
 stitch. Its run record (Model check against a floating-point stitch) gives them, and also other draws of its scatterer
-scene with the same band errors, most of which miss its phase limit (section Other draws of the scatterer scene).
+scene with the same band errors, many of which miss its phase limit (section Other draws of the scatterer scene).
 
 Corrector arithmetic
 --------------------
